@@ -1,23 +1,26 @@
 Paros-ABE interface specification
 =================================
 
-This document gives what is seen at the ports of ``abe_top`` and ``abe_tile``
-and in the registers, fully enough to verify the engine from it.
+The engine ``abe_top`` takes its work on a 256-bit input stream and gives its
+results on a 256-bit output stream, both on the core clock ``clk``. A job is
+configured and started through AHB-Lite registers on the fabric clock ``hclk``.
+The eight tiles (``abe_tile``) connect to the top alone, and their ports are
+given here as well, because each tile is hardened on its own.
 
 Clocks and resets
 -----------------
 
-=========  ============================================================
-signal     description
-=========  ============================================================
-``clk``    core clock, 850 MHz (period 1176.4 ps)
-``hclk``   fabric clock for AHB-Lite, 400 MHz, asynchronous to ``clk``
-``rst_n``  core reset, active low, asynchronous; synchronized to ``clk``
-           by two flops, so it takes effect at the second rising edge of
-           ``clk`` after it falls and is released likewise
-``hresetn`` fabric reset, active low, synchronous to ``hclk`` as AHB-Lite
-           defines it, used directly as a synchronous reset
-=========  ============================================================
+===========  ============================================================
+signal       description
+===========  ============================================================
+``clk``      core clock, 850 MHz (period 1176.4 ps)
+``hclk``     fabric clock for AHB-Lite, 400 MHz, asynchronous to ``clk``
+``rst_n``    core reset, active low and asynchronous. It is synchronized
+             to ``clk`` by two flops, so it takes effect at the second
+             rising edge of ``clk`` after it falls and is released likewise.
+``hresetn``  fabric reset, active low, synchronous to ``hclk`` as AHB-Lite
+             defines it, and used directly as a synchronous reset
+===========  ============================================================
 
 A core reset alone ends the running job, clears BUSY and DONE, drops
 ``in_ready`` and ``out_valid``, and leaves the AHB registers alone. Both stream
@@ -72,10 +75,10 @@ port              dir   width  clock     description
 ``scan_out``      out   56               scan chain outputs
 ================  ====  =====  ========  ===================================
 
-Scan chains 0 to 47 are the tiles' (six a tile, tile ``t`` on chains ``6t``
-to ``6t + 5``); chains 48 to 55 are the top's own. In the RTL, ``scan_out`` is
-driven low and ``scan_en`` only reaches the clock gates; the chains are
-stitched after synthesis.
+Scan chains 0 to 47 belong to the tiles, six to a tile, with tile ``t`` on
+chains ``6t`` to ``6t + 5``. Chains 48 to 55 are the top's own. In the RTL,
+``scan_out`` is driven low and ``scan_en`` reaches only the clock gates. The
+chains are stitched after synthesis.
 
 ``test_mode`` holds every SRAM disabled (chip enable low) so that shifting never
 writes a memory, and holds every clock gate open.
@@ -101,9 +104,9 @@ For each chunk ``c`` of a job:
    in bits 255:128. Word ``n`` holds elements ``8 * (n mod 8)`` to
    ``8 * (n mod 8) + 7`` of key ``n / 8``, element ``i`` of the word in bits
    ``16i + 15 : 16i`` of its half.
-2. For each query block, 66 row-load beats: for each row ``r`` from 0 to 7,
-   four beats of q (elements ``16b`` to ``16b + 15`` in beat ``b``) and four
-   beats of dO alike; then two beats of (LSE, D) pairs. Pair ``p`` lies in bits
+2. For each query block, 66 row-load beats: for each row ``r`` from 0 to 7, four
+   beats of q (elements ``16b`` to ``16b + 15`` in beat ``b``) and four beats of
+   dO alike, and then two beats of (LSE, D) pairs. Pair ``p`` lies in bits
    ``64p + 63 : 64p`` of its beat, LSE in the lower half and D in the upper.
    The first pair beat holds rows 0 to 3 and the second rows 4 to 7.
 
@@ -138,7 +141,7 @@ the engine's base. ``haddr[31:5]`` is not decoded.
 offset  name         access  reset         fields
 ======  ===========  ======  ============  =====================================
 0x00    ID           RO      0x41424501    engine identifier
-0x04    CTRL         WO      0             bit 0 START; reads return 0
+0x04    CTRL         WO      0             bit 0 START, reads return 0
 0x08    STATUS       RO      0             bit 0 BUSY, bit 1 DONE,
                                            bit 2 CORE_IN_RESET
 0x0c    SCALE        RW      0x3f800000    FP32 softmax scale
@@ -170,32 +173,37 @@ ERROR responses
 Every ERROR response is the two-cycle AHB-Lite response and changes no
 register. These transfers get ERROR:
 
-* any size other than a word (``hsize`` not 2);
-* an unmapped offset, and any write to ID or STATUS;
-* START, or a write of SCALE, QBLOCKS or CHUNKS, while the flag is set;
-* START with QBLOCKS or CHUNKS at zero;
-* START while the core is in reset (seen at the request, or while waiting).
+* any size other than a word (``hsize`` not 2)
+* an unmapped offset, and any write to ID or STATUS
+* START, or a write of SCALE, QBLOCKS or CHUNKS, while the flag is set
+* START with QBLOCKS or CHUNKS at zero
+* START while the core is in reset (seen at the request, or while waiting)
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-============================================  ==================================
-case                                          outcome
-============================================  ==================================
-START, then a configuration write in the      the write gets ERROR; the job runs
-next transfer                                 with the values copied at START
-START, then START                             the second gets ERROR
-STATUS read in the cycle after START ends     BUSY = 1, DONE = 0
-START during a fabric reset's recovery while  ERROR, the flag follows the core's
-a job runs                                    BUSY, which ``hresetn`` never clears
-START as ``rst_n`` falls                      OKAY if the core copied the
-                                              request before its reset took
-                                              effect (the job then ends at the
-                                              reset), else ERROR
-tree and drain on one accumulator             the tree wins; the drain's beat
-                                              comes a cycle later
-packer, tree and dQ read-out on one ring      packer, then tree, then read-out
-============================================  ==================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - START, then a configuration write in the next transfer
+     - the write gets ERROR, and the job runs with the values copied at START
+   * - START, then START
+     - the second gets ERROR
+   * - STATUS read in the cycle after START ends
+     - BUSY = 1, DONE = 0
+   * - START during a fabric reset's recovery while a job runs
+     - ERROR, and the flag follows the core's BUSY, which ``hresetn`` never
+       clears
+   * - START as ``rst_n`` falls
+     - OKAY if the core copied the request before its reset took effect (the
+       job then ends at the reset), else ERROR
+   * - tree and drain on one accumulator
+     - the tree wins, and the drain's beat comes a cycle later
+   * - packer, tree and dQ read-out on one ring
+     - packer, then tree, then read-out
 
 Tile ports
 ----------
@@ -289,14 +297,20 @@ What the tile guarantees
 Pin plan
 --------
 
-The stream pins occupy the middle of the south edge of ``abe_top``, from west to
-east: ``in_valid``, ``in_ready``; then for each byte lane ``b`` from 0 to 31,
-``in_data[8b+7:8b]`` followed by ``out_data[8b+7:8b]``, bits in ascending order;
-then ``out_valid``, ``out_ready``. This is the order of the neighbouring
-router's interleaved byte lanes.
+The stream pins occupy the middle of the south edge of ``abe_top``. From west
+to east they are:
+
+1. ``in_valid``, then ``in_ready``
+2. for each byte lane ``b`` from 0 to 31, ``in_data[8b+7:8b]`` followed by
+   ``out_data[8b+7:8b]``, bits in ascending order
+3. ``out_valid``, then ``out_ready``
+
+This is the order of the neighboring router's interleaved byte lanes. The pin
+layers and the width of the plan are derived in the Paros-ABE specification
+(Floorplan).
 
 AHB-Lite, ``clk``, ``hclk``, the resets, ``scan_en``, ``test_mode`` and the scan
 ports enter on the west edge.
 
 The tile's signal pins are on its south edge on M5: the broadcast in the
-middle, the return bus to one side and ``clk`` at the centre.
+middle, the return bus to one side and ``clk`` at the center.

@@ -7,10 +7,8 @@ It is hardened in ASAP7 as one macro with two levels: eight copies of the tile
 holds the key and value buffer, the spill rings, the tree adder, the dK and dV
 accumulators, the stream interfaces and the AHB-Lite registers.
 
-The ports, registers, stream framing and reset behaviour that are visible
-outside the engine are given in the interface specification (``interface.rst``).
-This document gives the function bit for bit, the pipeline, the sequencing and
-the physical plan.
+The ports, registers, stream framing and reset behavior that are seen outside
+the engine are given in the Paros-ABE interface specification.
 
 The size parameter ``LANES`` (1, 2 or 4) sets the dot lanes of each tile and
 the lanes of the tree adder. The design is built at ``LANES`` = 2, and every
@@ -303,3 +301,382 @@ two return beats, the earlier one in bits 127:0. A dQ slot uses eight words in
 the output beat layout. Slots are taken in order and freed when their last
 word has been read. Ring port priority is packer write, then tree read, then
 dQ read-out.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Key and value rows enter on the south edge
+and pass through the K/V buffer to the broadcast north to the tiles. The tiles'
+partials return south to the spill rings, and the tree adder below the rings
+feeds the accumulators and the output stream.
+
+Every size in this section is a planning estimate at ``LANES`` = 2, and the
+first synthesis and placement replace it with measured figures. The memory
+sizes are those of the platform's LEF views.
+
+================  =====  =============  ======================
+memory            count  size (µm)      use
+================  =====  =============  ======================
+fakeram_256x128   2      16.72 x 84.0   K and V buffer
+fakeram7_64x256   8      33.25 x 46.8   spill rings
+fakeram7_256x256  2      33.25 x 84.0   dK and dV accumulators
+================  =====  =============  ======================
+
+Every pin of these memories lies on its left edge on M4.
+
+Tile
+~~~~
+
+The tile is square, and its side is the square root of its synthesized cell
+area divided by 0.6, the starting utilization. Until the first synthesis the
+cell area is estimated as follows.
+
+=============================================  ==========
+cells                                          area (µm²)
+=============================================  ==========
+6,200 scan flops (SDFHx1, 0.3645 µm² each)     2,260
+21,800 other cells at about 0.095 µm² each     2,070
+all cells                                      4,330
+outline at 60% utilization                     7,220
+=============================================  ==========
+
+This gives a side of about 85 µm.
+
+The tile routes on M1 to M5. Its 431 signal pins lie on the south edge on M5,
+as the interface specification places them. Even at every second M5 track
+(0.096 µm) they take only about 41 µm of the edge. The tile's power grid is M1
+and M2 rails under vertical M5 straps, and the M5 straps are its power pins.
+
+Top
+~~~
+
+The top is 1.8 times as wide as it is high. The tile array and the two memory
+columns beside it set the width, and the height follows from the ratio. Every
+edge keeps a clearance of four rows (1.08 µm).
+
+========================================================  ============
+north band, from west to east                             width (µm)
+========================================================  ============
+edge clearance, west and east                             2.2
+K/V buffer column, two fakeram_256x128                    16.7
+channel of the K/V column                                 about 20
+tile array, four tiles of 85 µm and three 8 µm channels   364
+channel of the accumulator column                         about 20
+accumulator column, two fakeram7_256x256                  33.3
+die width                                                 about 456
+========================================================  ============
+
+========================================================  ============
+from north to south                                       height (µm)
+========================================================  ============
+tile array, two rows of 85 µm and one 8 µm channel        178
+ring row, fakeram7_64x256                                 46.8
+logic rows along the south edge                           about 26.6
+edge clearance, north and south                           2.2
+die height (456 / 1.8)                                    about 253.5
+========================================================  ============
+
+The die height is rounded up to whole rows and the width to whole sites. The
+two memory channels share out what is left of the width. If the logic rows
+would come out lower than 20 µm, the die grows at the same ratio.
+
+The tiles form a 4 x 2 array, all in R0, with channels of 8 µm between them
+(the limit is 10 µm). Tile ``t`` stands in row ``t / 4`` and column
+``t mod 4``, counted from the south-west. Each memory column is two memories
+stacked, 168 µm high, beside the 178 µm of the array and level with its south
+edge. The K/V buffer memories are mirrored (MY) so that their pins face east
+toward the array, and the accumulator memories are placed in R0 with their
+pins facing west. Each column faces the array across a channel of its own,
+which holds the flops at the memory pins.
+
+The channels between the tiles hold no cells. Row 1 has its pins facing the
+channel between the two rows, and the top reaches them over row 0 on M6 and
+M7, which the tiles leave free. Row 0 stands directly
+on the ring row, with its pins facing the rings and their channels.
+
+The ring row spans the core below the array, one ring in each eighth of the
+core width (about 56.8 µm). Each ring is placed in R0 at the east end of its
+eighth, which leaves a channel of about 23.5 µm on its west side. The channel
+faces the ring's pins and holds its write packer and read capture. The east
+edge of each ring has no pins and borders the next ring's channel, so no two
+pin edges face each other. On its 46.8 µm pin edge a ring has ``rd_out`` on
+every M4 track of the lowest 12.3 µm and ``wd_in`` on every track from 19.5 to
+31.8 µm, which brings 512 data wires into each channel at full M4 density.
+
+The two tiles of a column feed two neighboring rings below the array, the tile
+of row 0 the western one. The ring of tile ``t`` is therefore the one in eighth
+``2 * (t mod 4) + t / 4``, counted from the west.
+
+The logic rows along the south edge hold the tree adder and the sequencer, with
+the stream logic at the center below the stream pins.
+
+======  =====  =========================================================
+edge    pins   contents
+======  =====  =========================================================
+south   516    ``in_valid``, ``in_ready``, 32 byte lanes of ``in_data``
+               and ``out_data``, ``out_valid``, ``out_ready``
+west    231    AHB-Lite (113), ``hresetn``, ``hclk``, ``clk``,
+               ``rst_n``, ``scan_en``, ``test_mode``, 56 ``scan_in``
+               and 56 ``scan_out``
+north   0
+east    0
+======  =====  =========================================================
+
+The stream pins are placed on M5 at a pitch of eight tracks (0.384 µm), and the
+516 pins take about 198 µm in the middle of the 456 µm south edge. Their order
+is given in the interface specification (Pin plan). The west pins are placed on
+M4 at a pitch of four tracks (0.192 µm) from the south end. They take about
+44 µm and stay beside the logic rows and the ring row, below the array.
+
+=========  ==========  ==========================================
+level      signals     power
+=========  ==========  ==========================================
+abe_tile   M1 to M5    M1 and M2 rails, M5 straps
+abe_top    M1 to M7    M1 and M2 rails, M5 straps, M8 and M9 mesh
+=========  ==========  ==========================================
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+M8 and M9 carry only the top's power mesh, with horizontal straps on M8 and
+vertical straps on M9. Over the tiles the M8 straps have a pitch of 30 µm or
+less, and every crossing with a tile's M5 strap gets a stacked via down to M5.
+Over each memory, M5 straps take up its M4 rails and join the mesh in the same
+way. The top's own rows have M1 and M2 rails joined to the mesh through M5
+straps.
+
+An M8 pitch that divides the tile row pitch (85 + 8 = 93 µm), such as 23.25 µm,
+lands at the same points on every tile, so one tile IR run holds for all eight.
+
+The static IR drop limit of 2% per rail is split between the levels, because
+their drops add.
+
+=========  =====  ==============
+level      share  at 0.63 V (mV)
+=========  =====  ==============
+abe_tile   0.5%   3.15
+abe_top    1.5%   9.45
+total      2.0%   12.6
+=========  =====  ==============
+
+The tile's IR run is fed only at the points where the top's M8 straps land on
+its M5 straps, which counts the drop along a strap between landings in the
+tile. The top's run counts the drop from its power pins down to those landings.
+
+IR analysis takes the memories' power as follows, about 70 mA per rail at
+0.63 V in all.
+
+=================  =====  ==========  ==========
+memory             count  each (mW)   all (mW)
+=================  =====  ==========  ==========
+fakeram7_64x256    8      3           24
+fakeram_256x128    2      4           8
+fakeram7_256x256   2      6           12
+all memories       12                 44
+=================  =====  ==========  ==========
+
+Clocks and timing
+-----------------
+
+``clk`` enters on the west edge and drives one tree for the top's flops, the
+twelve memories and the eight tile clock pins. The tree reaches each tile's
+clock pin earlier than the top's registers by the tile's own insertion delay,
+so that the registers on the two sides of a tile boundary are clocked
+together. At the top, the clock reaches every port register within 58.8 ps (5%
+of the period) of their mean arrival.
+
+The memories' clock pins are clocked 20 to 40 ps early. This moves that much
+margin from setup to hold at the memory inputs, to avoid hold buffers on their
+address and data pins, and gives the read paths, which have about 800 ps of
+setup slack, the same amount more.
+
+``hclk`` also enters on the west edge and drives a small tree of its own for the
+AHB-Lite registers and the ``hclk`` side of the crossings. In shift mode both
+clocks have a period of 10 ns.
+
+=========================  =============================  ===========
+check                      corner                         uncertainty
+=========================  =============================  ===========
+setup, ``clk``             SS, 0.63 V, 100 C, 5% OCV      35 ps
+setup, ``hclk``            SS, 0.63 V, 100 C, 5% OCV      75 ps
+hold, both clocks          SS and FF                      8 ps
+=========================  =============================  ===========
+
+SLVT cells are held to 32% of the cells in each tile and in the top.
+
+Accumulate loops
+~~~~~~~~~~~~~~~~
+
+The two accumulate loops of a tile take one cycle each and cannot be split,
+because the order of summation is part of the numerics (Dot products). With the
+shift amounts computed a stage ahead, each loop holds one alignment shift of the
+40-bit ``A`` and one 40-bit add.
+
+=====================================================  ==========
+item                                                   time (ps)
+=====================================================  ==========
+period                                                 1176.4
+setup uncertainty                                      -35
+clock to output and setup of the loop flops            about -150
+5% OCV on the loop and on its own clock branches       about -60
+left for the shift and the add                         about 930
+=====================================================  ==========
+
+The flop figure is from the SS Liberty of SDFHx1 at a clock slew of 40 ps (about
+105 ps to the output and 40 ps of setup). The OCV figure is about 47 ps on the
+path itself and the rest on the clock. A planning estimate of about 1,180 ps for
+the loop in RVT cells does not fit. The loops are therefore designed first, at
+the gate level, built in LVT and SLVT cells and placed tightly. The report of
+these paths in all eight placed tile instances under the top's clock tree must
+show positive setup slack at SS.
+
+Other paths
+~~~~~~~~~~~
+
+Every other datapath is pipelined for the period, and every memory output is
+captured in a flop beside the macro. Because the tile's ports are flopped inside
+the tile (Tile ports, in the interface specification), a path across a tile
+boundary runs from a top flop to a tile flop. The broadcast and return paths
+cross up to about 300 µm and carry the same register depth for every tile. The
+tile's port budgets are set from the first top placement and kept in its
+sign-off configuration.
+
+The memories' Liberty models are typical only (0.7 V and 25 C, with a fixed
+218 ps from clock to read data), so every timing figure on a path to or from a
+memory is an estimate, at SS and at FF alike.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` and ``hclk`` are asynchronous. These signals cross between them:
+
+* ``rst_n``, synchronized in ``clk`` for the core and separately in ``hclk``
+  for CORE_IN_RESET
+* the START request, from ``hclk`` to ``clk``
+* SCALE, QBLOCKS and CHUNKS, qualified by the START synchronizer
+* the core's status word, which carries BUSY, DONE and the acknowledgement of
+  START, qualified by a change toggle
+
+The SDC bounds each direction to one core period (1176.4 ps, without clock
+latency) by a ``set_max_delay`` and drops its hold check by a
+``set_false_path -hold``. ``rst_n`` gets the same pair. The shift-mode SDC
+keeps the same pairs, because the SDFH flops keep their setup and hold arcs on
+D in shift.
+
+Clock gating and operand isolation
+----------------------------------
+
+Every group of eight or more flops with a common enable is clock gated through
+``abe_clock_gate``, one ICGx1_ASAP7_75t_R. Each word of the dQ register file has
+a gate of its own. The operand registers of every multiplier are gated while its
+phase is idle. Its inputs then hold still and its logic does not switch. This
+isolates the operands without adding gates to the multiplier's input path
+(Hardware Optimizations for Low-Power Processors, sections 5.1 and 5.3).
+
+The test enable of every gate is ``scan_en`` or ``test_mode``, which opens every
+gate while shifting and in test mode.
+
+Test
+----
+
+The design is full scan. After synthesis the project's own script replaces every
+flop by an SDFH scan flop, and the chains are stitched in placement order. No
+flop has an asynchronous reset.
+
+=========  ======  ====================  ====================
+level      chains  flops per chain       capacity at 1,600
+=========  ======  ====================  ====================
+abe_tile   6       about 1,050           9,600 flops
+abe_top    8       at most 1,600         12,800 flops
+=========  ======  ====================  ====================
+
+The tile's flop count of about 6,200 is a planning estimate. At ``LANES`` = 4,
+about 7,100 flops still give only about 1,190 a chain. The chain ports are
+listed in the interface specification (Top ports). Two rules apply to every
+chain:
+
+* No chain mixes ``clk`` and ``hclk`` flops. Chain 55 holds the ``hclk``
+  flops, and every other chain holds ``clk`` flops.
+* No chain ends on the first stage of a synchronizer, so a first stage that can
+  go metastable in a capture cycle always passes through another flop before it
+  reaches a scan output.
+
+In shift mode, ``scan_en`` and ``test_mode`` are 1, both clocks run at 10 ns and
+every port has half the period as its budget. ``test_mode`` holds every memory
+disabled, which keeps shifting from writing a memory, and holds the clock gates
+open (Top ports, in the interface specification).
+
+Verification
+------------
+
+The specification and the reference model come before the RTL. The Python model
+in ``model/`` is the reference for every result of this specification, bit for
+bit. It writes the test cases into
+``tests/cases/``: the register settings, the input stream and the expected
+output stream of each job. Files taken from elsewhere go in ``tests/fixtures/``.
+
+The self-checking top-level testbench in ``tb/`` is written from the two
+specifications, independently of the RTL. It drives both streams and the
+AHB-Lite port, compares every output beat and register read with the case, bit
+for bit, and tests each tile where it stands. It has at most twelve runs, which
+take under 40 seconds in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - content
+   * - ``+test=smoke``
+     - a short job, with its own LSE and D in every row
+   * - ``+test=workload``
+     - a sustained job of two or more chunks with the input always valid and
+       the output always ready. It prints ``FIGURE block_cycles N`` (mean) and
+       ``FIGURE block_cycles_max N``, judged by the throughput goal of the
+       interface specification, and gives the activity for power.
+   * - ``+test=stalls`` (``+seed=1`` and ``+seed=2``)
+     - seeded random stalls on both streams
+   * - ``+test=special``
+     - NaN, infinities, zeros, flushed subnormals, a -0 product on the first
+       key and overflowing partials
+   * - ``+test=backpressure``
+     - long ``out_ready`` stalls at block ends and across a chunk end, among
+       them one of 2,000 cycles late in a drain
+   * - ``+test=core_reset``
+     - ``rst_n`` alone in mid-traffic, an access in the first cycle after it
+       ends, and a full job after it
+   * - ``+test=fabric_reset``
+     - ``hresetn`` alone during a job, a write and a read in the first
+       ``hclk`` cycle after it, and START while the job runs
+   * - ``+test=ahb``
+     - every ERROR case, START followed by each configuration write and by
+       START, counts at zero, and STATUS read in every cycle across START and
+       a job's end
+   * - ``+test=core_stopped``
+     - START as ``rst_n`` falls and while it is low with ``clk`` stopped
+   * - ``+test=chunks`` (``+seed=3``)
+     - a job of several chunks and blocks with seeded stalls
+
+``signoff`` judges each level by its configuration, ``signoff/abe_tile.toml``
+and ``signoff/abe_top.toml``, which include the locked limits
+``signoff/abe_tile.limits.toml`` and ``signoff/abe_top.limits.toml``. The tile
+has no testbench of its own, and its power comes from the top's workload run.
+The project's own scripts cover what ``signoff`` does not measure:
+
+* a scan shift simulation through every chain
+* a four-state simulation (Icarus) in which no control output is unknown after
+  reset
+* flat timing across the hierarchy, with the report of the accumulate loops in
+  all eight placed tile instances
+* a floorplan check of the placed design and the flow's settings (utilization,
+  keep-outs, channel widths, pin edges, macro orientation, scan chains and
+  their lengths, routing layers)
+* the SLVT count of each level
+
+CI runs on every landing. It runs ``signoff run --only lock,design,bench``,
+with mutants once the testbench passes and coverage from RTL freeze, then the
+flow through global placement, ``signoff run --early`` on each level, the
+floorplan check, and elaboration at ``LANES`` 1, 2 and 4. ``make signoff``
+rebuilds every level from a clean checkout to GDS and runs ``signoff`` and the
+scripts above. It runs outside CI. Each target not yet met is listed in
+``signoff/pending`` with its figure.
