@@ -37,7 +37,14 @@ is accepted.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``in_ready`` and ``out_valid`` are low while the core is in reset, and a START
-write while the core is in reset gets an ERROR response.
+write while the core is in reset gets an ERROR response. Between jobs
+``in_ready`` and ``out_valid`` are low as well, and ``hrdata`` is zero outside
+a read data phase.
+
+A fabric reset during a START data phase abandons the transfer. The request to
+the core falls with it, and the core may or may not have taken it, so software
+reads STATUS after the reset to learn whether a job runs. Both resets together
+act as each alone.
 
 Top ports
 ---------

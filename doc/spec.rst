@@ -147,6 +147,10 @@ P16, dS16   ``bf16(P)``, ``bf16(dS)``
 SCALE is applied inside ``P`` only. The softmax scale is not applied to ``dQ``
 or ``dK``, which leave the engine unscaled.
 
+LSE is the base-2 log-sum-exp of the forward pass,
+``LSE = log2(sum over keys of 2^(SCALE * S))``, so that ``P = 2^(SCALE * S - LSE)``.
+A softmax in the natural base folds ``log2(e)`` into both SCALE and LSE.
+
 exp2
 ~~~~
 
@@ -157,7 +161,9 @@ exp2
 
 * NaN gives NaN, +inf gives +inf and -inf gives +0.
 * ``x >= 128`` gives +inf, and ``x <= -128`` gives +0.
-* Otherwise ``F = floor(x * 2^23)`` (exact, since ``|x| < 2^8``),
+* Otherwise ``F = floor(x * 2^23)``, the floor of the exact product, so that a
+  tiny negative ``x`` such as ``-2^-30`` gives ``F = -1`` and a result just
+  below 1.0,
   ``n = F >> 23`` (arithmetic), ``f = F mod 2^23``, ``i = f >> 17`` and
   ``r = f mod 2^17``.
 * ``m = T[i] + (((T[i+1] - T[i]) * r) >> 17)``, which lies in

@@ -1,0 +1,360 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import pathlib
+import random
+import sys
+from collections import Counter
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+from abe_model import DIM, KEYS, ROWS, Block, Chunk, Job, input_beats, run_job, unpack
+from abe_numerics import (
+    add32,
+    bf16,
+    bf16_from_float,
+    bf16_is_zero,
+    dot_accumulate,
+    float_from_bf16,
+    float_from_fp32,
+    fp32_from_float,
+    fp32_is_inf,
+    fp32_is_nan,
+    mul32,
+    mulbf,
+    sub32,
+    tail,
+)
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+
+SCALE_EIGHTH = fp32_from_float(0.125)
+
+# log2(e) / 8, so that mul32(SCALE, S) rounds
+SCALE_LOG2E = fp32_from_float(math.log2(math.e) / 8)
+
+
+# inputs
+
+def normal_bf16(rng, sigma=1.0):
+    return bf16_from_float(rng.gauss(0.0, 1.0) * sigma)
+
+
+def normal_vector(rng, sigma=1.0):
+    return [normal_bf16(rng, sigma) for _ in range(DIM)]
+
+
+def value(bits):
+    return 0.0 if bf16_is_zero(bits) else float_from_bf16(bits)
+
+
+def forward(q, do, chunk_k, chunk_v, scale):
+    """LSE and D of one row from the forward softmax in base 2, in float64."""
+    scale_value = float_from_fp32(scale)
+    scores = [scale_value * math.fsum(value(a) * value(b) for a, b in zip(q, k)) for k in chunk_k]
+    top = max(scores)
+    weights = [2.0 ** (s - top) for s in scores]
+    total = math.fsum(weights)
+    lse = top + math.log2(total)
+    p = [w / total for w in weights]
+    out = [math.fsum(p[j] * value(chunk_v[j][e]) for j in range(KEYS)) for e in range(DIM)]
+    d = math.fsum(value(do[e]) * out[e] for e in range(DIM))
+    return fp32_from_float(lse), fp32_from_float(d)
+
+
+def realistic_job(seed, chunks, qblocks, scale=SCALE_EIGHTH):
+    rng = random.Random(seed)
+    job = Job(scale=scale, chunks=[])
+    for _ in range(chunks):
+        k = [normal_vector(rng) for _ in range(KEYS)]
+        v = [normal_vector(rng) for _ in range(KEYS)]
+        blocks = []
+        for _ in range(qblocks):
+            q = [normal_vector(rng) for _ in range(ROWS)]
+            do = [normal_vector(rng) for _ in range(ROWS)]
+            pairs = [forward(q[r], do[r], k, v, scale) for r in range(ROWS)]
+            blocks.append(Block(q=q, do=do, lse=[p[0] for p in pairs], d=[p[1] for p in pairs]))
+        job.chunks.append(Chunk(k=k, v=v, blocks=blocks))
+    return job
+
+
+# special values
+
+# Each row carries its own special values, and some columns and keys are set
+# aside so that infinities and huge values stay in their own rows, columns or
+# keys. A NaN input reaches dS on every key of its row and so every dK output.
+
+SIGNED_ZERO = (0x0000, 0x8000)
+EDGE_KEYS = {28: 0x3FC0, 29: 0x3FC1, 30: 0x3FBF, 31: 0xBFC0}
+ONE = 0x3F80
+MINUS_ONE = 0xBF80
+
+
+def huge_bf16(rng):
+    return (rng.getrandbits(1) << 15) | (0xFC << 7) | rng.getrandbits(7)
+
+
+def special_chunk_kv(rng):
+    k = [normal_vector(rng) for _ in range(KEYS)]
+    v = [normal_vector(rng) for _ in range(KEYS)]
+    for j in range(KEYS):
+        zero = SIGNED_ZERO[j & 1]
+
+        # free q columns
+        k[j][50] = zero
+        k[j][51] = zero
+        k[j][54] = zero
+        k[j][55] = EDGE_KEYS.get(j, zero)
+        k[j][58] = zero
+        k[j][60] = 0x8000
+        k[j][61] = 0x8000
+        k[j][62] = 0x0000
+        k[j][63] = 0x0000
+
+        # q[59] = -inf gives S = -inf while this column stays positive
+        k[j][59] &= 0x7FFF
+        if bf16_is_zero(k[j][59]):
+            k[j][59] = ONE
+
+        # huge columns, reached only by the subnormal row
+        k[j][53] = huge_bf16(rng)
+        v[j][52] = huge_bf16(rng)
+
+        # free dO columns
+        v[j][48] = zero
+        v[j][49] = zero
+        v[j][56] = 0x0000
+        v[j][57] = 0x8000
+
+    # subnormal keys
+    for j, pattern in zip((3, 4, 5), (0x0040, 0x807F, 0x0001)):
+        k[j][50] = pattern
+        v[j][49] = pattern ^ 0x8000
+        k[j][j] = pattern
+        v[j][j + 8] = pattern
+
+    # zero keys, with k[59] kept positive and the -0 and +0 columns kept
+    for e in range(DIM):
+        if e not in (53, 59) and e < 60:
+            k[20][e] = SIGNED_ZERO[e & 1]
+        if e != 52:
+            v[21][e] = 0x8000
+
+    # infinity in k and a zero under q[59] = -inf
+    k[26][58] = 0x7F80
+    k[27][59] = 0x0000
+    return k, v
+
+
+def realistic_row(rng, sigma=1.0):
+    q = normal_vector(rng, sigma)
+    do = normal_vector(rng)
+    q[53] = 0x0000
+    q[58] = normal_bf16(rng) | 0x8000
+    if bf16_is_zero(q[58]):
+        q[58] = MINUS_ONE
+    q[50] = SIGNED_ZERO[rng.getrandbits(1)]
+    for e in (48, 52, 56, 57):
+        do[e] = SIGNED_ZERO[e & 1]
+    return q, do
+
+
+def flat_row(rng, do_sigma=1.0):
+    # q is zero apart from q[58], so S = +0 and x = -LSE on every key but 26
+    q = [SIGNED_ZERO[e & 1] for e in range(DIM)]
+    q[58] = MINUS_ONE
+    do = normal_vector(rng, do_sigma)
+    for e in (48, 52, 56, 57):
+        do[e] = SIGNED_ZERO[e & 1]
+    return q, do
+
+
+def negative_zero_pair(q, do, k, v, lse, d, scale):
+    """k[30][54] and k[31][54] for which this row's dQ[54] flushes to -0 on key 31."""
+    ds = []
+    for j in (30, 31):
+        s = dot_accumulate(q, k[j])
+        ds.append(tail(s, dot_accumulate(do, v[j]), lse, d, scale).ds16)
+
+    # any pair of normal products whose sum lies in (-2^-126, 0) will do
+    first_key = bf16(fp32_from_float(1.5 * 2.0 ** -126 / float_from_bf16(ds[0])))
+    first = mulbf(ds[0], first_key)
+    guess = bf16(fp32_from_float(-2.0 * 2.0 ** -126 / float_from_bf16(ds[1])))
+    for second_key in sorted(range(guess - 16, guess + 17), key=lambda x: abs(x - guess)):
+        second = mulbf(ds[1], second_key)
+        if (second >> 23) & 0xFF and add32(first, second) == 0x80000000:
+            break
+    else:
+        raise ValueError("no key pair flushes dQ[54] to -0")
+    return first_key, second_key
+
+
+def special_job(seed):
+    rng = random.Random(seed)
+    scale = SCALE_LOG2E
+    k, v = special_chunk_kv(rng)
+    one = fp32_from_float(1.0)
+
+    # block 0
+    rows = []
+
+    q, do = realistic_row(rng)
+    rows.append((q, do) + forward(q, do, k, v, scale))
+
+    # P = 1, dV[56] cancels to +0 and dV[57] overflows in the tree
+    q, do = flat_row(rng)
+    do[56], do[57] = 0x3FC0, 0x7F40
+    rows.append((q, do, 0x00000000, one))
+
+    q, do = flat_row(rng)
+    do[56], do[57] = 0xBFC0, 0x7F40
+    rows.append((q, do, 0x00000000, dot_accumulate(do, v[0])))
+
+    # dS near 2^95 on every key, and q[51] = 2^100 overflows the dK partial
+    q, do = flat_row(rng)
+    q[51] = 0x7180
+    rows.append((q, do, fp32_from_float(5.0), 0xF1800000))
+
+    # dS near -2^-113 on every key, and flushed partials
+    q, do = flat_row(rng, 2.0 ** -120)
+    q[51] = 0x2780
+    rows.append((q, do, fp32_from_float(3.0), 0x08800000))
+    k[30][54], k[31][54] = negative_zero_pair(q, do, k, v, fp32_from_float(3.0), 0x08800000, scale)
+
+    # zero row, where D equals dP on every key
+    q = [SIGNED_ZERO[e & 1] for e in range(DIM)]
+    q[58] = MINUS_ONE
+    do = [SIGNED_ZERO[(e >> 1) & 1] for e in range(DIM)]
+    do[3] = 0x0001
+    rows.append((q, do, one, 0x00000000))
+
+    # subnormal row, whose flushed inputs meet huge values
+    q, do = realistic_row(rng)
+    q[50], q[53], q[10], q[20] = 0x7E80, 0x0023, 0x0011, 0x8070
+    do[49], do[52], do[30] = 0x7E80, 0x8041, 0x0002
+    rows.append((q, do) + forward(q, do, k, v, scale))
+
+    q, do = realistic_row(rng, 3.0)
+    rows.append((q, do) + forward(q, do, k, v, scale))
+    blocks = [rows]
+
+    # block 1: exp2 edges, x = target exactly on key 28
+    rows = []
+    for target, d in ((0x43000000, 0xC0800000), (0xC3000000, 0), (0xC2FC0000, 0), (0x00000000, 0)):
+        q = [SIGNED_ZERO[e & 1] for e in range(DIM)]
+        q[55] = ONE
+        q[58] = MINUS_ONE
+        do = normal_vector(rng, 2.0 ** -30)
+        for e in (48, 52, 56, 57):
+            do[e] = 0x0000
+        if target == 0x43000000:
+            do[48] = 0x4080
+        scaled = mul32(scale, dot_accumulate(q, k[28]))
+        lse = sub32(scaled, target)
+        assert sub32(scaled, lse) == target
+        rows.append((q, do, lse, d))
+
+    # x near +-2^18 on the edge keys
+    q = [SIGNED_ZERO[e & 1] for e in range(DIM)]
+    q[55] = 0x4980
+    q[58] = MINUS_ONE
+    do = normal_vector(rng, 2.0 ** -30)
+    for e in (48, 52, 56, 57):
+        do[e] = 0x0000
+    rows.append((q, do, 0x00000000, 0x00000000))
+
+    # D equals dP on the last key
+    q, do = realistic_row(rng)
+    lse, _ = forward(q, do, k, v, scale)
+    rows.append((q, do, lse, dot_accumulate(do, v[31])))
+
+    # infinite q and NaN inputs
+    q, do = realistic_row(rng)
+    q[59] = 0xFF80
+    do[0] = 0xFFC1
+    rows.append((q, do, 0x00000000, 0x7FA00001))
+
+    # subnormal LSE and D
+    q, do = realistic_row(rng)
+    rows.append((q, do, 0x00000005, 0x80000003))
+    blocks.append(rows)
+
+    chunk = Chunk(k=k, v=v, blocks=[])
+    for rows in blocks:
+        chunk.blocks.append(Block(q=[r[0] for r in rows], do=[r[1] for r in rows],
+                                  lse=[r[2] for r in rows], d=[r[3] for r in rows]))
+    return Job(scale=scale, chunks=[chunk])
+
+
+CASES = {
+    "smoke": lambda: realistic_job(seed=1101, chunks=1, qblocks=1),
+    "workload": lambda: realistic_job(seed=2202, chunks=2, qblocks=2),
+    "stalls": lambda: realistic_job(seed=3303, chunks=2, qblocks=1),
+    "special": lambda: special_job(seed=4404),
+    "reset_tail": lambda: realistic_job(seed=5505, chunks=1, qblocks=1),
+    "chunks": lambda: realistic_job(seed=6606, chunks=3, qblocks=1),
+}
+
+
+# output
+
+def hex_lines(words, digits):
+    return "".join(f"{w:0{digits}x}\n" for w in words)
+
+
+def classify(bits):
+    if fp32_is_nan(bits):
+        return "NaN"
+    if fp32_is_inf(bits):
+        return "-inf" if bits >> 31 else "+inf"
+    if bits == 0x80000000:
+        return "-0"
+    if bits == 0:
+        return "+0"
+    return "finite"
+
+
+def output_kinds(job, beats):
+    kinds = {"dQ": Counter(), "dK": Counter(), "dV": Counter()}
+    index = 0
+    for _ in job.chunks:
+        for _ in range(job.qblocks * 64):
+            kinds["dQ"].update(classify(x) for x in unpack(beats[index], 32, 8))
+            index += 1
+        for _ in range(KEYS):
+            for name in ("dK", "dV"):
+                for _ in range(8):
+                    kinds[name].update(classify(x) for x in unpack(beats[index], 32, 8))
+                    index += 1
+    return kinds
+
+
+def write_case(name, job, directory):
+    beats_in = input_beats(job)
+    result = run_job(job)
+    folder = directory / name
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "cfg.hex").write_text(hex_lines([job.scale, job.qblocks, len(job.chunks)], 8))
+    (folder / "in.hex").write_text(hex_lines(beats_in, 64))
+    (folder / "out.hex").write_text(hex_lines(result.output, 64))
+
+    print(f"{name}: {len(beats_in)} beats in, {len(result.output)} beats out")
+    for kind, counts in output_kinds(job, result.output).items():
+        fields = ", ".join(f"{label} {counts[label]}" for label in ("finite", "+0", "-0", "+inf", "-inf", "NaN"))
+        print(f"  {kind}: {fields}")
+    if name == "special":
+        for event, count in sorted(result.events.items()):
+            print(f"  {event}: {count}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    args = parser.parse_args()
+    for name in args.cases:
+        write_case(name, CASES[name](), args.out)
+
+
+if __name__ == "__main__":
+    main()
