@@ -41,10 +41,11 @@ write while the core is in reset gets an ERROR response. Between jobs
 ``in_ready`` and ``out_valid`` are low as well, and ``hrdata`` is zero outside
 a read data phase.
 
-A fabric reset during a START data phase abandons the transfer. The request to
-the core falls with it, and the core may or may not have taken it, so software
-reads STATUS after the reset to learn whether a job runs. Both resets together
-act as each alone.
+A fabric reset during a START data phase abandons the bus transfer but keeps
+the request to the core, so the job runs with the values copied at the START,
+and STATUS reads BUSY = 1 until it ends. Both resets together act as each
+alone. A core reset must last at least three periods of each clock, with
+``clk`` running, so that both domains see it.
 
 Top ports
 ---------
@@ -142,7 +143,8 @@ Registers
 ---------
 
 32-bit registers on AHB-Lite, word accesses only. Addresses are offsets from
-the engine's base. ``haddr[31:5]`` is not decoded.
+the engine's base. ``haddr[31:5]`` is not decoded, and ``haddr[1:0]`` is
+ignored on a word access.
 
 ======  ===========  ======  ============  =====================================
 offset  name         access  reset         fields
@@ -172,7 +174,10 @@ STATUS.BUSY is the flag. STATUS.DONE is 1 once a job has finished, until the
 next START, and reads 0 while the flag is set. STATUS crosses from the core as
 one word, so BUSY and DONE are never read torn.
 
-A CTRL write with bit 0 clear does nothing and ends with OKAY.
+A CTRL write with bit 0 clear does nothing and ends with OKAY. Every CTRL
+write takes one wait state, in which bit 0 of ``hwdata`` is examined, before
+its response (OKAY, the START wait, or ERROR). Reads and other writes have no
+wait states.
 
 ERROR responses
 ~~~~~~~~~~~~~~~
@@ -205,8 +210,9 @@ Requests that meet
      - ERROR, and the flag follows the core's BUSY, which ``hresetn`` never
        clears
    * - START as ``rst_n`` falls
-     - OKAY if the core copied the request before its reset took effect (the
-       job then ends at the reset), else ERROR
+     - OKAY if the core's acknowledgement reaches the fabric before
+       CORE_IN_RESET does, else ERROR. The reset ends any job that the START
+       began.
    * - tree and drain on one accumulator
      - the tree wins, and the drain's beat comes a cycle later
    * - packer, tree and dQ read-out on one ring
