@@ -79,12 +79,13 @@ port              dir   width  clock     description
 ``out_ready``     in    1      clk       output stream ready
 ``scan_en``       in    1                scan shift enable, 0 in function
 ``test_mode``     in    1                test mode, 0 in function
-``scan_in``       in    56               scan chain inputs
-``scan_out``      out   56               scan chain outputs
+``scan_in``       in    60               scan chain inputs
+``scan_out``      out   60               scan chain outputs
 ================  ====  =====  ========  ===================================
 
 Scan chains 0 to 47 belong to the tiles, six to a tile, with tile ``t`` on
-chains ``6t`` to ``6t + 5``. Chains 48 to 55 are the top's own. In the RTL,
+chains ``6t`` to ``6t + 5``. Chains 48 to 59 are the top's own, and chain 59
+holds the ``hclk`` flops. In the RTL,
 ``scan_out`` is driven low and ``scan_en`` reaches only the clock gates. The
 chains are stitched after synthesis.
 
@@ -281,7 +282,9 @@ Rules that the top keeps
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 * A key's dot cycles come on consecutive beats, in index order, and so do its
-  update cycles and a block's staging cycles.
+  update cycles and a block's staging cycles. At ``LANES`` = 4 the update
+  phases fill the cadence, so a freeze can split a key's dot cycles. The tile
+  holds its accumulators between dot cycles for that reason, at every size.
 * The first update cycle of key ``j`` comes at least ``TAIL_GAP`` = 24 beats
   after its last dot cycle, and before the last dot cycle of key ``j + 1``.
 * A block's staging cycles come after its last update cycle, and before the

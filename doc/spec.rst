@@ -593,15 +593,18 @@ flop has an asynchronous reset.
 level      chains  flops per chain       capacity at 1,600
 =========  ======  ====================  ====================
 abe_tile   6       about 1,050           9,600 flops
-abe_top    8       at most 1,600         12,800 flops
+abe_top    12      about 1,330           19,200 flops
 =========  ======  ====================  ====================
 
 The tile's flop count of about 6,200 is a planning estimate. At ``LANES`` = 4,
-about 7,100 flops still give only about 1,190 a chain. The chain ports are
+about 7,100 flops still give only about 1,190 a chain. The top's own chains
+were set at twelve once its first generic synthesis counted about 14,540
+``clk`` flops and 151 ``hclk`` flops (the rings alone hold about 7,400), since
+eight chains of 1,600 could not hold them. The chain ports are
 listed in the interface specification (Top ports). Two rules apply to every
 chain:
 
-* No chain mixes ``clk`` and ``hclk`` flops. Chain 55 holds the ``hclk``
+* No chain mixes ``clk`` and ``hclk`` flops. Chain 59 holds the ``hclk``
   flops, and every other chain holds ``clk`` flops.
 * No chain ends on the first stage of a synchronizer, so a first stage that can
   go metastable in a capture cycle always passes through another flop before it

@@ -1,4 +1,11 @@
+`ifndef ABE_LANES
+`define ABE_LANES 2
+`endif
+
 package abe_pkg;
+
+  // dot lanes and tree lanes of each key, 1, 2 or 4
+  localparam int LANES = `ABE_LANES;
 
   // broadcast beat kinds
   localparam logic [1:0] KIND_COMPUTE = 2'd0;
@@ -16,7 +23,7 @@ package abe_pkg;
   localparam int TILE_CHAINS = 6;
 
   // top scan chains, the tiles' first
-  localparam int TOP_OWN_CHAINS = 8;
+  localparam int TOP_OWN_CHAINS = 12;
   localparam int SCAN_CHAINS = 8 * TILE_CHAINS + TOP_OWN_CHAINS;
 
   localparam logic [31:0] ENGINE_ID = 32'h41424501;

@@ -1,0 +1,46 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+BUILD := build
+NUM_CORES ?= 4
+export NUM_CORES
+
+.PHONY: all rom cases model-test lint bench ci ci-function ci-flow ci-early signoff clean
+
+all: lint bench
+
+# generated sources
+rom:
+	$(PYTHON) model/gen_exp2_rom.py
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+model-test:
+	$(PYTHON) -m pytest -q model/test_numerics.py
+
+# elaboration at every size
+lint:
+	scripts/lint.sh
+
+bench:
+	scripts/run_bench.sh
+
+include flow/tile.mk
+include flow/top.mk
+
+# the checks that run on every landing
+ci: model-test lint ci-function ci-flow ci-early
+
+ci-function:
+	signoff lock
+	signoff run signoff/abe_tile.toml --only lock,design,bench
+	signoff run signoff/abe_top.toml --only lock,design,bench
+
+ci-flow: tile-ci
+
+ci-early: tile-ci
+	signoff run signoff/abe_tile.toml --early $(BUILD)/abe_tile/3_place_global.odb
+	signoff run signoff/abe_top.toml --early $(BUILD)/abe_top/synth/abe_top.v
+
+clean:
+	rm -rf $(BUILD)/*
