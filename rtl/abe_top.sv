@@ -290,9 +290,7 @@ module abe_top #(
   logic [RT_WIDTH-1:0] rt_data [8];
 
   for (genvar t = 0; t < 8; t++) begin : g_tile
-    abe_tile #(
-        .LANES(LANES)
-    ) u_tile (
+    abe_tile u_tile (
         .clk           (clk),
         .rst           (rst),
         .scan_en       (scan_en),

@@ -1,0 +1,38 @@
+include = "signoff/abe_tile.limits.toml"
+design = "designs/abe_tile.json"
+
+[files]
+synth = "build/abe_tile/synth.v"
+odb = "build/abe_tile/6_final.odb"
+gds = "build/abe_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/abe_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/abe_tile.shift.sdc"]
+
+# port budgets of the tile, from the first top placement
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by placement"
