@@ -138,7 +138,10 @@ Throughput
 
 With the input always valid and the output always ready, consecutive blocks'
 row loads start at most 2,150 cycles apart on average over a job of two or more
-chunks.
+chunks. The input buffer takes the first beats of a row load early, so the
+interval is measured at the ports between the transfers of consecutive blocks'
+last row-load beats. A row load then lasts exactly 66 cycles, so this equals
+the interval between starts.
 
 Registers
 ---------
