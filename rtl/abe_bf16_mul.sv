@@ -23,31 +23,22 @@ module abe_bf16_mul (
   assign sign = a[15] ^ b[15];
 
   // special results
-  logic        special;
-  logic [31:0] special_result;
+  logic special;
+  logic special_nan;
 
   assign special = a_nan | b_nan | a_infinite | b_infinite | a_zero | b_zero;
-
-  always_comb begin
-    if (a_nan | b_nan | (a_infinite & b_zero) | (a_zero & b_infinite)) begin
-      special_result = 32'h7fc0_0000;
-    end else if (a_infinite | b_infinite) begin
-      special_result = {sign, 8'hff, 23'h0};
-    end else begin
-      special_result = {sign, 31'h0};
-    end
-  end
+  assign special_nan = a_nan | b_nan | (a_infinite & b_zero) | (a_zero & b_infinite);
 
   // stage 1 registers
   logic        special_1;
-  logic [31:0] special_result_1;
+  logic [1:0]  special_class_1;
   logic        sign_1;
   logic [8:0]  exponent_1;
   logic [15:0] significand_1;
 
   always_ff @(posedge clk) begin
     special_1 <= special;
-    special_result_1 <= special_result;
+    special_class_1 <= {special_nan, a_infinite | b_infinite};
     sign_1 <= sign;
     exponent_1 <= {1'b0, a[14:7]} + {1'b0, b[14:7]};
     significand_1 <= {1'b1, a[6:0]} * {1'b1, b[6:0]};
@@ -62,8 +53,10 @@ module abe_bf16_mul (
   assign fraction = significand_1[15] ? {significand_1[14:0], 8'h0} : {significand_1[13:0], 9'h0};
 
   always_comb begin
-    if (special_1) begin
-      result = special_result_1;
+    if (special_1 & special_class_1[1]) begin
+      result = 32'h7fc0_0000;
+    end else if (special_1) begin
+      result = {sign_1, {8{special_class_1[0]}}, 23'h0};
     end else if (exponent >= 11'sd255) begin
       result = {sign_1, 8'hff, 23'h0};
     end else if (exponent <= 11'sd0) begin

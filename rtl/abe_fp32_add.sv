@@ -20,27 +20,16 @@ module abe_fp32_add (
   assign a_zero = ~(|a[30:23]);
   assign b_zero = ~(|b[30:23]);
 
-  // special results
-  logic        special;
-  logic [31:0] special_result;
+  // special results, a single zero goes through the sum as a zero significand
+  logic special;
+  logic special_nan;
+  logic special_infinite;
+  logic special_sign;
 
-  assign special = a_nan | b_nan | a_infinite | b_infinite | a_zero | b_zero;
-
-  always_comb begin
-    if (a_nan | b_nan | (a_infinite & b_infinite & (a[31] ^ b[31]))) begin
-      special_result = 32'h7fc0_0000;
-    end else if (a_infinite) begin
-      special_result = {a[31], 8'hff, 23'h0};
-    end else if (b_infinite) begin
-      special_result = {b[31], 8'hff, 23'h0};
-    end else if (a_zero & b_zero) begin
-      special_result = {a[31] & b[31], 31'h0};
-    end else if (a_zero) begin
-      special_result = b;
-    end else begin
-      special_result = a;
-    end
-  end
+  assign special = a_nan | b_nan | a_infinite | b_infinite | (a_zero & b_zero);
+  assign special_nan = a_nan | b_nan | (a_infinite & b_infinite & (a[31] ^ b[31]));
+  assign special_infinite = a_infinite | b_infinite;
+  assign special_sign = a_infinite ? a[31] : (b_infinite ? b[31] : (a[31] & b[31]));
 
   // order by magnitude
   logic       a_larger;
@@ -54,10 +43,12 @@ module abe_fp32_add (
   assign difference = a_larger ? a_minus_b : b_minus_a;
 
   logic [31:0] larger;
-  logic [22:0] smaller_fraction;
+  logic        smaller_zero;
+  logic [23:0] smaller_significand;
 
   assign larger = a_larger ? a : b;
-  assign smaller_fraction = a_larger ? b[22:0] : a[22:0];
+  assign smaller_zero = a_larger ? b_zero : a_zero;
+  assign smaller_significand = smaller_zero ? 24'h0 : {1'b1, (a_larger ? b[22:0] : a[22:0])};
 
   // align the smaller operand with three extra bits, the last one sticky
   logic [4:0]  shift;
@@ -65,12 +56,12 @@ module abe_fp32_add (
   logic [26:0] aligned;
 
   assign shift = (|difference[7:5]) ? 5'd31 : difference[4:0];
-  assign shifted = {1'b1, smaller_fraction, 3'b000, 31'h0} >> shift;
+  assign shifted = {smaller_significand, 3'b000, 31'h0} >> shift;
   assign aligned = {shifted[57:32], shifted[31] | (|shifted[30:0])};
 
   // stage 1 registers
   logic        special_1;
-  logic [31:0] special_result_1;
+  logic [2:0]  special_class_1;
   logic        sign_1;
   logic        subtract_1;
   logic [7:0]  exponent_1;
@@ -79,7 +70,7 @@ module abe_fp32_add (
 
   always_ff @(posedge clk) begin
     special_1 <= special;
-    special_result_1 <= special_result;
+    special_class_1 <= {special_nan, special_infinite, special_sign};
     sign_1 <= larger[31];
     subtract_1 <= a[31] ^ b[31];
     exponent_1 <= larger[30:23];
@@ -100,7 +91,7 @@ module abe_fp32_add (
 
   // stage 2 registers
   logic        special_2;
-  logic [31:0] special_result_2;
+  logic [2:0]  special_class_2;
   logic        sign_2;
   logic [7:0]  exponent_2;
   logic [27:0] total_2;
@@ -108,7 +99,7 @@ module abe_fp32_add (
 
   always_ff @(posedge clk) begin
     special_2 <= special_1;
-    special_result_2 <= special_result_1;
+    special_class_2 <= special_class_1;
     sign_2 <= sign_1;
     exponent_2 <= exponent_1;
     total_2 <= total;
@@ -133,7 +124,13 @@ module abe_fp32_add (
 
   // stage 3 register
   always_ff @(posedge clk) begin
-    sum <= special_2 ? special_result_2 : rounded;
+    if (!special_2) begin
+      sum <= rounded;
+    end else if (special_class_2[2]) begin
+      sum <= 32'h7fc0_0000;
+    end else begin
+      sum <= {special_class_2[0], {8{special_class_2[1]}}, 23'h0};
+    end
   end
 
 endmodule

@@ -23,24 +23,15 @@ module abe_fp32_mul (
   assign sign = a[31] ^ b[31];
 
   // special results
-  logic        special;
-  logic [31:0] special_result;
+  logic special;
+  logic special_nan;
 
   assign special = a_nan | b_nan | a_infinite | b_infinite | a_zero | b_zero;
-
-  always_comb begin
-    if (a_nan | b_nan | (a_infinite & b_zero) | (a_zero & b_infinite)) begin
-      special_result = 32'h7fc0_0000;
-    end else if (a_infinite | b_infinite) begin
-      special_result = {sign, 8'hff, 23'h0};
-    end else begin
-      special_result = {sign, 31'h0};
-    end
-  end
+  assign special_nan = a_nan | b_nan | (a_infinite & b_zero) | (a_zero & b_infinite);
 
   // stage 1, two half products
   logic        special_1;
-  logic [31:0] special_result_1;
+  logic [1:0]  special_class_1;
   logic        sign_1;
   logic [9:0]  exponent_1;
   logic [35:0] low_1;
@@ -48,7 +39,7 @@ module abe_fp32_mul (
 
   always_ff @(posedge clk) begin
     special_1 <= special;
-    special_result_1 <= special_result;
+    special_class_1 <= {special_nan, a_infinite | b_infinite};
     sign_1 <= sign;
     exponent_1 <= {2'b00, a[30:23]} + {2'b00, b[30:23]};
     low_1 <= {1'b1, a[22:0]} * b[11:0];
@@ -57,14 +48,14 @@ module abe_fp32_mul (
 
   // stage 2, full product
   logic        special_2;
-  logic [31:0] special_result_2;
+  logic [1:0]  special_class_2;
   logic        sign_2;
   logic [9:0]  exponent_2;
   logic [47:0] full_2;
 
   always_ff @(posedge clk) begin
     special_2 <= special_1;
-    special_result_2 <= special_result_1;
+    special_class_2 <= special_class_1;
     sign_2 <= sign_1;
     exponent_2 <= exponent_1;
     full_2 <= {12'h0, low_1} + {high_1, 12'h0};
@@ -88,7 +79,13 @@ module abe_fp32_mul (
 
   // stage 3 register
   always_ff @(posedge clk) begin
-    product <= special_2 ? special_result_2 : rounded;
+    if (!special_2) begin
+      product <= rounded;
+    end else if (special_class_2[1]) begin
+      product <= 32'h7fc0_0000;
+    end else begin
+      product <= {sign_2, {8{special_class_2[0]}}, 23'h0};
+    end
   end
 
 endmodule

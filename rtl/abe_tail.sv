@@ -18,13 +18,16 @@ module abe_tail (
 
   localparam int MUL_LATENCY = 3;
   localparam int EXP2_LATENCY = 4;
-  localparam int DELAY = 1 + MUL_LATENCY + abe_pkg::FP32_ADD_LATENCY + EXP2_LATENCY + MUL_LATENCY;
+  localparam int LOAD = 1 + MUL_LATENCY + abe_pkg::FP32_ADD_LATENCY + EXP2_LATENCY;
+  localparam int ADD_SWITCH = MUL_LATENCY + 3;
+  localparam int DELAY = LOAD + 1 + MUL_LATENCY;
 
   // S and dP, flags are {nan, +inf, -inf}
   logic [39:0] accumulator [2];
   logic [8:0]  exponent [2];
   logic [2:0]  flags [2];
   logic [31:0] rounded [2];
+  logic [31:0] gradient;
 
   assign accumulator[0] = score_accumulator;
   assign accumulator[1] = gradient_accumulator;
@@ -33,7 +36,7 @@ module abe_tail (
   assign flags[0] = score_flags;
   assign flags[1] = gradient_flags;
 
-  // the capture and the rounded S and dP are clock gated, and every later stage runs
+  // the capture and the operand registers are clock gated, and every other stage runs
   // free, because its inputs hold from one capture to the next and the top spaces the
   // last dot cycles of two keys by more than the tail's latency
   logic           capture_clk;
@@ -96,62 +99,74 @@ module abe_tail (
         .result     (packed_value)
     );
 
-    always_ff @(posedge round_clk) begin
+    always_comb begin
       if (flags_1[2] | (flags_1[1] & flags_1[0])) begin
-        rounded[index] <= 32'h7fc0_0000;
+        rounded[index] = 32'h7fc0_0000;
       end else if (flags_1[1]) begin
-        rounded[index] <= 32'h7f80_0000;
+        rounded[index] = 32'h7f80_0000;
       end else if (flags_1[0]) begin
-        rounded[index] <= 32'hff80_0000;
+        rounded[index] = 32'hff80_0000;
       end else begin
-        rounded[index] <= packed_value;
+        rounded[index] = packed_value;
       end
     end
   end
 
-  // x = sub32(mul32(SCALE, S), LSE)
-  logic [31:0] scaled;
-  logic [31:0] x;
+  always_ff @(posedge round_clk) begin
+    gradient <= rounded[1];
+  end
 
-  abe_fp32_mul u_scale (
-      .clk    (clk),
-      .a      (scale),
-      .b      (rounded[0]),
-      .product(scaled)
-  );
-
-  abe_fp32_add u_subtract_lse (
-      .clk(clk),
-      .a  (scaled),
-      .b  ({~lse[31], lse[30:0]}),
-      .sum(x)
-  );
-
-  // P = exp2(x)
+  // one multiplier and one adder serve both steps of the tail, counted in cycles after
+  // the capture (cycle 0)
+  //   multiplier: SCALE * S from cycle 1, P * (dP - D) from cycle 12
+  //   adder: scaled - LSE from cycle 4, dP - D from cycle 6
+  //   exp2: x from cycle 7, P from cycle 11
+  logic        add_second;
+  logic        operand_clk;
+  logic [31:0] operand_a;
+  logic [31:0] operand_b;
+  logic [31:0] product;
+  logic [31:0] sum;
   logic [31:0] p;
+
+  always_ff @(posedge clk) begin
+    if (rst | in_done) begin
+      add_second <= 1'b0;
+    end else begin
+      add_second <= add_second | pending[ADD_SWITCH-1];
+    end
+  end
+
+  abe_clock_gate u_operand_gate (
+      .clk        (clk),
+      .enable     (pending[0] | pending[LOAD]),
+      .test_enable(test_enable),
+      .gated_clk  (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    operand_a <= pending[LOAD] ? p : scale;
+    operand_b <= pending[LOAD] ? sum : rounded[0];
+  end
+
+  abe_fp32_mul u_mul (
+      .clk    (clk),
+      .a      (operand_a),
+      .b      (operand_b),
+      .product(product)
+  );
+
+  abe_fp32_add u_add (
+      .clk(clk),
+      .a  (add_second ? gradient : product),
+      .b  (add_second ? {~d[31], d[30:0]} : {~lse[31], lse[30:0]}),
+      .sum(sum)
+  );
 
   abe_exp2 u_exp2 (
       .clk   (clk),
-      .x     (x),
+      .x     (sum),
       .result(p)
-  );
-
-  // dS = mul32(P, sub32(dP, D))
-  logic [31:0] difference;
-  logic [31:0] ds;
-
-  abe_fp32_add u_subtract_d (
-      .clk(clk),
-      .a  (rounded[1]),
-      .b  ({~d[31], d[30:0]}),
-      .sum(difference)
-  );
-
-  abe_fp32_mul u_gradient (
-      .clk    (clk),
-      .a      (p),
-      .b      (difference),
-      .product(ds)
   );
 
   // result register, written once per key
@@ -175,12 +190,12 @@ module abe_tail (
   );
 
   abe_bf16_round u_round_p (
-      .value (p),
+      .value (operand_a),
       .result(p_rounded)
   );
 
   abe_bf16_round u_round_ds (
-      .value (ds),
+      .value (product),
       .result(ds_rounded)
   );
 

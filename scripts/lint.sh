@@ -12,7 +12,7 @@ awk '/^module ICGx1_ASAP7_75t_R/,/^endmodule/; /^primitive altos_latch /,/^endpr
 status=0
 for top in abe_tile abe_top; do
   for lanes in 1 2 4; do
-    if verilator --lint-only -Wno-fatal -Wno-UDP -Wno-DECLFILENAME --top-module "$top" +define+ABE_LANES="$lanes" \
+    if verilator --lint-only -Wno-fatal -Wno-DECLFILENAME --top-module "$top" +define+ABE_LANES="$lanes" \
         $files tb/models/*.sv "$icg" > "build/lint/$top.$lanes.log" 2>&1; then
       echo "pass $top LANES=$lanes"
     else
