@@ -87,7 +87,8 @@
       "+test=fabric_reset",
       "+test=ahb",
       "+test=core_stopped",
-      "+test=chunks +seed=3"
+      "+test=chunks +seed=3",
+      "+test=precision"
     ]
   },
   "spec": "doc/spec.rst",

@@ -15,8 +15,10 @@ from abe_numerics import (
     bf16_from_float,
     bf16_is_zero,
     dot_accumulate,
+    exp2_fp32,
     float_from_bf16,
     float_from_fp32,
+    fp32_fields,
     fp32_from_float,
     fp32_is_inf,
     fp32_is_nan,
@@ -285,6 +287,120 @@ def special_job(seed):
                                   lse=[r[2] for r in rows], d=[r[3] for r in rows]))
     return Job(scale=scale, chunks=[chunk])
 
+# low-order numerics
+
+# V is the same for every key and q is zero in most rows, so that S = 0, x =
+# -LSE, and P, dP and dS are the same for every key of such a row.
+
+def fixed_point(x):
+    """F = floor(x * 2^23) of exp2."""
+    sign, exponent, fraction = fp32_fields(x)
+    magnitude = fraction | 1 << 23
+    signed = -magnitude if sign else magnitude
+    return signed << (exponent - 127) if exponent >= 127 else signed >> (127 - exponent)
+
+
+def tie_x(start):
+    """First x from start on with bit 2 of F set and a P that rounds up from at most one unit above a BF16 tie."""
+    x = start
+    while True:
+        p = exp2_fp32(x)
+        low = p & 0xFFFF
+        if fixed_point(x) & 4 and (low == 0x8001 or (low == 0x8000 and p >> 16 & 1)):
+            return x
+        x += 1
+
+
+def paired_keys(rng):
+    # key 2i + 1 is key 2i negated with the last mantissa bit flipped, so each
+    # pair leaves one unit in the last place of k in dQ. A run of pairs whose
+    # units halve is followed by one pair that takes a whole unit back, which
+    # cancels dQ to a few bits.
+    k = [[0] * DIM for _ in range(KEYS)]
+    for e in range(DIM):
+        top = rng.randrange(-2, 2)
+        run = 3 + e % 4
+        for pair in range(KEYS // 2):
+            step = pair % run
+            last = step == run - 1
+            exponent = top if last else top - 1 - step
+            sign = rng.getrandbits(1)
+            odd = sign if last else 1 - sign
+            k[2 * pair][e] = sign << 15 | (127 + exponent) << 7 | rng.getrandbits(6) << 1 | odd
+            k[2 * pair + 1][e] = k[2 * pair][e] ^ 0x8001
+    return k
+
+
+def exponent_of(bits):
+    return (bits >> 7) & 0xFF
+
+
+def offset_row(rng, k, v, scale):
+    # with one V for every key, D from the forward pass is dP to within rounding,
+    # so it is moved to give dS of the usual size
+    q, do = normal_vector(rng), normal_vector(rng)
+    lse, d = forward(q, do, k, v, scale)
+    return q, do, lse, fp32_from_float(float_from_fp32(d) + rng.gauss(0.0, 1.0))
+
+
+def precision_job(seed):
+    rng = random.Random(seed)
+    scale = SCALE_EIGHTH
+    zero = [0x0000] * DIM
+    v_row = normal_vector(rng)
+    k = paired_keys(rng)
+    v = [list(v_row) for _ in range(KEYS)]
+    rows = []
+
+    # P = 1, and the lower half of dS is 0x8010 under an even upper half
+    do = normal_vector(rng)
+    dp = dot_accumulate(do, v_row)
+    d = (dp ^ 0x80000000) + (3 << 23)
+    while sub32(dp, d) & 0x1FFFF != 0x08010:
+        d += 1
+    rows.append((zero, do, 0x00000000, d))
+
+    # dO[2] moves the dP sum up by exactly 16 binades and dO[4] cancels it, and
+    # the other pairs cancel within their cycle. D is 3 units of bit 5 of the
+    # first product below dP, and P lies next to a BF16 tie.
+    do = [0x0000] * DIM
+    do[0] = normal_bf16(rng, 2.0 ** -8)
+    exponent = exponent_of(do[0]) + exponent_of(v_row[0]) + 16 - exponent_of(v_row[2])
+    do[2] = v_row[4] & 0x807F | exponent << 7
+    exponent += exponent_of(v_row[2]) - exponent_of(v_row[4])
+    do[4] = v_row[2] & 0x807F ^ 0x8000 | exponent << 7
+    for e in range(6, DIM, 2):
+        do[e], do[e + 1] = v_row[e + 1], v_row[e] ^ 0x8000
+    dp = dot_accumulate(do, v_row)
+    assert dp == mulbf(do[0], v_row[0])
+    difference = fp32_from_float(3.0 * 2.0 ** (exponent_of(do[0]) + exponent_of(v_row[0]) - 263))
+    d = sub32(dp, difference)
+    assert sub32(dp, d) == difference
+    rows.append((zero, do, tie_x(fp32_from_float(-0.3)) ^ 0x80000000, d))
+
+    rows.append(offset_row(rng, k, v, scale))
+
+    # dS = -1.5 * 2^112
+    do = normal_vector(rng)
+    rows.append((zero, do, 0x00000000, fp32_from_float(1.5 * 2.0 ** 112)))
+
+    # dS = 1 for the paired keys
+    do = normal_vector(rng)
+    dp = dot_accumulate(do, v_row)
+    rows.append((zero, do, 0x00000000, sub32(dp, fp32_from_float(1.0))))
+
+    rows.append(offset_row(rng, k, v, scale))
+
+    # P = 2^127 and D = dP, so dS = 0 and the dV partials overflow where dO <= -2
+    do = [bf16_from_float(rng.gauss(0.0, 1.0) * 2.0 ** -125) for _ in range(DIM)]
+    do[8:12] = [0xC000, 0xC040, 0xC020, 0xC0E0]
+    rows.append((zero, do, 0xC2FE0000, dot_accumulate(do, v_row)))
+
+    rows.append(offset_row(rng, k, v, scale))
+
+    block = Block(q=[r[0] for r in rows], do=[r[1] for r in rows],
+                  lse=[r[2] for r in rows], d=[r[3] for r in rows])
+    return Job(scale=scale, chunks=[Chunk(k=k, v=v, blocks=[block])])
 
 CASES = {
     "smoke": lambda: realistic_job(seed=1101, chunks=1, qblocks=1),
@@ -293,6 +409,7 @@ CASES = {
     "special": lambda: special_job(seed=4404),
     "reset_tail": lambda: realistic_job(seed=5505, chunks=1, qblocks=1),
     "chunks": lambda: realistic_job(seed=6606, chunks=3, qblocks=1),
+    "precision": lambda: precision_job(seed=7707),
 }
 
 

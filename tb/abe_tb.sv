@@ -1350,6 +1350,7 @@ module abe_tb;
       "stalls": test_random("stalls", HEAVY);
       "special": test_random("special", LIGHT);
       "chunks": test_random("chunks", LIGHT);
+      "precision": test_random("precision", LIGHT);
       "backpressure": test_backpressure();
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();
