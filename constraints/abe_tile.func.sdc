@@ -1,0 +1,45 @@
+# core clock
+create_clock -name clk -period 1176.4 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# scan shift off and clock gates on their own enables in function
+if {![info exists ::tile_scan_free] || !$::tile_scan_free} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# The implementation flow sets tile_scan_free to 1 before sourcing this file, so that
+# both stay free there and the shift paths through SI get hold repair with the rest.
+# Paths from the two ports then run at the shift clock, which is more than eight core
+# cycles, so setup is relaxed to eight cycles and hold stays at the launch edge.
+if {[info exists ::tile_scan_free] && $::tile_scan_free} {
+    set_multicycle_path -setup 8 -from [get_ports {scan_en test_mode}]
+    set_multicycle_path -hold 7 -from [get_ports {scan_en test_mode}]
+}
+
+# port environment
+# Timing models are written with tile_timing_model set to 1, because write_timing_model
+# would otherwise fold the driving buffer into every arc from the clock port.
+if {![info exists ::tile_timing_model] || !$::tile_timing_model} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# port budgets
+# Every input is captured by a flop at its pin and every output leaves from a flop, so
+# the top gets 60% of the period on each side until its placement sets the budgets.
+# rst comes from the top's synchronizer and is timed like data.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set port_budget [expr {0.6 * 1176.4}]
+set_input_delay {*}$outside -max $port_budget [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$outside -max $port_budget [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

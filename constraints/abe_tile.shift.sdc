@@ -1,0 +1,30 @@
+# scan shift clock, 100 MHz
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# shift: every flop takes SI, and test_mode holds every clock gate open
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# port environment
+# tile_timing_model leaves the driving cells out of timing models, as in function.
+if {![info exists ::tile_timing_model] || !$::tile_timing_model} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# port budgets, half the period on every port
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set port_budget [expr {0.5 * 10000}]
+set_input_delay {*}$outside -max $port_budget [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$outside -max $port_budget [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,0 +1,83 @@
+TILE_BUILD := $(BUILD)/abe_tile
+TILE_LOGS := $(TILE_BUILD)/logs
+TILE_FLOW := flow/abe_tile
+TILE_SETTINGS := $(TILE_FLOW)/settings.tcl
+TILE_COMMON := flow/common/libs.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/report.tcl
+TILE_TIME := /usr/bin/time -f 'run time %e s, peak memory %M kB'
+TILE_OPENROAD := $(TILE_TIME) openroad -no_init -threads 4 -exit
+TILE_ORFS_RESULTS := $(TILE_BUILD)/orfs/results/asap7/abe_tile/base
+
+# run a step with its log, and show the end of the log if it fails
+tile_step = $(1) > $(TILE_LOGS)/$(2).log 2>&1 || { tail -20 $(TILE_LOGS)/$(2).log; exit 1; }
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on make's command line.
+# DFFHQx4 is barred because it has no scan twin.
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+.PHONY: tile-synth tile-floorplan tile-place tile-abstract tile-ci tile-check tile-early
+
+tile-synth: $(TILE_BUILD)/synth.v
+tile-floorplan: $(TILE_BUILD)/2_3_scan.odb
+tile-place: $(TILE_BUILD)/3_place.odb
+tile-abstract: $(TILE_BUILD)/abstract/abe_tile.lef $(TILE_BUILD)/abstract/abe_tile_ss.lib $(TILE_BUILD)/abstract/abe_tile_ff.lib
+
+# sources that the tile elaborates, package first
+$(TILE_BUILD)/rtl_files.txt: $(wildcard rtl/*.sv) flow/common/rtl_files.tcl
+	mkdir -p $(TILE_LOGS)
+	$(call tile_step,RTL_TOP=abe_tile RTL_DIR=rtl RTL_LIST=$@ TMPDIR=/tmp yosys -c flow/common/rtl_files.tcl,0_rtl_files)
+
+# synthesis in ORFS, from scratch every time so that a changed setting is never skipped
+$(TILE_BUILD)/synth.v: $(TILE_BUILD)/rtl_files.txt $(TILE_FLOW)/config.mk constraints/abe_tile.func.sdc
+	rm -rf $(TILE_BUILD)/orfs
+	$(call tile_step,MAKEFLAGS= $(TILE_TIME) \
+	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TILE_FLOW)/config.mk) \
+	  WORK_HOME=$(abspath $(TILE_BUILD)/orfs) TILE_BUILD=$(abspath $(TILE_BUILD)) NUM_CORES=4 \
+	  DONT_USE_CELLS="$(TILE_DONT_USE)" synth,1_synth)
+	cp $(TILE_ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(TILE_BUILD)/orfs/reports/asap7/abe_tile/base/synth_stat.txt $(TILE_BUILD)/synth_stat.txt
+
+# floorplan, power grid and scan flops
+$(TILE_BUILD)/2_1_floorplan.odb: $(TILE_BUILD)/synth.v $(TILE_FLOW)/floorplan.tcl $(TILE_SETTINGS) $(TILE_COMMON) constraints/abe_tile.func.sdc
+	$(call tile_step,$(TILE_OPENROAD) $(TILE_FLOW)/floorplan.tcl,2_1_floorplan)
+
+$(TILE_BUILD)/2_2_pdn.odb: $(TILE_BUILD)/2_1_floorplan.odb $(TILE_FLOW)/pdn.tcl
+	$(call tile_step,$(TILE_OPENROAD) $(TILE_FLOW)/pdn.tcl,2_2_pdn)
+
+$(TILE_BUILD)/2_3_scan.odb: $(TILE_BUILD)/2_2_pdn.odb $(TILE_FLOW)/scan.tcl
+	$(call tile_step,$(TILE_OPENROAD) $(TILE_FLOW)/scan.tcl,2_3_scan)
+
+# global placement and scan stitching, which is also where the flow check ends
+$(TILE_BUILD)/3_place_global.odb: $(TILE_BUILD)/2_3_scan.odb $(TILE_FLOW)/global.tcl
+	$(call tile_step,$(TILE_OPENROAD) $(TILE_FLOW)/global.tcl,3_1_place_global)
+
+# repair and legal placement
+$(TILE_BUILD)/3_place.odb: $(TILE_BUILD)/3_place_global.odb $(TILE_FLOW)/place.tcl flow/common/picture.py
+	$(call tile_step,$(TILE_OPENROAD) $(TILE_FLOW)/place.tcl,3_2_place)
+	$(call tile_step,$(PYTHON_EXE) flow/common/picture.py $(TILE_BUILD)/3_place.def $(TILE_BUILD)/reports/place.png $(TILE_PICTURE_LEFS),3_3_picture)
+	$(call tile_step,$(TILE_CHECK_FLOORPLAN) $@,3_4_check_floorplan)
+
+TILE_PICTURE_LEFS = --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+TILE_CHECK_FLOORPLAN = openroad -python scripts/check_floorplan.py tile \
+	--settings $(TILE_SETTINGS) --record $(TILE_BUILD)/floorplan.json --chains $(TILE_BUILD)/scan_chains.txt
+
+# abstract and timing views, one corner a session
+$(TILE_BUILD)/abstract/abe_tile.lef $(TILE_BUILD)/abstract/abe_tile_ss.lib: $(TILE_BUILD)/3_place.odb $(TILE_FLOW)/abstract.tcl
+	mkdir -p $(TILE_BUILD)/abstract
+	$(call tile_step,TILE_CORNER=ss $(TILE_OPENROAD) $(TILE_FLOW)/abstract.tcl,4_abstract_ss)
+
+$(TILE_BUILD)/abstract/abe_tile_ff.lib: $(TILE_BUILD)/3_place.odb $(TILE_FLOW)/abstract.tcl
+	mkdir -p $(TILE_BUILD)/abstract
+	$(call tile_step,TILE_CORNER=ff $(TILE_OPENROAD) $(TILE_FLOW)/abstract.tcl,4_abstract_ff)
+
+# The flow through global placement, whose stages stop on a constraint that matches
+# nothing, an unconstrained endpoint, an illegal macro or an open supply, and then the
+# floorplan and scan targets. signoff's early checks run on the same database.
+tile-ci: $(TILE_BUILD)/3_place_global.odb tile-check
+
+tile-check: $(TILE_BUILD)/3_place_global.odb
+	$(call tile_step,$(TILE_CHECK_FLOORPLAN) $<,ci_check_floorplan)
+
+tile-early: $(TILE_BUILD)/3_place_global.odb
+	$(call tile_step,signoff run signoff/abe_tile.toml --early $<,ci_early)
