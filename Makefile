@@ -4,7 +4,7 @@ BUILD := build
 NUM_CORES ?= 4
 export NUM_CORES
 
-.PHONY: all rom cases model-test lint bench ci ci-function ci-flow ci-early signoff clean
+.PHONY: all rom cases model-test lint bench ci top-early clean
 
 all: lint bench
 
@@ -29,17 +29,10 @@ include flow/tile.mk
 include flow/top.mk
 
 # the checks that run on every landing
-ci: model-test lint ci-function ci-flow ci-early
+ci:
+	scripts/ci.sh
 
-ci-function:
-	signoff lock
-	signoff run signoff/abe_tile.toml --only lock,design,bench
-	signoff run signoff/abe_top.toml --only lock,design,bench
-
-ci-flow: tile-ci
-
-ci-early: tile-ci
-	signoff run signoff/abe_tile.toml --early $(BUILD)/abe_tile/3_place_global.odb
+top-early: top-synth
 	signoff run signoff/abe_top.toml --early $(BUILD)/abe_top/synth/abe_top.v
 
 clean:

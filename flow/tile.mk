@@ -19,7 +19,7 @@ TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 tile-synth: $(TILE_BUILD)/synth.v
 tile-floorplan: $(TILE_BUILD)/2_3_scan.odb
 tile-place: $(TILE_BUILD)/3_place.odb
-tile-abstract: $(TILE_BUILD)/abstract/abe_tile.lef $(TILE_BUILD)/abstract/abe_tile_ss.lib $(TILE_BUILD)/abstract/abe_tile_ff.lib
+tile-abstract: $(TILE_BUILD)/abstract/abe_tile.lef $(TILE_BUILD)/abstract/abe_tile_ss.lib $(TILE_BUILD)/abstract/abe_tile_tt.lib $(TILE_BUILD)/abstract/abe_tile_ff.lib
 
 # sources that the tile elaborates, package first
 $(TILE_BUILD)/rtl_files.txt: $(wildcard rtl/*.sv) flow/common/rtl_files.tcl
@@ -66,6 +66,10 @@ TILE_CHECK_FLOORPLAN = openroad -python scripts/check_floorplan.py tile \
 $(TILE_BUILD)/abstract/abe_tile.lef $(TILE_BUILD)/abstract/abe_tile_ss.lib: $(TILE_BUILD)/3_place.odb $(TILE_FLOW)/abstract.tcl
 	mkdir -p $(TILE_BUILD)/abstract
 	$(call tile_step,TILE_CORNER=ss $(TILE_OPENROAD) $(TILE_FLOW)/abstract.tcl,4_abstract_ss)
+
+$(TILE_BUILD)/abstract/abe_tile_tt.lib: $(TILE_BUILD)/3_place.odb $(TILE_FLOW)/abstract.tcl
+	mkdir -p $(TILE_BUILD)/abstract
+	$(call tile_step,TILE_CORNER=tt $(TILE_OPENROAD) $(TILE_FLOW)/abstract.tcl,4_abstract_tt)
 
 $(TILE_BUILD)/abstract/abe_tile_ff.lib: $(TILE_BUILD)/3_place.odb $(TILE_FLOW)/abstract.tcl
 	mkdir -p $(TILE_BUILD)/abstract

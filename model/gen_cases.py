@@ -10,6 +10,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from abe_model import DIM, KEYS, ROWS, Block, Chunk, Job, input_beats, run_job, unpack
 from abe_numerics import (
+    EXP2_TABLE,
     add32,
     bf16,
     bf16_from_float,
@@ -343,12 +344,18 @@ def offset_row(rng, k, v, scale):
     return q, do, lse, fp32_from_float(float_from_fp32(d) + rng.gauss(0.0, 1.0))
 
 
-def precision_job(seed):
-    rng = random.Random(seed)
-    scale = SCALE_EIGHTH
+# in row 4, where dS = 1, each of these columns cancels on key 2 to the last bit or
+# two of the larger operand, 2^-23, -2^-24 and -3 * 2^-24
+CANCELLING_KEYS = {59: (ONE, 0x3400, MINUS_ONE), 61: (ONE, 0xB380, MINUS_ONE), 63: (ONE, 0xB440, MINUS_ONE)}
+
+
+def precision_chunk(rng, scale):
     zero = [0x0000] * DIM
     v_row = normal_vector(rng)
     k = paired_keys(rng)
+    for e, column in CANCELLING_KEYS.items():
+        for j in range(KEYS):
+            k[j][e] = column[j] if j < len(column) else 0x0000
     v = [list(v_row) for _ in range(KEYS)]
     rows = []
 
@@ -397,10 +404,102 @@ def precision_job(seed):
     rows.append((zero, do, 0xC2FE0000, dot_accumulate(do, v_row)))
 
     rows.append(offset_row(rng, k, v, scale))
+    return Chunk(k=k, v=v, blocks=[block_of(rows)])
 
-    block = Block(q=[r[0] for r in rows], do=[r[1] for r in rows],
-                  lse=[r[2] for r in rows], d=[r[3] for r in rows])
-    return Job(scale=scale, chunks=[Chunk(k=k, v=v, blocks=[block])])
+
+def step_x(start):
+    """First x from start on with P one unit below a BF16 rounding step, r >= 2^16 and bit 1 of the slope clear."""
+    x = start
+    while True:
+        p = exp2_fp32(x)
+        low = p & 0xFFFF
+        below = (low == 0x7FFF and p >> 16 & 1) or (low == 0x8000 and not p >> 16 & 1)
+        f = fixed_point(x) & 0x7FFFFF
+        slope = EXP2_TABLE[(f >> 17) + 1] - EXP2_TABLE[f >> 17]
+        if below and f & 0x10000 and not slope & 2:
+            return x
+        x += 1
+
+
+def tie_product(start):
+    """First x from start on, and a dP - D in [1, 2), whose product is a tie above an even last bit and rounds onto a BF16 tie."""
+    # with P = a * 2^t (a odd) and dP - D = c * 2^(23 - t), the exact product is
+    # a * c * 2^23, and a * c = 2^16 + 1 modulo 2^18 gives both ties
+    x = start
+    while True:
+        significand = exp2_fp32(x) & 0x7FFFFF | 1 << 23
+        t = (significand & -significand).bit_length() - 1
+        a = significand >> t
+        c = 0x10001 * pow(a, -1, 1 << 18) % (1 << 18)
+        while c < 1 << (t + 1):
+            if c >= 1 << t and a * c >= 1 << 24:
+                difference = 127 << 23 | (c << (23 - t)) & 0x7FFFFF
+                product = mul32(exp2_fp32(x), difference)
+                assert product & 0x1FFFF == 0x08000
+                return x, difference
+            c += 1 << 18
+        x += 1
+
+
+def infinity_chunk(rng):
+    # v[0] is +inf on key 5, where dO[0] = +0 gives dP = NaN and so a NaN dQ in
+    # every row. The rows are read through dK and dV on the other keys instead.
+    # k is zero in columns 32 to 39, so that S = 0, x = -LSE and dS is the same on
+    # every key, and a row read through dK has q = 1 in its own column there. V is
+    # 2^-59 in column 24 and zero elsewhere, so dP = +0 where dO[24] = 0.
+    k = [normal_vector(rng) for _ in range(KEYS)]
+    v = [[0x0000] * DIM for _ in range(KEYS)]
+    for j in range(KEYS):
+        k[j][32:40] = [0x0000] * 8
+        v[j][24] = 0x2200
+    v[5][0] = 0x7F80
+
+    def row(r, q_one=False, do_values=None, lse=0x00000000, d=0x00000000):
+        q = [0x0000] * DIM
+        if q_one:
+            q[32 + r] = ONE
+        do = [0x0000] * DIM
+        for e, value in (do_values or {}).items():
+            do[e] = value
+        return q, do, lse, d
+
+    steps = [step_x(fp32_from_float(-0.3)), step_x(fp32_from_float(-0.7))]
+    ties = [tie_product(fp32_from_float(-0.5)), tie_product(fp32_from_float(-2.5))]
+    rows = [
+        # dP = +0 against D = -2^-120
+        row(0, q_one=True, d=0x83800000),
+
+        # P = 2^127 and dO <= -2, so this row alone gives -inf dV partials
+        row(1, do_values={8: 0xC000, 9: 0xC040, 10: 0xC020, 11: 0xC0E0}, lse=0xC2FE0000),
+
+        # P next to a BF16 rounding step, read in dV
+        row(2, do_values={18: ONE}, lse=steps[0] ^ 0x80000000),
+
+        # dS = P * (dP - D) half a unit above an even last bit
+        row(3, q_one=True, lse=ties[0][0] ^ 0x80000000, d=ties[0][1] ^ 0x80000000),
+
+        # dP = 2^-119 against D = +0
+        row(4, q_one=True, do_values={24: 0x2180}),
+
+        # second step and tie
+        row(5, do_values={21: ONE}, lse=steps[1] ^ 0x80000000),
+        row(6, q_one=True, lse=ties[1][0] ^ 0x80000000, d=ties[1][1] ^ 0x80000000),
+
+        # dP = +0 against D = 2^-120
+        row(7, q_one=True, d=0x03800000),
+    ]
+    return Chunk(k=k, v=v, blocks=[block_of(rows)])
+
+
+def block_of(rows):
+    return Block(q=[r[0] for r in rows], do=[r[1] for r in rows],
+                 lse=[r[2] for r in rows], d=[r[3] for r in rows])
+
+
+def precision_job(seed):
+    rng = random.Random(seed)
+    scale = SCALE_EIGHTH
+    return Job(scale=scale, chunks=[precision_chunk(rng, scale), infinity_chunk(rng)])
 
 CASES = {
     "smoke": lambda: realistic_job(seed=1101, chunks=1, qblocks=1),

@@ -20,7 +20,7 @@ sdc = ["constraints/abe_top.shift.sdc"]
 name = "abe_tile"
 lef = "build/abe_tile/abstract/abe_tile.lef"
 gds = "build/abe_tile/6_final.gds"
-lib = { slow = "build/abe_tile/abstract/abe_tile_ss.lib", fast = "build/abe_tile/abstract/abe_tile_ff.lib" }
+lib = { slow = "build/abe_tile/abstract/abe_tile_ss.lib", typical = "build/abe_tile/abstract/abe_tile_tt.lib", fast = "build/abe_tile/abstract/abe_tile_ff.lib" }
 
 # memories, with the project's own simulation models
 [[macro]]

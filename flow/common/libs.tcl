@@ -6,8 +6,8 @@ set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set vt_flavours {LVT RVT SLVT}
 set vt_suffix {LVT L RVT R SLVT SL}
 
-# the kit names its process corners SS and FF; the sessions call them ss and ff
-set corner_kit {ss SS ff FF}
+# the kit names its process corners SS, TT and FF; the sessions call them ss, tt and ff
+set corner_kit {ss SS tt TT ff FF}
 
 proc vt_lefs {} {
     set lefs {}
