@@ -1,0 +1,43 @@
+source $::env(TOP_FLOW)/libraries.tcl
+source $::env(TOP_FLOW)/stitch.tcl
+source $::env(TOP_FLOW)/query.tcl
+read_db $::env(TOP_BUILD)/3_2_scan_stitch.odb
+read_flow_constraints
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# scan enable tree, then electrical repair and legalisation
+build_fanout_tree [[[ord::get_db_block] findBTerm scan_en] getNet] BUFx4f_ASAP7_75t_R 24
+set_max_fanout 24 [current_design]
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+
+# The global placer leaves some of row 1's return flops over row 0, between the tile's
+# pins and its ring. They are moved straight down out of the tile array first, because
+# the legaliser only searches a few microns around each cell.
+set block [ord::get_db_block]
+set array_box [instances_box [instances_of abe_tile]]
+set below [dbu [expr {[lindex $array_box 1] - 2.0}]]
+set evicted 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    lassign [scan_centre $inst] x y
+    if {$x > [dbu [lindex $array_box 0]] && $x < [dbu [lindex $array_box 2]] && $y > $below} {
+        $inst setLocation [lindex [$inst getLocation] 0] [expr {$below - [[$inst getMaster] getHeight]}]
+        incr evicted
+    }
+}
+puts "$evicted cells moved out of the tile array"
+set displacement {40 40}
+detailed_placement -max_displacement $displacement
+write_db $::env(TOP_BUILD)/3_3_place_repair.odb
+
+# setup repair at the slow corner
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100
+detailed_placement -max_displacement $displacement
+optimize_mirroring
+check_placement -verbose
+global_connect
+write_db $::env(TOP_BUILD)/3_place.odb

@@ -1,0 +1,283 @@
+source $::env(TOP_ROOT)/flow/common/scan.tcl
+
+# position of a point on a Hilbert curve over a 2^order square grid
+proc hilbert_index {x y order} {
+    set side [expr {1 << $order}]
+    set index 0
+    for {set s [expr {$side >> 1}]} {$s > 0} {set s [expr {$s >> 1}]} {
+        set rx [expr {($x & $s) > 0}]
+        set ry [expr {($y & $s) > 0}]
+        incr index [expr {$s * $s * ((3 * $rx) ^ $ry)}]
+        if {!$ry} {
+            if {$rx} {
+                set x [expr {$side - 1 - $x}]
+                set y [expr {$side - 1 - $y}]
+            }
+            lassign [list $y $x] x y
+        }
+    }
+    return $index
+}
+
+# the cell that drives a pin, looking through buffers and inverters, or the input port
+proc data_source {iterm} {
+    while {1} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port [$bterm getName]]
+            }
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            return [list inst $inst]
+        }
+        set iterm [$inst findITerm A]
+    }
+}
+
+# Disconnects an output port that the RTL ties low, and removes the tie cell and the
+# buffers in front of the port once nothing else uses them.
+proc release_constant_output {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        return
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        error "[$bterm getName] has no driver"
+    }
+    set tie [$driver getInst]
+    if {![regexp {^TIE} [[$tie getMaster] getName]]} {
+        lassign [data_source [$tie findITerm A]] kind tie
+    }
+    if {$tie eq "" || ![regexp {^TIE} [[$tie getMaster] getName]]} {
+        error "[$bterm getName] is not tied to a constant"
+    }
+    $bterm disconnect
+    while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        set inst [[lindex [$net getITerms] 0] getInst]
+        set master_name [[$inst getMaster] getName]
+        set upstream ""
+        if {![regexp {^TIE} $master_name]} {
+            set upstream [[$inst findITerm A] getNet]
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        if {$upstream eq "" || $upstream eq "NULL"} {
+            break
+        }
+        set net $upstream
+    }
+}
+
+# Stitch the top's scan flops into the scan_in bits that reach no tile. Each clock domain
+# gets its own chains: hclk the last bit alone, clk the others. Flops are ordered along a
+# Hilbert curve over the die and cut into runs of equal length, so that every chain stays
+# compact in whatever shape the logic took. A synchronizer's first stage is always followed
+# by its own second stage, so no chain ends on it and its output drives nothing else. The
+# order is written as lines of chain, position from scan_in, instance.
+proc stitch_top_chains {limit order_file} {
+    set block [ord::get_db_block]
+
+    # the top's own chains: scan_in bits with no load and scan_out bits on tie cells
+    set own {}
+    set bit 0
+    while {[set bterm [$block findBTerm "scan_in\[$bit\]"]] ne "NULL"} {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || ![llength [$net getITerms]]} {
+            lappend own $bit
+        }
+        incr bit
+    }
+    if {[llength $own] < 2} {
+        error "the top needs a chain for each clock, and has [llength $own] free scan_in bits"
+    }
+    set chains [dict create hclk [lrange $own end end] clk [lrange $own 0 end-1]]
+
+    # clock domain of every scan flop
+    set domain {}
+    foreach clock {clk hclk} {
+        foreach cell [all_registers -clock [get_clocks $clock] -cells -edge_triggered] {
+            set inst [sta::sta_to_db_inst $cell]
+            if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
+            if {[dict exists $domain $inst]} {
+                error "[$inst getName] is clocked by both clk and hclk"
+            }
+            dict set domain $inst $clock
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[regexp {^SDFH} [[$inst getMaster] getName]] && ![dict exists $domain $inst]} {
+            error "[$inst getName] is clocked by neither clk nor hclk"
+        }
+    }
+
+    # synchronizer pairs: a first stage takes another domain or rst_n straight into D and
+    # feeds exactly one flop of its own domain
+    set second_of {}
+    set seconds {}
+    dict for {inst clock} $domain {
+        set source [data_source [$inst findITerm D]]
+        lassign $source kind from
+        if {$kind eq "port" && $from ne "rst_n"} continue
+        if {$kind eq "inst" && (![dict exists $domain $from] || [dict get $domain $from] eq $clock)} continue
+        if {$kind eq ""} continue
+        set next {}
+        dict for {other other_clock} $domain {
+            if {$other_clock eq $clock && [data_source [$other findITerm D]] eq [list inst $inst]} {
+                lappend next $other
+            }
+        }
+        if {[llength $next] == 1} {
+            dict set second_of $inst [lindex $next 0]
+            lappend seconds [lindex $next 0]
+        }
+    }
+    puts "scan: [dict size $second_of] synchronizers kept whole"
+
+    # Hilbert order, second stages riding behind their first
+    set die [$block getDieArea]
+    set order 10
+    set cell_size [expr {max([$die dx], [$die dy]) / double(1 << $order) + 1}]
+    set out [open $order_file w]
+    dict for {clock bits} $chains {
+        set ranked {}
+        dict for {inst inst_clock} $domain {
+            if {$inst_clock ne $clock || $inst in $seconds} continue
+            lassign [scan_centre $inst] x y
+            set index [hilbert_index [expr {int(($x - [$die xMin]) / $cell_size)}] [expr {int(($y - [$die yMin]) / $cell_size)}] $order]
+            lappend ranked [list $index $inst]
+        }
+        set units [lmap item [lsort -integer -index 0 $ranked] {lindex $item 1}]
+        set total [llength $units]
+        dict for {first second} $second_of {
+            if {[dict get $domain $first] eq $clock} {
+                incr total
+            }
+        }
+        if {$total > [llength $bits] * $limit} {
+            error "$total $clock scan flops do not fit in [llength $bits] chains of $limit"
+        }
+
+        set count [llength $bits]
+        set taken 0
+        for {set chain 0} {$chain < $count} {incr chain} {
+            set bit [lindex $bits $chain]
+            set goal [expr {($chain + 1) * $total / $count}]
+            set in_term [$block findBTerm "scan_in\[$bit\]"]
+            set net [$in_term getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block "scan_in\[$bit\]"]
+                $in_term connect $net
+            }
+            set position 0
+            set last ""
+            while {[llength $units] && ($taken < $goal || $chain == $count - 1)} {
+                set units [lassign $units unit]
+                set members [list $unit]
+                if {[dict exists $second_of $unit]} {
+                    lappend members [dict get $second_of $unit]
+                }
+                foreach flop $members {
+                    set si [$flop findITerm SI]
+                    if {[$si getNet] ne "NULL"} {
+                        $si disconnect
+                    }
+                    $si connect $net
+                    set net [scan_output_net $block $flop]
+                    puts $out "$bit $position [$flop getName]"
+                    incr position
+                    incr taken
+                    set last $flop
+                }
+            }
+            if {$position > $limit} {
+                error "chain $bit has $position flops"
+            }
+            if {[dict exists $second_of $last]} {
+                error "chain $bit ends on a synchronizer's first stage"
+            }
+
+            # the last QN takes over scan_out from its constant
+            set out_term [$block findBTerm "scan_out\[$bit\]"]
+            release_constant_output $out_term
+            $out_term connect $net
+            puts "scan: chain $bit ($clock) has $position flops"
+        }
+    }
+    close $out
+}
+
+# A balanced buffer tree for a net with thousands of loads, such as scan_en, built by
+# placement: loads are taken in Hilbert order in groups of at most fanout, each group
+# gets a buffer at its centre, and the buffers are grouped again up to the driver.
+# The repair's own fanout fix strings such a net into one long chain of buffers.
+proc build_fanout_tree {net master_name fanout} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set die [$block getDieArea]
+    set order 10
+    set cell_size [expr {max([$die dx], [$die dy]) / double(1 << $order) + 1}]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set level 0
+    set inserted 0
+    while {[llength $loads] > $fanout} {
+        set ranked {}
+        foreach iterm $loads {
+            lassign [scan_centre [$iterm getInst]] x y
+            set index [hilbert_index [expr {int(($x - [$die xMin]) / $cell_size)}] [expr {int(($y - [$die yMin]) / $cell_size)}] $order]
+            lappend ranked [list $index $x $y $iterm]
+        }
+        set ranked [lsort -integer -index 0 $ranked]
+        set next {}
+        for {set first 0} {$first < [llength $ranked]} {incr first $fanout} {
+            set group [lrange $ranked $first [expr {$first + $fanout - 1}]]
+            set x 0
+            set y 0
+            foreach item $group {
+                set x [expr {$x + [lindex $item 1]}]
+                set y [expr {$y + [lindex $item 2]}]
+            }
+            set name "[$net getName]_tree_${level}_[llength $next]"
+            set buffer [odb::dbInst_create $block $master $name]
+            set branch [odb::dbNet_create $block $name]
+            foreach item $group {
+                set iterm [lindex $item 3]
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            [$buffer findITerm Y] connect $branch
+            [$buffer findITerm A] connect $net
+            $buffer setLocation [expr {int($x / [llength $group])}] [expr {int($y / [llength $group])}]
+            $buffer setPlacementStatus PLACED
+            lappend next [$buffer findITerm A]
+            incr inserted
+        }
+        set loads $next
+        incr level
+    }
+    puts "fanout tree on [$net getName]: $inserted buffers in $level levels"
+}
