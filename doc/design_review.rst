@@ -8,8 +8,9 @@ that could be shown with a failing case were reported. The plan was then fixed,
 and the specification follows the fixed plan. A second review of the fixed plan
 found three more cases (DR-20 to DR-22).
 
-No run behind this table has been made yet. Each result is filled in from a
-real run.
+Each result comes from a real run at commit RESULT_COMMIT: the bench runs of
+``make bench``, the sign-off tool's function checks, and the placement records
+in ``runs/``. Figures from placement use ideal clocks and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +34,7 @@ real run.
        the longest interval is printed as well.
      - ``+test=workload`` against the goal ``bench_block_cycles``, and
        ``+test=chunks``
-     - not yet run
+     - pass: mean and longest interval 2,138 cycles in ``+test=workload``; ``+test=chunks`` passes
    * - DR-2
      - At a chunk end the drain sent all of dK before dV while the next chunk's
        first block wrote the accumulators. The drain and the tree met on the
@@ -46,7 +47,7 @@ real run.
        and the tree wins a port conflict.
      - ``+test=backpressure``, with ``out_ready`` low for 1,000 cycles or more
        across a chunk end and dK and dV compared bit for bit
-     - not yet run
+     - pass
    * - DR-3
      - Sending dQ row by row through a tile's two read ports took 256
        cycles, while the next block's first update rewrites dQ about 115 cycles
@@ -59,7 +60,7 @@ real run.
        waits until the previous block's dQ has left.
      - ``+test=backpressure``, with long stalls at block ends and dQ compared
        bit for bit, and ``+test=workload`` for the cycles added
-     - not yet run
+     - pass
    * - DR-4
      - At ``LANES`` = 4 a 16-cycle update phase wrote a ring word every cycle
        while the tree read one every two cycles, 24 accesses in 16 cycles on a
@@ -73,7 +74,7 @@ real run.
        alternate every cycle.
      - the resource table of the specification, ``+test=workload`` at the
        built ``LANES``, and elaboration at ``LANES`` 1, 2 and 4 in CI
-     - not yet run
+     - pass: both levels elaborate at 1, 2 and 4 (``make lint``); the workload holds the cadence at 2
    * - DR-5
      - The fabric judged START and configuration writes by a BUSY that reached
        ``hclk`` 5 to 7.5 ns later. A SCALE write right after START changed
@@ -89,7 +90,7 @@ real run.
      - ``+test=ahb`` (START then each configuration write, START then START,
        STATUS read every cycle across a job's end) and ``+test=core_stopped``
        (START as ``rst_n`` falls, and while it is low with ``clk`` stopped)
-     - not yet run
+     - pass
    * - DR-6
      - With ``hresetn`` passed through a two-flop synchronizer, the fabric side
        stayed in reset for two ``hclk`` edges after AHB-Lite had released it. A
@@ -100,7 +101,7 @@ real run.
        budget.
      - ``+test=fabric_reset``, with a write and a read in the first ``hclk``
        cycle after ``hresetn`` rises, in mid-traffic
-     - not yet run
+     - pass
    * - DR-7
      - START was accepted with QBLOCKS = 0 or CHUNKS = 0. The sequencer then
        counted down from zero through the plan's 32-bit count, 2^32 - 1
@@ -109,7 +110,7 @@ real run.
      - Both registers reset to 1, and a START with either at zero gets ERROR
        and starts nothing.
      - ``+test=ahb``, with START at each zero count and then a normal job
-     - not yet run
+     - pass
    * - DR-8
      - The rings stood in mirrored pairs with their pin edges facing one common
        channel of 15 to 20 µm. That put 1,042 pins on every M4 track from both
@@ -122,7 +123,7 @@ real run.
      - the floorplan check in CI (pin edges, channel widths), and global-route
        overflow around the rings in the first routed top, recorded in
        ``runs/``
-     - not yet run
+     - open: the top is placed (see the top placement record); the floorplan check of the top and a routed top are not yet run
    * - DR-9
      - About 6,200 flops per tile in four chains gave 1,550 flops a chain, just
        under the limit of 1,600, and about 1,780 a chain at ``LANES`` = 4.
@@ -131,7 +132,7 @@ real run.
        ports froze.
      - the chain-length check in CI, and the scan shift simulation through
        every chain
-     - not yet run
+     - partial: the tile's six chains hold 1,160 or 1,161 flops and pass the floorplan check; the scan shift simulation is not yet run
    * - DR-10
      - The eight tiles are identical, and none could pick its own (LSE, D) pair
        out of a common beat, and SCALE had no way into a tile.
@@ -140,7 +141,7 @@ real run.
        pair beat, and SCALE reaches every tile in a SCALE beat of the
        broadcast.
      - ``+test=smoke``, whose cases give every row its own LSE and D
-     - not yet run
+     - pass
    * - DR-11
      - Writing the first key's product straight into dQ stores -0 for a -0
        product, where ``add32(+0, -0)`` gives +0.
@@ -148,7 +149,7 @@ real run.
      - dQ starts each block at +0, and the first product goes through the
        adder.
      - ``+test=special``, with a -0 product on the first key
-     - not yet run
+     - pass
    * - DR-12
      - The plan had the two phases overlap only while the tail runs, but the
        update phase of key j overlaps the dot phase of key j+1.
@@ -164,7 +165,7 @@ real run.
      - Partials overflow to infinity and flush below 2^-126 like any FP32
        result, and the tree's rules for infinities apply.
      - ``+test=special``, with overflowing partials
-     - not yet run
+     - pass
    * - DR-14
      - ``test_mode`` had no function and was an unread input at both levels.
      - minor
@@ -179,7 +180,7 @@ real run.
      - The shift-mode SDC keeps the same ``set_max_delay`` and
        ``set_false_path -hold`` pairs as the functional one.
      - ``signoff`` timing and crossing checks in shift mode
-     - not yet run
+     - partial: the early sign-off run passes sdc, constrained and exceptions in both modes on the synthesized top; timing in shift after routing is not yet run
    * - DR-16
      - After a core reset alone, neither stream partner knew where the framing
        resumed.
@@ -188,7 +189,7 @@ real run.
        drops the rest of the job that it was sending.
      - ``+test=core_reset``, with a core reset in mid-traffic and a full job
        after it
-     - not yet run
+     - pass
    * - DR-17
      - The tile side of 82 µm assumed 0.082 µm² for every cell other than a
        flop.
@@ -196,7 +197,7 @@ real run.
      - The side was estimated again at about 85 µm and the die at about
        455 x 253 µm, both to be derived from the first synthesis.
      - the first synthesis and placement records in ``runs/``
-     - not yet run
+     - done: 54,594 cells and a 107.7 um side at the first synthesis and placement, against the planned 85 um (tile size and tile placement records)
    * - DR-18
      - An accumulate loop (exponent compare, 40-bit shift, 40-bit add) came to
        about 1,180 ps in RVT cells, against about 930 ps left after flops,
@@ -205,7 +206,7 @@ real run.
      - The loops are built in LVT and SLVT cells and placed tightly, within the
        SLVT limit of 32%.
      - placed and flat timing of the loops, and the SLVT count
-     - not yet run
+     - placed tile: accumulate loops +154.7 ps at SS with SLVT at 0.2% of cells (estimate, ideal clocks); flat timing not yet run
    * - DR-19
      - The tile's IR run fed its M5 straps along their whole length, while the
        top feeds them only where its M8 straps cross. The drop along a strap
@@ -227,7 +228,7 @@ real run.
        read out (Block end and dQ staging, in the specification).
      - ``+test=backpressure``, with a 2,000-cycle ``out_ready`` stall late in
        a drain
-     - not yet run
+     - pass
    * - DR-21
      - ``hresetn`` is asserted alone during a job, and START is written after
        it. The reset had cleared the ``hclk`` busy flag and the handshake
@@ -238,7 +239,7 @@ real run.
        cleared only by the core reset, and the busy check includes the
        mirrored BUSY.
      - ``+test=fabric_reset``
-     - not yet run
+     - pass
    * - DR-22
      - The acknowledgement of START and BUSY crossed separately. A STATUS read
        right after START could show DONE from the previous job.
@@ -247,7 +248,7 @@ real run.
        START data phase ends only when that word shows BUSY = 1. DONE reads 0
        while the busy flag is set.
      - ``+test=ahb``
-     - not yet run
+     - pass
 
 A later change to the architecture is reviewed in the same way, and its
 findings are added to this table.

@@ -31,27 +31,31 @@ if {[llength $tiles] != 8 || [llength $rings] != 8 || [llength $kv_rams] != 2 ||
 }
 
 # die size
-# The north row (K/V column, its channel, four tiles, the accumulator channel and column)
-# sets the width, the aspect ratio sets the height, and what is left under the rings
-# holds the logic rows. The height grows if the logic rows would come out too low.
+# The height stacks the logic rows, the rings, a band of rows between the rings and tile
+# row 0, and the two tile rows. The aspect ratio then gives the width, unless the north
+# row (K/V column and channel, four tiles, accumulator channel and column) needs more,
+# and the K/V and accumulator channels take what the width leaves. Over the rings only M6
+# runs east to west, so the band above them carries that traffic on M2 and M4 too, and
+# holds the repeaters of the nets that reach the tiles.
 set margin [expr {4 * $row_height}]
 set tile_channel 8.0
 set memory_channel 20.0
-set logic_min 20.0
+set logic_min 25.0
+set tile_band 10.8
 set aspect 1.8
 set array_width [expr {4 * $tile_side + 3 * $tile_channel}]
 set array_height [expr {2 * $tile_side + $tile_channel}]
 set north_width [expr {2 * $margin + $kv_width + $memory_channel + $array_width + $memory_channel + $acc_width}]
-set stack_height [expr {2 * $margin + $ring_height + $array_height + $logic_min}]
+set stack_height [expr {2 * $margin + $logic_min + $ring_height + $tile_band + $array_height}]
 set die_height [expr {max($north_width / $aspect, $stack_height)}]
 set die_height [expr {ceil($die_height / $row_height) * $row_height}]
 set die_width [expr {ceil($aspect * $die_height / $site_width) * $site_width}]
 set memory_channel [expr {($die_width - 2 * $margin - $kv_width - $array_width - $acc_width) / 2}]
-set logic_height [expr {floor(($die_height - 2 * $margin - $ring_height - $array_height) / $row_height - 3) * $row_height}]
+set logic_height [expr {floor(($die_height - 2 * $margin - $ring_height - $tile_band - $array_height) / $row_height - 3) * $row_height}]
 set ring_pitch [expr {($die_width - 2 * $margin) / 8}]
 set ring_channel [expr {$ring_pitch - $ring_width}]
-puts [format "die %.3f x %.3f um, memory channels %.2f um, logic rows %.2f um, ring channels %.2f um" \
-    $die_width $die_height $memory_channel $logic_height $ring_channel]
+puts [format "die %.3f x %.3f um, memory channels %.2f um, logic rows %.2f um, ring channels %.2f um, tile band %.2f um" \
+    $die_width $die_height $memory_channel $logic_height $ring_channel $tile_band]
 if {$ring_channel < 14.0} {
     error "ring channels of [format %.2f $ring_channel] um hold no rows"
 }
@@ -63,12 +67,11 @@ source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 
 # south band
 # Every ring has its own channel on its west side, where its pins face. Macro corners
-# sit on the row and site grid, and the tile array starts a row above the rings so that
-# place_macro's snapping never makes them touch.
+# sit on the row and site grid.
 set core_left $margin
 set core_right [expr {$die_width - $margin}]
 set ring_bottom [expr {$margin + [snap $logic_height $row_height]}]
-set array_bottom [expr {$margin + ceil(($ring_bottom + $ring_height - $margin) / $row_height + 1) * $row_height}]
+set array_bottom [expr {$margin + ceil(($ring_bottom + $ring_height + $tile_band - $margin) / $row_height) * $row_height}]
 set array_left [expr {$margin + [snap [expr {$kv_width + $memory_channel}] $site_width]}]
 
 # Tile t stands in row t / 4 and column t % 4. The RTL numbers the rings in placement

@@ -13,9 +13,10 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 
-# The global placer leaves some of row 1's return flops over row 0, between the tile's
-# pins and its ring. They are moved straight down out of the tile array first, because
-# the legaliser only searches a few microns around each cell.
+# The global placer leaves some cells over the tiles, mostly repeaters and row 1's return
+# flops between the tile's pins and its ring. They are moved straight down into the band
+# of rows under the tile array first, because the legaliser only searches a few microns
+# around each cell.
 set block [ord::get_db_block]
 set array_box [instances_box [instances_of abe_tile]]
 set below [dbu [expr {[lindex $array_box 1] - 2.0}]]

@@ -12,11 +12,5 @@ global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -p
 write_db $::env(TOP_BUILD)/3_1_place_global.odb
 
 # scan chains by placement
-# TOP_SCAN_LIMIT raises the chain length limit for a trial run, so that placement can go
-# on while the chain count is short.
-set chain_limit 1600
-if {[info exists ::env(TOP_SCAN_LIMIT)]} {
-    set chain_limit $::env(TOP_SCAN_LIMIT)
-}
-stitch_top_chains $chain_limit $::env(TOP_BUILD)/scan_chains.txt
+stitch_top_chains 1600 $::env(TOP_BUILD)/scan_chains.txt
 write_db $::env(TOP_BUILD)/3_2_scan_stitch.odb

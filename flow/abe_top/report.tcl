@@ -38,7 +38,7 @@ puts [format "threshold mix: %d cells, LVT %d, RVT %d, SLVT %d (%.1f%%)" $cells 
     [dict get $flavours L] [dict get $flavours R] [dict get $flavours SL] [expr {100.0 * [dict get $flavours SL] / $cells}]]
 write_def $reports/3_place.def
 
-# static drop on the grid, with the cells' own power and no macro power
+# static drop at default activity, fed over every M9 strap
 # The platform gives M8 and M9 no resistance, which stops the analysis, so they take the
 # extraction rules' values here.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.2e-1

@@ -1,0 +1,45 @@
+Runs
+====
+
+Each row is one run of a level through the flow. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainties, and
+hold at the fast corner. Placement-stage figures use ideal clocks and
+estimated wires, so they are estimates of the routed result. A dash means that
+the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - RTL commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - lanes-1, lanes-2, lanes-4
+     - abe_tile
+     - 008c49b
+     - synthesis
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 5,891 / 6,664 / 7,352
+     - tile_size.rst
+   * - tile-place-1
+     - abe_tile
+     - 008c49b
+     - detailed placement
+     - +69.1
+     - 0
+     - -0.1 (not repaired)
+     - ``-``
+     - ``-``
+     - 6,669 (synthesis)
+     - tile_place.rst
