@@ -8,7 +8,7 @@ that could be shown with a failing case were reported. The plan was then fixed,
 and the specification follows the fixed plan. A second review of the fixed plan
 found three more cases (DR-20 to DR-22).
 
-Each result comes from a real run at commit RESULT_COMMIT: the bench runs of
+Each result comes from a real run at commit 1b8737a: the bench runs of
 ``make bench``, the sign-off tool's function checks, and the placement records
 in ``runs/``. Figures from placement use ideal clocks and are estimates.
 

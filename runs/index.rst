@@ -43,3 +43,25 @@ the stage did not produce the figure.
      - ``-``
      - 6,669 (synthesis)
      - tile_place.rst
+   * - top-place-1
+     - abe_top
+     - 008c49b
+     - detailed placement, with a stand-in tile of 85.86 um
+     - -58.1
+     - -680.9
+     - -12.1 (not repaired)
+     - 9,355 (global-route trial)
+     - ``-``
+     - 28,516 (synthesis, tiles aside)
+     - superseded by top-place-2
+   * - top-place-2
+     - abe_top
+     - 008c49b
+     - detailed placement
+     - +5.5 (function), -327.9 (scan inputs)
+     - -2,571
+     - -12.1 (not repaired)
+     - not measured
+     - ``-``
+     - 28,516 (synthesis, tiles aside)
+     - top_place.rst

@@ -1,0 +1,54 @@
+Top placement at 850 MHz
+========================
+
+The top was synthesized with the tiles as hardened blocks and placed with the
+tile's own abstract and SS timing view (``make top-place``, four threads, RTL
+of commit 008c49b, flow of commit 399c45c, tile views from the tile placement
+record). Slack is at SS with 5% OCV and the specification's uncertainties,
+ideal clocks and wires estimated from placement, so every figure here is an
+estimate of the routed result.
+
+Floorplan
+---------
+
+The floorplan script derives the die from the tile's abstract. With the real
+tile of 107.73 um the die is 555.07 x 308.34 um (1.80:1): the 4 x 2 tile array
+with 8 um channels, the K/V column on the west and the accumulator column on
+the east, the eight rings in one row across the south band, each with its own
+channel of 35.9 um on its pin edge, and 24.3 um of logic rows along the south
+edge. An earlier run with a stand-in tile of 85.86 um gave a die of
+459.76 x 255.42 um; its figures are not used here.
+
+Result
+------
+
+=========================  =========================================
+figure                     value
+=========================  =========================================
+cells                      63,002 (LVT 19,313, RVT 38,144, SLVT 5,545)
+SLVT share                 8.8%
+utilization                73%
+scan chains                11 of 1,322 clk flops and one of 151 hclk
+                           flops, besides the tiles' 48
+setup WNS at SS, function  +5.5 ps (``g_ring[6].u_ring.read``)
+setup WNS at SS, all       -327.9 ps, TNS -2,571 ps
+hold WNS at FF             -12.1 ps before any hold repair
+=========================  =========================================
+
+Every one of the 18 failing endpoints is a tile's ``scan_in`` pin fed straight
+from a top ``scan_in`` port on the west edge::
+
+    Startpoint: scan_in[42] (input port clocked by clk)
+    Endpoint: g_tile[7].u_tile (rising edge-triggered flip-flop clocked by clk)
+                                -327.9   slack (VIOLATED)
+
+The net to the far tile is about 500 um long and arrives with a slew of about
+460 ps, because placement repair left the scan ports' nets unbuffered. These
+paths carry data only in shift mode, at 10 ns, but the tile's timing view
+cannot see the scan enable, so the function mode times them at the core clock
+with half the period as input budget. The fix for the next run is to buffer
+those nets (or to pipeline the chain inputs at the top), and to check the
+figure again after the clock tree.
+
+Not run here: clock tree, routing, the global-route overflow of this die, IR
+analysis and hold repair.
