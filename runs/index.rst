@@ -65,3 +65,14 @@ the stage did not produce the figure.
      - ``-``
      - 28,516 (synthesis, tiles aside)
      - top_place.rst
+   * - top-place-3
+     - abe_top
+     - 008c49b
+     - detailed placement, repair rerun from top-place-2 with repeaters on long wires
+     - +5.4
+     - 0
+     - -12.1 (not repaired)
+     - not measured
+     - ``-``
+     - 28,516 (synthesis, tiles aside)
+     - top_place.rst

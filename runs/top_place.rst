@@ -23,32 +23,55 @@ Result
 ------
 
 =========================  =========================================
-figure                     value
+figure                     value (top-place-3)
 =========================  =========================================
-cells                      63,002 (LVT 19,313, RVT 38,144, SLVT 5,545)
-SLVT share                 8.8%
-utilization                73%
+cells                      64,377 (LVT 18,642, RVT 40,209, SLVT 5,526)
+SLVT share                 8.6%
+utilization                74%
 scan chains                11 of 1,322 clk flops and one of 151 hclk
                            flops, besides the tiles' 48
-setup WNS at SS, function  +5.5 ps (``g_ring[6].u_ring.read``)
-setup WNS at SS, all       -327.9 ps, TNS -2,571 ps
+setup WNS / TNS at SS      +5.4 ps / 0
 hold WNS at FF             -12.1 ps before any hold repair
 =========================  =========================================
 
-Every one of the 18 failing endpoints is a tile's ``scan_in`` pin fed straight
-from a top ``scan_in`` port on the west edge::
+First placement
+---------------
+
+In the first placement with the real tile (top-place-2) every one of the 18
+failing endpoints was a tile's ``scan_in`` pin fed straight from a top
+``scan_in`` port on the west edge::
 
     Startpoint: scan_in[42] (input port clocked by clk)
     Endpoint: g_tile[7].u_tile (rising edge-triggered flip-flop clocked by clk)
                                 -327.9   slack (VIOLATED)
 
-The net to the far tile is about 500 um long and arrives with a slew of about
-460 ps, because placement repair left the scan ports' nets unbuffered. These
-paths carry data only in shift mode, at 10 ns, but the tile's timing view
-cannot see the scan enable, so the function mode times them at the core clock
-with half the period as input budget. The fix for the next run is to buffer
-those nets (or to pipeline the chain inputs at the top), and to check the
-figure again after the clock tree.
+The net to the far tile is about 500 um long. Repair had only upsized the port
+buffer (to BUFx24) and put no repeater on the wire, because no slew limit was
+broken. These paths carry data only in shift mode, at 10 ns, but the tile's
+timing view cannot see the scan enable, so the function mode times them at the
+core clock with half the period as input budget.
+
+Fix
+---
+
+``repair_design`` now runs with ``-max_wire_length 150``, so every long wire
+gets a repeater at least every 150 um. The placement repair stage was run again
+from the stitched database of top-place-2 (top-place-3); the flow's scripts
+are otherwise unchanged.
+
+====================  ===============  ===============
+figure                top-place-2      top-place-3
+====================  ===============  ===============
+setup WNS at SS       -327.9 ps        +5.4 ps
+setup TNS at SS       -2,571 ps        0
+hold WNS at FF        -12.1 ps         -12.1 ps
+cells                 63,002           64,377
+SLVT share            8.8%             8.6%
+utilization           73%              74%
+====================  ===============  ===============
+
+The worst path of top-place-3 is still a scan input to the far tile, now with
++5.4 ps, followed by the reset synchronizer's fan-out to the rings (+7.1 ps).
 
 Not run here: clock tree, routing, the global-route overflow of this die, IR
 analysis and hold repair.

@@ -5,11 +5,17 @@ read_db $::env(TOP_BUILD)/3_2_scan_stitch.odb
 read_flow_constraints
 set_routing_layers -signal M2-M7 -clock M2-M7
 
-# scan enable tree, then electrical repair and legalisation
+# scan enable tree, port buffers, then electrical repair and legalisation
 build_fanout_tree [[[ord::get_db_block] findBTerm scan_en] getNet] BUFx4f_ASAP7_75t_R 24
+buffer_ports -inputs -outputs
 set_max_fanout 24 [current_design]
+# The tile's views give its pins no slew limit, so the library's is set on every pin
+# to make repair put repeaters on the long wires that reach the tiles.
+set_max_transition 320 [current_design]
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+# Repeaters go in every 150 um at most, since the scan inputs cross the whole die from
+# the west edge to the far tiles, and an upsized port buffer alone missed by 328 ps.
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 150
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 
