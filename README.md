@@ -14,24 +14,24 @@ The design is **not signed off**. The RTL, the bit-exact model and the
 testbench are complete at full size, and both levels are synthesized and placed
 at 850 MHz. Clock trees, routing, GDS, the hand-off views and the full sign-off
 run are still open. The figures below come from the runs named in the table, on
-the RTL of commit 008c49b and the flow of commit 399c45c. Placement figures
+the RTL of commit 008c49b and the flow of commit b6e9d03. Placement figures
 use ideal clocks and estimated wires and are estimates of the routed result.
 
 ## Targets and results
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | tile: WNS +69.1 ps, accumulate loops +154.7 ps; top: function paths +5.5 ps; the 18 unbuffered scan-input feeds from the west edge to the tiles -327.9 ps | runs tile-place-1, top-place-2 (placement, estimate) |
+| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | tile: WNS +69.1 ps, accumulate loops +154.7 ps; top: WNS +5.4 ps, TNS 0 | runs tile-place-1, top-place-3 (placement, estimate) |
 | hold | met at FF, 8 ps uncertainty | tile -0.1 ps, top -12.1 ps before any hold repair | same runs, ideal clocks |
 | fabric clock | 400 MHz, 75 ps setup uncertainty, asynchronous to clk | crossings bounded by set_max_delay in both modes; early sign-off passes | CI, `signoff --early` |
 | modes | function and scan shift at 100 MHz | both SDCs per level; early sign-off passes sdc, constrained and exceptions | CI |
-| scan | full scan, clock gating throughout | tile 6 chains of 1,161 flops; top 11 chains of 1,322 clk flops and one of 151 hclk flops; 95 clock gates in a tile | runs tile-place-1, top-place-2 |
+| scan | full scan, clock gating throughout | tile 6 chains of 1,161 flops; top 11 chains of 1,322 clk flops and one of 151 hclk flops; 95 clock gates in a tile | runs tile-place-1, top-place-3 |
 | stream budgets | 470 ps in, 530 ps out, AHB 1.1 ns | in the SDC against the mean clock arrival; judged only after the clock tree | constraints/ |
 | tile outline | square, 60% starting utilization | 107.73 um square, 59.8% at the floorplan, 64.5% placed | run tile-place-1 |
-| top outline | 1.8:1, streams on the south edge, AHB and clocks west | 555.07 x 308.34 um (1.80:1) derived from the tile's abstract; pins placed by the floorplan script as the pin plan gives them (the floorplan check of the top is not run yet) | top-place-2 |
-| channels between tiles | 10 um at most | 8 um | top-place-2 |
+| top outline | 1.8:1, streams on the south edge, AHB and clocks west | 555.07 x 308.34 um (1.80:1) derived from the tile's abstract; pins placed by the floorplan script as the pin plan gives them (the floorplan check of the top is not run yet) | top-place-3 |
+| channels between tiles | 10 um at most | 8 um | top-place-3 |
 | routing layers | tiles M1-M5, top M1-M7, M8-M9 power | set in the flows; nothing is routed yet | flow/ |
-| SLVT | 32% of cells at most, per level | tile 0.2%, top 8.8% | placement runs |
+| SLVT | 32% of cells at most, per level | tile 0.2%, top 8.6% | placement runs |
 | static IR drop | 2% per rail (0.5% tile, 1.5% top) | not run | open |
 | throughput | mean block interval 2,150 cycles at most | 2,138 cycles, mean and longest | bench `+test=workload` |
 | size | 28,000-cell tiles, 18,000-cell top (estimates) | tile 54,594 cells at LANES 2; top 56,254 cells with 3,378 buffers | runs/tile_size.rst, top synthesis |
@@ -48,13 +48,15 @@ Closed:
 - constraints of both levels in both modes; the early sign-off run passes on
   both levels
 - synthesis, floorplan, power grid, scan insertion and placement of both
-  levels, with the tile meeting 850 MHz at placement
+  levels, both meeting 850 MHz setup at placement (estimates with ideal
+  clocks)
 
 Open (each is listed in `signoff/pending` where the tool would judge it):
 - clock trees, routing, antenna repair, fill, GDS and the hand-off views
 - the full `signoff run` of either level, gate-level simulation, equivalence,
   crossings, layout checks, IR drop, DRC and LVS
-- the top at placement: 18 scan-input feeds from the west edge to the tiles miss setup by up to 328 ps because their nets are unbuffered; hold is not repaired, and the global-route overflow of the full-size die is not measured
+- hold repair of both levels, and the global-route overflow of the top's
+  full-size die
 - the project's own scripts of the plan: scan shift simulation, four-state
   simulation, flat timing with the accumulate-loop report for all eight
   placed tiles, and the SLVT, channel and IR-split checks
