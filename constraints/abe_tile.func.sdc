@@ -33,13 +33,15 @@ if {![info exists ::tile_timing_model] || !$::tile_timing_model} {
 set_load 4 [all_outputs]
 
 # port budgets
-# Every input is captured by a flop at its pin and every output leaves from a flop, so
-# the top gets 60% of the period on each side until its placement sets the budgets.
+# From the top's first full-size placement: the broadcast reaches the far tile's pins
+# 937 ps after the clock (80% of the period), and a return pin needs about 330 ps to
+# its ring flop including setup, which leaves the tile 35% of the period as output delay.
 # rst comes from the top's synchronizer and is timed like data.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set port_budget [expr {0.6 * 1176.4}]
-set_input_delay {*}$outside -max $port_budget [all_inputs -no_clocks]
+set input_budget [expr {0.80 * 1176.4}]
+set output_budget [expr {0.35 * 1176.4}]
+set_input_delay {*}$outside -max $input_budget [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max $port_budget [all_outputs]
+set_output_delay {*}$outside -max $output_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -75,3 +75,13 @@ The worst path of top-place-3 is still a scan input to the far tile, now with
 
 Not run here: clock tree, routing, the global-route overflow of this die, IR
 analysis and hold repair.
+
+Tile port budgets
+-----------------
+
+The tile's port budgets come from top-place-3. The broadcast reaches the far
+tile's pins at most 937 ps after the clock (``g_tile[7].u_tile/bc_data[247]``),
+80% of the period, and a return pin needs about 330 ps to its ring flop
+including setup, which leaves 35% of the period as the tile's output delay.
+On the placed tile with these budgets, the input paths keep at least +98.9 ps
+and the output paths +562 ps, and the tile's worst slack stays +69.1 ps.

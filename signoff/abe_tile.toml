@@ -14,12 +14,12 @@ sdc = ["constraints/abe_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/abe_tile.shift.sdc"]
 
-# port budgets of the tile, from the first top placement
+# port budgets of the tile, from the first full-size top placement
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_pct = [0.0, 60.0]
-output_pct = [0.0, 60.0]
+input_pct = [0.0, 80.0]
+output_pct = [0.0, 35.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
