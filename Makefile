@@ -4,7 +4,7 @@ BUILD := build
 NUM_CORES ?= 4
 export NUM_CORES
 
-.PHONY: all rom cases model-test lint bench ci top-early clean
+.PHONY: all rom cases model-test lint bench four-state ci top-early clean
 
 all: lint bench
 
@@ -24,6 +24,10 @@ lint:
 
 bench:
 	scripts/run_bench.sh
+
+# no control output unknown after reset
+four-state:
+	scripts/four_state.sh
 
 include flow/tile.mk
 include flow/top.mk

@@ -141,7 +141,7 @@ module abe_ahb_regs (
       // an acknowledgement already in the mirror wins over a core reset seen in the same cycle
       PHASE_START: begin
         if (~(core_ack & core_busy)) begin
-          phase_next = core_in_reset ? PHASE_ERROR_FIRST : PHASE_START;
+          phase_next = phase_t'(core_in_reset ? PHASE_ERROR_FIRST : PHASE_START);
         end
       end
       PHASE_ERROR_FIRST: begin

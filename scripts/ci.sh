@@ -20,6 +20,7 @@ step() {
 function_lane() {
   step model make model-test
   step lint make lint
+  step four-state make four-state
   step lock signoff lock
   step tile-function signoff run signoff/abe_tile.toml --only lock,design,bench,mutants -j 4
   step top-function signoff run signoff/abe_top.toml --only lock,design,bench,mutants -j 4
@@ -42,7 +43,7 @@ wait
 
 passed=0
 failed=0
-for name in model lint lock tile-function top-function tile-flow tile-floorplan tile-early tile-abstract top-synth top-early; do
+for name in model lint four-state lock tile-function top-function tile-flow tile-floorplan tile-early tile-abstract top-synth top-early; do
   if [ -f "build/ci/$name.result" ]; then
     cat "build/ci/$name.result"
   else

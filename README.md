@@ -47,6 +47,8 @@ Closed:
   tool, with coverage and mutation scores above their bars
 - constraints of both levels in both modes; the early sign-off run passes on
   both levels
+- the four-state simulation (`make four-state`, Icarus), in which no control
+  output of the top is unknown after reset
 - synthesis, floorplan, power grid, scan insertion and placement of both
   levels, both meeting 850 MHz setup at placement (estimates with ideal
   clocks)
@@ -57,8 +59,7 @@ Open (each is listed in `signoff/pending` where the tool would judge it):
   crossings, layout checks, IR drop, DRC and LVS
 - hold repair of both levels, and the global-route overflow of the top's
   full-size die
-- the project's own scripts of the plan: scan shift simulation, four-state
-  simulation, flat timing with the accumulate-loop report for all eight
+- the project's own scripts of the plan: scan shift simulation, flat timing with the accumulate-loop report for all eight
   placed tiles, and the SLVT, channel and IR-split checks
 - RTL freeze has not been declared
 - the tile is about twice the planned cell count (see `runs/tile_size.rst`)
@@ -78,6 +79,7 @@ with the `klayout` module (`$PYTHON_EXE`), and pytest (installed by
 | `make ci` | the test command of every landing (`.ci/run` calls it through `scripts/ci.sh`) |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make lint` | elaborates both levels at `LANES` 1, 2 and 4 |
+| `make four-state` | the four-state Icarus run of the top after reset |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make tile-place`, `make top-place` | synthesis, floorplan, power grid, scan and placement of a level |
 
