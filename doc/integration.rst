@@ -92,7 +92,7 @@ the interface specification (Registers).
 Scan and test
 -------------
 
-The macro has 56 scan chains on ``scan_in[55:0]`` and ``scan_out[55:0]``, which
+The macro has 60 scan chains on ``scan_in[59:0]`` and ``scan_out[59:0]``, which
 the interface specification maps to the tiles and the top. No chain is longer
 than 1,600 flops, which is the shift length that the tester must allow. In shift
 mode, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns. In

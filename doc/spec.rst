@@ -386,6 +386,29 @@ The die height is rounded up to whole rows and the width to whole sites. The
 two memory channels share out what is left of the width. If the logic rows
 would come out lower than 20 µm, the die grows at the same ratio.
 
+Measured sizes
+~~~~~~~~~~~~~~
+
+The first synthesis and placement replaced the estimates above. The tile came
+out at 54,594 cells and 6,669 µm², about twice the estimate, because the row
+store, the dQ register file and the broadcast input flops are fixed by the
+architecture and the arithmetic maps into many small cells. Its side is
+107.73 µm. The floorplan script derives the top from the tile's abstract by the
+same rules:
+
+==================================  ============
+figure                              µm
+==================================  ============
+tile side                           107.73
+tile channels                       8.0
+memory column channels              24.01
+ring channels                       35.86
+logic rows along the south edge     24.30
+die                                 555.07 x 308.34
+==================================  ============
+
+The figures come from the tile and top placement records in ``runs/``.
+
 The tiles form a 4 x 2 array, all in R0, with channels of 8 µm between them
 (the limit is 10 µm). Tile ``t`` stands in row ``t / 4`` and column
 ``t mod 4``, counted from the south-west. Each memory column is two memories
@@ -421,15 +444,16 @@ edge    pins   contents
 ======  =====  =========================================================
 south   516    ``in_valid``, ``in_ready``, 32 byte lanes of ``in_data``
                and ``out_data``, ``out_valid``, ``out_ready``
-west    231    AHB-Lite (113), ``hresetn``, ``hclk``, ``clk``,
-               ``rst_n``, ``scan_en``, ``test_mode``, 56 ``scan_in``
-               and 56 ``scan_out``
+west    239    AHB-Lite (113), ``hresetn``, ``hclk``, ``clk``,
+               ``rst_n``, ``scan_en``, ``test_mode``, 60 ``scan_in``
+               and 60 ``scan_out``
 north   0
 east    0
 ======  =====  =========================================================
 
 The stream pins are placed on M5 at a pitch of eight tracks (0.384 µm), and the
-516 pins take about 198 µm in the middle of the 456 µm south edge. Their order
+516 pins take about 198 µm in the middle of the south edge (456 µm in the
+estimate, 555 µm as placed). Their order
 is given in the interface specification (Pin plan). The west pins are placed on
 M4 at a pitch of four tracks (0.192 µm) from the south end. They take about
 44 µm and stay beside the logic rows and the ring row, below the array.
