@@ -73,6 +73,16 @@ utilization           73%              74%
 The worst path of top-place-3 is still a scan input to the far tile, now with
 +5.4 ps, followed by the reset synchronizer's fan-out to the rings (+7.1 ps).
 
+The floorplan check (``scripts/check_floorplan.py top``) was run by hand on
+top-place-3, with the routing limit M7 given in a settings file of its own,
+since the top's stages set their layers in the scripts: die 555.066 x
+308.340 um at 1.8:1, 755 signal pins on the south and west edges, supply up to
+M9, twelve own chains of at most 1,312 flops, no cell outside the core, and a
+widest tile channel of 8.1 um. Its first run reported five broken chains,
+because repair had put inverter pairs on long scan wires and the check traced
+only through buffers; it now traces through inverters as well and passes. The
+top's check is not yet part of CI.
+
 Not run here: clock tree, routing, the global-route overflow of this die, IR
 analysis and hold repair.
 

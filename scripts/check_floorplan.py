@@ -31,7 +31,7 @@ TARGETS = {
         "pin_layers": {"M4", "M5", "M6", "M7"},
         "signal_layer": "M7",
         "supply_layer": "M9",
-        "chains": 8,
+        "chains": 12,
         "chain_limit": 1600,
         "macro_orientations": {"abe_tile": {"R0"}},
         "channel_max_um": 10.0,
@@ -226,15 +226,15 @@ def find_port_net(block, name):
     return None
 
 
-def reaches(net, target, depth=6):
-    # repair may have put buffers between two flops of a chain or before a port
+def reaches(net, target, depth=24):
+    # repair may have put buffers or inverter pairs between two flops of a chain or before a port
     if net.getId() == target.getId():
         return True
     if depth == 0:
         return False
     for iterm in net.getITerms():
         master = iterm.getInst().getMaster().getName()
-        if iterm.isInputSignal() and master.startswith(("BUF", "HB")):
+        if iterm.isInputSignal() and master.startswith(("BUF", "HB", "INV")):
             for other in iterm.getInst().getITerms():
                 if other.isOutputSignal() and other.getNet() is not None:
                     if reaches(other.getNet(), target, depth - 1):
