@@ -15,7 +15,8 @@ testbench are complete at full size, and both levels are synthesized and placed
 at 850 MHz. Clock trees, routing, GDS, the hand-off views and the full sign-off
 run are still open. The figures below come from the runs named in the table, on
 the RTL of commit 008c49b and the flow of commit b6e9d03. Placement figures
-use ideal clocks and estimated wires and are estimates of the routed result.
+use ideal clocks and estimated wires, and the memories have typical-only
+timing views, so these figures are estimates of the routed result.
 
 ## Targets and results
 
@@ -62,6 +63,10 @@ Open (each is listed in `signoff/pending` where the tool would judge it):
 - the project's own scripts of the plan: scan shift simulation, flat timing with the accumulate-loop report for all eight
   placed tiles, and the SLVT, channel and IR-split checks
 - RTL freeze has not been declared
+- a flow-only multicycle on `scan_en` and `test_mode` in the tile's function
+  SDC has a written reason but no proof yet
+- mutants that show only when a clock gate's test enable rises survive the
+  function bench (one at the tile level)
 - the tile is about twice the planned cell count (see `runs/tile_size.rst`)
 
 The `signoff` command has not been run in full, so no level is signed off.
