@@ -286,7 +286,33 @@ def special_job(seed):
     for rows in blocks:
         chunk.blocks.append(Block(q=[r[0] for r in rows], do=[r[1] for r in rows],
                                   lse=[r[2] for r in rows], d=[r[3] for r in rows]))
-    return Job(scale=scale, chunks=[chunk])
+    return Job(scale=scale, chunks=[chunk, positive_infinity_chunk(rng, scale, len(blocks))])
+
+
+INFINITE_KEY = 9
+INFINITE_COLUMN = 40
+
+
+def positive_infinity_chunk(rng, scale, qblocks):
+    # k is +inf in one column of one key. Row 0 of each block, which tile 0 holds, has
+    # q above zero there and so S = +inf on that key. Every other row has q below zero
+    # there, so S is -inf and P is +0, and the key's dQ product is NaN in that column only.
+    k = [normal_vector(rng) for _ in range(KEYS)]
+    v = [normal_vector(rng) for _ in range(KEYS)]
+    finite_k = [list(key) for key in k]
+    k[INFINITE_KEY][INFINITE_COLUMN] = 0x7F80
+    blocks = []
+    for _ in range(qblocks):
+        rows = []
+        for r in range(ROWS):
+            q, do = normal_vector(rng), normal_vector(rng)
+            magnitude = ONE if bf16_is_zero(q[INFINITE_COLUMN]) else q[INFINITE_COLUMN] & 0x7FFF
+            q[INFINITE_COLUMN] = magnitude if r == 0 else magnitude | 0x8000
+
+            # LSE and D of the first row as if that key were finite
+            rows.append((q, do) + forward(q, do, finite_k if r == 0 else k, v, scale))
+        blocks.append(block_of(rows))
+    return Chunk(k=k, v=v, blocks=blocks)
 
 # low-order numerics
 

@@ -16,14 +16,14 @@ step() {
   fi
 }
 
-# function: model, elaboration, bench and mutants of both levels
+# function: model, elaboration, bench, coverage and mutants of both levels
 function_lane() {
   step model make model-test
   step lint make lint
   step four-state make four-state
   step lock signoff lock
-  step tile-function signoff run signoff/abe_tile.toml --only lock,design,bench,mutants -j 4
-  step top-function signoff run signoff/abe_top.toml --only lock,design,bench,mutants -j 4
+  step tile-function signoff run signoff/abe_tile.toml --only lock,design,bench,coverage,mutants -j 4
+  step top-function signoff run signoff/abe_top.toml --only lock,design,bench,coverage,mutants -j 4
 }
 
 # flow: the tile through global placement, its floorplan check, and the constraints of both levels

@@ -40,3 +40,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by placement"
+
+# coverage exclusions
+[[coverage.exclude]]
+module = "abe_accumulator"
+text = ["if (serve & (queue_count == 2'd2)) begin"]
+reason = "At LANES 2 the tree reads and writes the accumulator macros only on alternate cycles of its four-cycle grid, so they are never busy in two cycles running, and the drain asks at most every other cycle. The queue therefore never holds two requests. The second entry serves LANES 4, where the write stage puts writes next to reads. The text names both arms of the if, and the else arm is reached."
+
+[[coverage.exclude]]
+module = "abe_accumulator"
+text = ["always_ff @(posedge tail_clk) begin"]
+reason = "The tail entry loads only when a drain request arrives while an earlier one waits behind the tree, which needs the macros busy in two cycles running. At LANES 2 that never happens, as the exclusion of the head entry explains."
+
+[[coverage.exclude]]
+module = "abe_drain"
+text = ["if (issue) begin"]
+reason = "The position registers are clocked only on rst, job_start, dq_done, drain_go or issue, and dq_done and drain_go both imply issue. The block therefore runs with issue low only when scan_en or test_mode opens the gate, and both are 0 in function. The text names both arms of the if, and the if arm is reached."
