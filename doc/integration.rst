@@ -98,6 +98,11 @@ than 1,600 flops, which is the shift length that the tester must allow. In shift
 mode, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns. In
 function both must be 0.
 
+Every scan flop (SDFH) drives the next scan input from its inverting output, and
+the chains contain no other inverters, so a chain with an odd number of flops
+returns its input inverted. The chain lengths and their order are written by the
+flow for each build, and the tester's patterns must take them from there.
+
 ``test_mode`` holds every memory disabled and every clock gate open, and must
 stay at 1 for the whole scan test. The memories are not covered by scan, and
 the macro contains no memory built-in self-test. Only the functional and shift
