@@ -4,7 +4,7 @@ BUILD := build
 NUM_CORES ?= 4
 export NUM_CORES
 
-.PHONY: all rom cases model-test lint bench four-state ci top-early clean
+.PHONY: all rom cases model-test lint bench four-state scan-shift ci top-early flat-timing check-targets clean
 
 all: lint bench
 
@@ -29,6 +29,31 @@ bench:
 four-state:
 	scripts/four_state.sh
 
+# shift through every scan chain of both final netlists
+scan-shift:
+	scripts/scan_shift.sh tile
+	scripts/scan_shift.sh top
+
+# Content stamps: a stage depends on the stamp of its scripts, which gets a new date only
+# when their content changes, so a fresh checkout over an old build rebuilds nothing.
+STAMPS := $(BUILD)/stamps
+define content_rule
+$(STAMPS)/$(1).md5: FORCE
+	@mkdir -p $(STAMPS)
+	@md5sum $(2) | cut -d " " -f 1 > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+content = $(eval $(call content_rule,$(1),$(2)))$(STAMPS)/$(1).md5
+
+.PHONY: FORCE
+FORCE:
+
+# platform files for streaming out
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+ASAP7_LYT := $(ASAP7)/KLayout/asap7.lyt
+ASAP7_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+ASAP7_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
 include flow/tile.mk
 include flow/top.mk
 
@@ -38,6 +63,20 @@ ci:
 
 top-early: top-synth
 	signoff run signoff/abe_top.toml --early $(BUILD)/abe_top/synth/abe_top.v
+
+# flat timing from both levels' signoff runs; FLAT_TIMING_FLAGS=--dev times the databases without parasitics
+flat-timing:
+	scripts/flat_timing.sh $(FLAT_TIMING_FLAGS)
+
+# targets that signoff does not judge, on both final layouts
+# The tile's drop sources must still match the top's landings on its final straps.
+check-targets:
+	$(TILE_CHECK_FLOORPLAN) --final $(TILE_BUILD)/6_final.odb
+	openroad -python scripts/check_floorplan.py top --final $(TOP_BUILD)/6_final.odb --chains $(TOP_BUILD)/scan_chains.txt \
+	  --drop $(BUILD)/signoff/abe_tile/report.json $(BUILD)/signoff/abe_top/report.json
+	mkdir -p $(BUILD)/targets
+	openroad -python scripts/tile_power_sources.py $(TOP_BUILD)/reports/tile_landings.txt $(TILE_BUILD)/6_final.odb $(BUILD)/targets/abe_tile.sources.toml
+	cmp signoff/abe_tile.sources.toml $(BUILD)/targets/abe_tile.sources.toml
 
 clean:
 	rm -rf $(BUILD)/*

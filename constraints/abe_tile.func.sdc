@@ -36,12 +36,20 @@ set_load 4 [all_outputs]
 # From the top's first full-size placement: the broadcast reaches the far tile's pins
 # 937 ps after the clock (80% of the period), and a return pin needs about 330 ps to
 # its ring flop including setup, which leaves the tile 35% of the period as output delay.
-# rst comes from the top's synchronizer and is timed like data.
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
-set input_budget [expr {0.80 * 1176.4}]
-set output_budget [expr {0.35 * 1176.4}]
-set_input_delay {*}$outside -max $input_budget [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max $output_budget [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+# rst comes from the top's synchronizer and is timed like data. Every input reaches
+# the tile at least 3% of the period after the mean arrival, because it comes from a top
+# flop and its repeaters. The top holds that bound, since its hold checks use the tile's
+# own hold arcs, and without it the hold buffers on the inputs break their setup.
+# Timing models are written without port delays too, which write_timing_model would
+# subtract from the clock-to-output arcs.
+if {![info exists ::tile_timing_model] || !$::tile_timing_model} {
+    source /opt/signoff/sdc.tcl
+    set outside [at_mean_arrival clk]
+    set input_budget [expr {0.80 * 1176.4}]
+    set input_hold [expr {0.03 * 1176.4}]
+    set output_budget [expr {0.35 * 1176.4}]
+    set_input_delay {*}$outside -max $input_budget [all_inputs -no_clocks]
+    set_input_delay {*}$outside -min $input_hold [all_inputs -no_clocks]
+    set_output_delay {*}$outside -max $output_budget [all_outputs]
+    set_output_delay {*}$outside -min 0 [all_outputs]
+}

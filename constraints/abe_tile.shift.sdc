@@ -21,10 +21,14 @@ if {![info exists ::tile_timing_model] || !$::tile_timing_model} {
 set_load 4 [all_outputs]
 
 # port budgets, half the period on every port
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
-set port_budget [expr {0.5 * 10000}]
-set_input_delay {*}$outside -max $port_budget [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max $port_budget [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+# Timing models are written without port delays too, which write_timing_model would
+# subtract from the clock-to-output arcs.
+if {![info exists ::tile_timing_model] || !$::tile_timing_model} {
+    source /opt/signoff/sdc.tcl
+    set outside [at_mean_arrival clk]
+    set port_budget [expr {0.5 * 10000}]
+    set_input_delay {*}$outside -max $port_budget [all_inputs -no_clocks]
+    set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+    set_output_delay {*}$outside -max $port_budget [all_outputs]
+    set_output_delay {*}$outside -min 0 [all_outputs]
+}

@@ -49,51 +49,57 @@ if {![info exists ::top_scan_free] || !$::top_scan_free} {
 }
 
 # port environment
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+# Timing models are written with top_timing_model set to 1, because write_timing_model
+# would fold the driving buffer and the port delays into its arcs.
+if {![info exists ::top_timing_model] || !$::top_timing_model} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+}
 set_load 4 [all_outputs]
 
-source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set fabric [at_mean_arrival hclk]
+if {![info exists ::top_timing_model] || !$::top_timing_model} {
+    source /opt/signoff/sdc.tcl
+    set core [at_mean_arrival clk]
+    set fabric [at_mean_arrival hclk]
 
-# streams
-set stream_inputs [get_ports {in_valid in_data[*] out_ready}]
-set stream_outputs [get_ports {in_ready out_valid out_data[*]}]
-set_input_delay {*}$core -max 470 $stream_inputs
-set_input_delay {*}$core -min 0 $stream_inputs
-set_output_delay {*}$core -max 530 $stream_outputs
-set_output_delay {*}$core -min 0 $stream_outputs
+    # streams
+    set stream_inputs [get_ports {in_valid in_data[*] out_ready}]
+    set stream_outputs [get_ports {in_ready out_valid out_data[*]}]
+    set_input_delay {*}$core -max 470 $stream_inputs
+    set_input_delay {*}$core -min 0 $stream_inputs
+    set_output_delay {*}$core -max 530 $stream_outputs
+    set_output_delay {*}$core -min 0 $stream_outputs
 
-# ahb-lite
-set ahb_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready}]
-set ahb_outputs [get_ports {hreadyout hrdata[*] hresp}]
-set_input_delay {*}$fabric -max 1100 $ahb_inputs
-set_input_delay {*}$fabric -min 0 $ahb_inputs
-set_output_delay {*}$fabric -max 1100 $ahb_outputs
-set_output_delay {*}$fabric -min 0 $ahb_outputs
+    # ahb-lite
+    set ahb_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready}]
+    set ahb_outputs [get_ports {hreadyout hrdata[*] hresp}]
+    set_input_delay {*}$fabric -max 1100 $ahb_inputs
+    set_input_delay {*}$fabric -min 0 $ahb_inputs
+    set_output_delay {*}$fabric -max 1100 $ahb_outputs
+    set_output_delay {*}$fabric -min 0 $ahb_outputs
 
-# test ports, half of their clock's period
-# The last chain holds the hclk flops and every other chain, the tiles' included, holds
-# clk flops. scan_en and test_mode reach both domains, so they are timed against both clocks.
-set hclk_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
-set core_scan_in {}
-set core_scan_out {}
-for {set chain 0} {$chain < $hclk_chain} {incr chain} {
-    lappend core_scan_in [get_ports "scan_in\[$chain\]"]
-    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+    # test ports, half of their clock's period
+    # The last chain holds the hclk flops and every other chain, the tiles' included, holds
+    # clk flops. scan_en and test_mode reach both domains, so they are timed against both clocks.
+    set hclk_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+    set core_scan_in {}
+    set core_scan_out {}
+    for {set chain 0} {$chain < $hclk_chain} {incr chain} {
+        lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+        lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+    }
+    set fabric_scan_in [get_ports "scan_in\[$hclk_chain\]"]
+    set fabric_scan_out [get_ports "scan_out\[$hclk_chain\]"]
+    set test_inputs [get_ports {scan_en test_mode}]
+    set core_half [expr {0.5 * 1176.4}]
+    set fabric_half [expr {0.5 * 2500}]
+    set_input_delay {*}$core -max $core_half [concat $core_scan_in $test_inputs]
+    set_input_delay {*}$core -min 0 [concat $core_scan_in $test_inputs]
+    set_output_delay {*}$core -max $core_half $core_scan_out
+    set_output_delay {*}$core -min 0 $core_scan_out
+    set_input_delay {*}$fabric -max $fabric_half $fabric_scan_in
+    set_input_delay {*}$fabric -min 0 $fabric_scan_in
+    set_output_delay {*}$fabric -max $fabric_half $fabric_scan_out
+    set_output_delay {*}$fabric -min 0 $fabric_scan_out
+    set_input_delay {*}$fabric -max $fabric_half -add_delay $test_inputs
+    set_input_delay {*}$fabric -min 0 -add_delay $test_inputs
 }
-set fabric_scan_in [get_ports "scan_in\[$hclk_chain\]"]
-set fabric_scan_out [get_ports "scan_out\[$hclk_chain\]"]
-set test_inputs [get_ports {scan_en test_mode}]
-set core_half [expr {0.5 * 1176.4}]
-set fabric_half [expr {0.5 * 2500}]
-set_input_delay {*}$core -max $core_half [concat $core_scan_in $test_inputs]
-set_input_delay {*}$core -min 0 [concat $core_scan_in $test_inputs]
-set_output_delay {*}$core -max $core_half $core_scan_out
-set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$fabric -max $fabric_half $fabric_scan_in
-set_input_delay {*}$fabric -min 0 $fabric_scan_in
-set_output_delay {*}$fabric -max $fabric_half $fabric_scan_out
-set_output_delay {*}$fabric -min 0 $fabric_scan_out
-set_input_delay {*}$fabric -max $fabric_half -add_delay $test_inputs
-set_input_delay {*}$fabric -min 0 -add_delay $test_inputs

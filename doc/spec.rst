@@ -569,7 +569,11 @@ the tile (Tile ports, in the interface specification), a path across a tile
 boundary runs from a top flop to a tile flop. The broadcast and return paths
 cross up to about 300 µm and carry the same register depth for every tile. The
 tile's port budgets are set from the first top placement and kept in its
-sign-off configuration.
+sign-off configuration. Every tile input is driven by a top flop through
+repeaters, so the tile takes its inputs at least 3% of the period (35.3 ps)
+after the mean clock arrival. The top holds that bound, because its hold checks
+use the tile's own hold arcs. Without it, the tile's hold buffers on its inputs
+took the 20% of the period that is left to them for setup.
 
 The memories' Liberty models are typical only (0.7 V and 25 C, with a fixed
 218 ps from clock to read data), so every timing figure on a path to or from a

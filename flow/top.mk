@@ -14,9 +14,18 @@ TOP_ENV := TOP_ROOT=$(CURDIR) TOP_FLOW=$(CURDIR)/$(TOP_FLOW) TOP_BUILD=$(abspath
 	TOP_NETLIST=$(abspath $(TOP_BUILD))/synth/abe_top.v TOP_SDC=$(CURDIR)/constraints/abe_top.func.sdc \
 	TILE_LEF=$(abspath $(TOP_TILE_LEF)) TILE_LIB_SS=$(abspath $(TOP_TILE_LIB_SS)) TILE_LIB_FF=$(abspath $(TOP_TILE_LIB_FF))
 TOP_OPENROAD := $(TOP_ENV) $(TOP_TIME) openroad -no_init -threads 4 -exit
-# The tile's views are read as they stand and are no prerequisites here, so that a top
-# run never starts the tile's flow. make tile-abstract builds them.
+# the back end runs on eight threads, pinned so that runs repeat
+TOP_THREADS ?= 8
+TOP_OPENROAD_BACK := $(TOP_ENV) TOP_THREADS=$(TOP_THREADS) TILE_LIB_TT=$(abspath $(TOP_TILE_ABSTRACT))/abe_tile_tt.lib \
+	$(TOP_TIME) openroad -no_init -threads $(TOP_THREADS) -exit
 TOP_VIEWS := $(TOP_FLOW)/libraries.tcl flow/common/libs.tcl flow/common/checks.tcl
+
+# The tile's views are read as they stand, so that a top run never starts the tile's
+# flow (make tile-abstract builds them). Their content stamps restart the top from the
+# stage that first reads each one, and a missing view stops the run.
+TOP_TILE_LEF_STAMP := $(call content,top-tile-lef,$(TOP_TILE_LEF))
+TOP_TILE_LIB_STAMP := $(call content,top-tile-lib,$(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF))
+TOP_TILE_GDS_STAMP := $(call content,top-tile-gds,$(BUILD)/abe_tile/6_final.gds)
 
 # run a step with its log, and show the end of the log if it fails
 top_step = $(1) > $(TOP_LOGS)/$(2).log 2>&1 || { tail -20 $(TOP_LOGS)/$(2).log; exit 1; }
@@ -25,16 +34,22 @@ top_step = $(1) > $(TOP_LOGS)/$(2).log 2>&1 || { tail -20 $(TOP_LOGS)/$(2).log; 
 # DFFHQx4 is barred because it has no scan twin.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-final top-gds top-views
 
 top-synth: $(TOP_BUILD)/synth/abe_top.v
 top-floorplan: $(TOP_BUILD)/2_scan.odb
 top-place: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/reports/place.png
+top-cts: $(TOP_BUILD)/4_cts.odb
+top-global-route: $(TOP_BUILD)/5_2_global_repair.odb
+top-route: $(TOP_BUILD)/5_route.odb
+top-final: $(TOP_BUILD)/6_final.odb
+top-gds: $(TOP_BUILD)/6_final.gds
+top-views: $(TOP_BUILD)/views/abe_top.lef $(TOP_BUILD)/views/abe_top_ss.lib $(TOP_BUILD)/views/abe_top_ff.lib
 
 # Synthesis in ORFS, from scratch every time so that a changed setting is never skipped.
 # The netlist keeps the tile's parameter override, which the timer's Verilog reader
 # refuses on a black box, so it is stripped.
-$(TOP_BUILD)/synth/abe_top.v: $(wildcard rtl/*.sv) $(TOP_FLOW)/config.mk constraints/abe_top.func.sdc
+$(TOP_BUILD)/synth/abe_top.v: $(call content,top-synth,$(wildcard rtl/*.sv) $(TOP_FLOW)/config.mk)
 	rm -rf $(TOP_BUILD)/orfs
 	mkdir -p $(TOP_LOGS) $(TOP_BUILD)/synth
 	$(call top_step,MAKEFLAGS= TMPDIR=/tmp $(TOP_TIME) \
@@ -45,24 +60,24 @@ $(TOP_BUILD)/synth/abe_top.v: $(wildcard rtl/*.sv) $(TOP_FLOW)/config.mk constra
 	cp $(TOP_BUILD)/orfs/reports/asap7/abe_top/base/synth_stat.txt $(TOP_BUILD)/synth/synth_stat.txt
 
 # floorplan, power grid and scan flops
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/synth/abe_top.v $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/query.tcl $(TOP_VIEWS) constraints/abe_top.func.sdc
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/synth/abe_top.v $(call content,top-floorplan,$(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/query.tcl $(TOP_VIEWS)) $(TOP_TILE_LEF_STAMP)
 	$(call top_step,$(TOP_OPENROAD) $(TOP_FLOW)/floorplan.tcl,2_floorplan)
 
-$(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/pdn.tcl
+$(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(call content,top-pdn,$(TOP_FLOW)/pdn.tcl)
 	$(call top_step,$(TOP_OPENROAD) $(TOP_FLOW)/pdn.tcl,2_pdn)
 
-$(TOP_BUILD)/2_scan.odb: $(TOP_BUILD)/2_pdn.odb $(TOP_FLOW)/scan.tcl
+$(TOP_BUILD)/2_scan.odb: $(TOP_BUILD)/2_pdn.odb $(call content,top-scan,$(TOP_FLOW)/scan.tcl)
 	$(call top_step,$(TOP_OPENROAD) $(TOP_FLOW)/scan.tcl,2_scan)
 
 # global placement and scan stitching, then repair and legal placement at the slow corner
-$(TOP_BUILD)/3_2_scan_stitch.odb: $(TOP_BUILD)/2_scan.odb $(TOP_FLOW)/place_global.tcl $(TOP_FLOW)/stitch.tcl flow/common/scan.tcl
+$(TOP_BUILD)/3_2_scan_stitch.odb: $(TOP_BUILD)/2_scan.odb $(call content,top-place-global,$(TOP_FLOW)/place_global.tcl $(TOP_FLOW)/stitch.tcl constraints/abe_top.func.sdc)
 	$(call top_step,$(TOP_OPENROAD) $(TOP_FLOW)/place_global.tcl,3_1_place_global)
 
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_2_scan_stitch.odb $(TOP_FLOW)/place_detail.tcl
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_2_scan_stitch.odb $(call content,top-place,$(TOP_FLOW)/place_detail.tcl) $(TOP_TILE_LIB_STAMP)
 	$(call top_step,$(TOP_OPENROAD) $(TOP_FLOW)/place_detail.tcl,3_3_place_detail)
 
 # placed timing, area, threshold mix and a global-route trial
-$(TOP_BUILD)/reports/place.png: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/report.tcl flow/common/picture.py
+$(TOP_BUILD)/reports/place.png: $(TOP_BUILD)/3_place.odb $(call content,top-report,$(TOP_FLOW)/report.tcl flow/common/picture.py)
 	mkdir -p $(TOP_BUILD)/reports
 	$(call top_step,$(TOP_OPENROAD) $(TOP_FLOW)/report.tcl,3_4_report)
 	$(call top_step,$(PYTHON) flow/common/picture.py $(TOP_BUILD)/reports/3_place.def $@ --size 1600 $(TOP_PICTURE_LEFS),3_5_picture)
@@ -71,3 +86,37 @@ TOP_PICTURE_LEFS = --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.l
 	$(foreach vt,L R SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach name,fakeram_256x128 fakeram7_64x256 fakeram7_256x256,--lef $(FLOW_HOME)/platforms/asap7/lef/$(name).lef) \
 	--lef $(TOP_TILE_LEF)
+
+# clock tree, routing and the final database
+TOP_ROUTE_SETTINGS := $(TOP_FLOW)/route_settings.tcl $(TOP_VIEWS) $(TOP_FLOW)/query.tcl constraints/abe_top.func.sdc
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(call content,top-cts,$(TOP_FLOW)/cts.tcl $(TOP_ROUTE_SETTINGS))
+	$(call top_step,$(TOP_OPENROAD_BACK) $(TOP_FLOW)/cts.tcl,4_cts)
+
+$(TOP_BUILD)/5_2_global_repair.odb: $(TOP_BUILD)/4_cts.odb $(call content,top-global-route,$(TOP_FLOW)/global_route.tcl $(TOP_ROUTE_SETTINGS))
+	$(call top_step,$(TOP_OPENROAD_BACK) $(TOP_FLOW)/global_route.tcl,5_1_global_route)
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_2_global_repair.odb $(call content,top-detail-route,$(TOP_FLOW)/detail_route.tcl $(TOP_ROUTE_SETTINGS))
+	$(call top_step,$(TOP_OPENROAD_BACK) $(TOP_FLOW)/detail_route.tcl,5_2_detail_route)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_route.odb $(call content,top-final,$(TOP_FLOW)/final.tcl $(TOP_ROUTE_SETTINGS))
+	$(call top_step,$(TOP_OPENROAD_BACK) $(TOP_FLOW)/final.tcl,6_final)
+	$(call top_step,$(PYTHON_EXE) flow/common/picture.py $(TOP_BUILD)/6_final.def $(TOP_BUILD)/reports/final.png --size 1600 $(TOP_PICTURE_LEFS),6_picture)
+
+# stream out with the tile's GDS; the fakeram views have no layout
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_TILE_GDS_STAMP)
+	$(call top_step,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_LYT) \
+	  --output $(TOP_BUILD)/klayout.lyt --reference-dir $(TOP_BUILD) --lef-files $(ASAP7_LEFS) \
+	  $(foreach name,fakeram_256x128 fakeram7_64x256 fakeram7_256x256,$(ASAP7)/lef/$(name).lef) $(abspath $(TOP_TILE_LEF)),6_klayout_tech)
+	$(call top_step,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=abe_top -rd in_def=$(TOP_BUILD)/6_final.def \
+	  -rd in_files="$(ASAP7_GDS) $(BUILD)/abe_tile/6_final.gds" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd tech_file=$(TOP_BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py,6_gds)
+
+# hand-off views of the top, one corner a session
+TOP_VIEWS_STAMP := $(call content,top-views,$(TOP_FLOW)/views.tcl constraints/abe_top.func.sdc)
+
+$(TOP_BUILD)/views/abe_top.lef $(TOP_BUILD)/views/abe_top_ss.lib: $(TOP_BUILD)/6_final.odb $(TOP_VIEWS_STAMP)
+	$(call top_step,TOP_CORNER=ss $(TOP_OPENROAD_BACK) $(TOP_FLOW)/views.tcl,7_views_ss)
+
+$(TOP_BUILD)/views/abe_top_ff.lib: $(TOP_BUILD)/6_final.odb $(TOP_VIEWS_STAMP)
+	$(call top_step,TOP_CORNER=ff $(TOP_OPENROAD_BACK) $(TOP_FLOW)/views.tcl,7_views_ff)

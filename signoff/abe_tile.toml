@@ -1,4 +1,4 @@
-include = "signoff/abe_tile.limits.toml"
+include = ["signoff/abe_tile.limits.toml", "signoff/abe_tile.sources.toml"]
 design = "designs/abe_tile.json"
 
 [files]
@@ -15,10 +15,11 @@ name = "shift"
 sdc = ["constraints/abe_tile.shift.sdc"]
 
 # port budgets of the tile, from the first full-size top placement
+# Inputs come from top flops, so they arrive at least 3% of the period after the clock.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_pct = [0.0, 80.0]
+input_pct = [3.0, 80.0]
 output_pct = [0.0, 35.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0

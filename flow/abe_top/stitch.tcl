@@ -262,8 +262,9 @@ proc build_fanout_tree {net master_name fanout} {
                 set y [expr {$y + [lindex $item 2]}]
             }
             set name "[$net getName]_tree_${level}_[llength $next]"
+            # a Verilog netlist keeps instances and nets in one name space
             set buffer [odb::dbInst_create $block $master $name]
-            set branch [odb::dbNet_create $block $name]
+            set branch [odb::dbNet_create $block ${name}_out]
             foreach item $group {
                 set iterm [lindex $item 3]
                 $iterm disconnect

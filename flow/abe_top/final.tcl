@@ -1,0 +1,25 @@
+source $::env(TOP_FLOW)/libraries.tcl
+source $::env(TOP_FLOW)/query.tcl
+source $::env(TOP_FLOW)/route_settings.tcl
+set_thread_count $::env(TOP_THREADS)
+read_db $::env(TOP_BUILD)/5_route.odb
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+check_supplies {VDD VSS}
+
+# The database and DEF are written ahead of extraction, which drops the router's patches.
+write_db $::env(TOP_BUILD)/6_final.odb
+write_def $::env(TOP_BUILD)/6_final.def
+write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_L] $::env(TOP_BUILD)/6_final.v
+
+# extraction with the platform's rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $::env(TOP_BUILD)/6_final.spef
+read_spef $::env(TOP_BUILD)/6_final.spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -scenes ss -group_path_count 10 -format full_clock_expanded -digits 1 > $::env(TOP_BUILD)/reports/final_setup.rpt
+report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded -digits 1 > $::env(TOP_BUILD)/reports/final_hold.rpt

@@ -1,0 +1,29 @@
+# clock tree
+# Clock wires are estimated on M5. Buffers are LVT, like the flops.
+set clock_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+# The tree builder treats the 126 clock gates on the root net as macros and by default
+# groups them four at a time within 215 um, which gave their tree 600 um of wire per sink
+# and the registers a mean latency of 870 ps at SS. Groups of eight within 40 um gave
+# 786 ps and 60 ps better setup and hold before repair.
+set cts_options {-macro_clustering_max_diameter 40 -macro_clustering_size 8}
+
+# repair after the tree
+set cts_setup_margin 20
+set hold_margin 8
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+# Capacity held back by layer. The placement's trial at 0.25 everywhere overflowed 1,592
+# edges, nearly all east-west on M6 (1,062) and M4 (340) over the rings under the tree
+# adder, with at most 5 wires too many on an edge, so the upper layers give more.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.10}
+# Each threshold flavour has its own implant, so every flavour needs its own fillers.
+set fill_cells {}
+foreach flavour {L R SL} {
+    foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${name}_ASAP7_75t_$flavour
+    }
+}
