@@ -4,7 +4,7 @@ BUILD := build
 NUM_CORES ?= 4
 export NUM_CORES
 
-.PHONY: all rom cases model-test lint bench four-state scan-shift ci top-early flat-timing check-targets clean
+.PHONY: all rom cases model-test lint bench four-state scan-shift ci top-early flat-timing check-targets views signoff clean
 
 all: lint bench
 
@@ -61,8 +61,8 @@ include flow/top.mk
 ci:
 	scripts/ci.sh
 
-top-early: top-synth
-	signoff run signoff/abe_top.toml --early $(BUILD)/abe_top/synth/abe_top.v
+top-early: top-synth tile-views-placed
+	signoff run signoff/abe_top.toml --early $(BUILD)/abe_top/synth/abe_top.v -D tile_views=$(BUILD)/abe_tile/abstract_placed
 
 # flat timing from both levels' signoff runs; FLAT_TIMING_FLAGS=--dev times the databases without parasitics
 flat-timing:
@@ -77,6 +77,25 @@ check-targets:
 	mkdir -p $(BUILD)/targets
 	openroad -python scripts/tile_power_sources.py $(TOP_BUILD)/reports/tile_landings.txt $(TILE_BUILD)/6_final.odb $(BUILD)/targets/abe_tile.sources.toml
 	cmp signoff/abe_tile.sources.toml $(BUILD)/targets/abe_tile.sources.toml
+
+# hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
+views: tile-gds tile-abstract top-gds top-views
+	mkdir -p $(BUILD)/views
+	cp $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/6_final.v $(TILE_BUILD)/6_final.spef $(TILE_BUILD)/abstract/* $(BUILD)/views/
+	cp $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/views/* $(BUILD)/views/
+	cp constraints/*.sdc $(BUILD)/views/
+
+# Every level from a clean checkout to GDS, then the sign-off of each level and the
+# project's own scripts. Each part runs to its end, and the target fails if any failed.
+signoff: views
+	status=0; \
+	signoff run signoff/abe_tile.toml --out $(BUILD)/signoff/abe_tile -j 4 || status=1; \
+	signoff run signoff/abe_top.toml --out $(BUILD)/signoff/abe_top -j 4 || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) check-targets || status=1; \
+	$(MAKE) four-state || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

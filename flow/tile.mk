@@ -17,7 +17,7 @@ tile_step = $(1) > $(TILE_LOGS)/$(2).log 2>&1 || { tail -20 $(TILE_LOGS)/$(2).lo
 # DFFHQx4 is barred because it has no scan twin.
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: tile-views-early tile-synth tile-floorplan tile-place tile-cts tile-global-route tile-route tile-final tile-gds tile-abstract tile-ci tile-check tile-early
+.PHONY: tile-views-early tile-views-placed tile-synth tile-floorplan tile-place tile-cts tile-global-route tile-route tile-final tile-gds tile-abstract tile-ci tile-check tile-early
 
 tile-synth: $(TILE_BUILD)/synth.v
 tile-floorplan: $(TILE_BUILD)/2_3_scan.odb
@@ -104,9 +104,13 @@ $(TILE_BUILD)/abstract/abe_tile_tt.lib: $(TILE_BUILD)/6_final.odb $(TILE_VIEWS_S
 $(TILE_BUILD)/abstract/abe_tile_ff.lib: $(TILE_BUILD)/6_final.odb $(TILE_VIEWS_STAMP)
 	$(call tile_step,TILE_CORNER=ff $(TILE_OPENROAD_BACK) $(TILE_FLOW)/views.tcl,7_views_ff)
 
-# early views from the global route, for the top's trial runs
+# early views from the global route, for the top's trial runs, and placed views with
+# ideal clocks, for the top's early check in CI
 tile-views-early: $(TILE_BUILD)/5_1_global_route.odb $(TILE_VIEWS_STAMP)
-	$(foreach corner,ss tt ff,$(call tile_step,TILE_VIEWS_EARLY=1 TILE_CORNER=$(corner) $(TILE_OPENROAD_BACK) $(TILE_FLOW)/views.tcl,7_views_early_$(corner));)
+	$(foreach corner,ss tt ff,$(call tile_step,TILE_VIEWS_SOURCE=early TILE_CORNER=$(corner) $(TILE_OPENROAD_BACK) $(TILE_FLOW)/views.tcl,7_views_early_$(corner));)
+
+tile-views-placed: $(TILE_BUILD)/3_place.odb $(TILE_VIEWS_STAMP)
+	$(foreach corner,ss tt ff,$(call tile_step,TILE_VIEWS_SOURCE=placed TILE_CORNER=$(corner) $(TILE_OPENROAD_BACK) $(TILE_FLOW)/views.tcl,7_views_placed_$(corner));)
 
 # The flow through global placement, whose stages stop on a constraint that matches
 # nothing, an unconstrained endpoint, an illegal macro or an open supply, and then the

@@ -76,3 +76,25 @@ the stage did not produce the figure.
      - ``-``
      - 28,516 (synthesis, tiles aside)
      - top_place.rst
+   * - tile-route-1
+     - abe_tile
+     - 5dabb5b
+     - global route, detailed route held to a few passes (running)
+     - +9.8 (global route)
+     - 0
+     - +1.0
+     - 0
+     - open
+     - 57,742 cells, 69.1% of the core
+     - tile_route.rst
+   * - top-route-1
+     - abe_top
+     - 5dabb5b
+     - clock tree; global route running; tiles by their early views
+     - -51.2 (after the tree)
+     - -217.4
+     - -115.1 (buffer limit reached)
+     - 1,592 at placement with 25% held back on every layer
+     - ``-``
+     - 64,377 cells placed, then 15,386 hold buffers
+     - top_route.rst

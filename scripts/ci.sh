@@ -32,7 +32,7 @@ flow_lane() {
   step tile-flow make tile-ci
   step tile-floorplan make tile-check
   step tile-early make tile-early
-  step tile-abstract make tile-abstract
+  step tile-abstract make tile-views-placed
   step top-synth make top-synth
   step top-early make top-early
 }

@@ -15,12 +15,15 @@ sdc = ["constraints/abe_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/abe_top.shift.sdc"]
 
-# hardened tile
+# hardened tile, by the views of the routed tile unless CI's early check names others
+[vars]
+tile_views = "build/abe_tile/abstract"
+
 [[macro]]
 name = "abe_tile"
-lef = "build/abe_tile/abstract/abe_tile.lef"
+lef = "$tile_views/abe_tile.lef"
 gds = "build/abe_tile/6_final.gds"
-lib = { slow = "build/abe_tile/abstract/abe_tile_ss.lib", typical = "build/abe_tile/abstract/abe_tile_tt.lib", fast = "build/abe_tile/abstract/abe_tile_ff.lib" }
+lib = { slow = "$tile_views/abe_tile_ss.lib", typical = "$tile_views/abe_tile_tt.lib", fast = "$tile_views/abe_tile_ff.lib" }
 
 # memories, with the project's own simulation models
 [[macro]]

@@ -7,14 +7,21 @@ set_thread_count $::env(TILE_THREADS)
 read_platform_libs ss ff
 read_db $build_dir/5_1_global_route.odb
 
-# Fill and decap go in before the detailed router, so that it sees them.
+# detailed route
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+# The first full pass stops the router after a few passes of its search and keeps the
+# violations that are left, since each pass over the tile took 40 minutes and about
+# 5,800 violations were still open after the fourth.
+set route_passes 3
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -output_maze $build_dir/reports/maze.log \
+    -droute_end_iter $route_passes -verbose 1
+# Fillers go in after the router, as the platform's own flow does. Placed before it, with
+# the decaps, they stalled the tile's detailed route at 5,800 violations after three
+# passes of 40 minutes. Decaps are left out, since after routing they can break spacing
+# to the wires.
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# detailed route
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -output_maze $build_dir/reports/maze.log \
-    -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build_dir/reports/antenna.rpt
 write_db $build_dir/5_route.odb

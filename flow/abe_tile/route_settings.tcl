@@ -18,7 +18,7 @@ set layer_adjustment 0.25
 # Each threshold flavour has its own implant, so every flavour needs its own fillers.
 set fill_cells {}
 foreach flavour {L R SL} {
-    foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    foreach name {FILLERxp5 FILLER} {
         lappend fill_cells ${name}_ASAP7_75t_$flavour
     }
 }

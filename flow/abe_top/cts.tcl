@@ -91,9 +91,11 @@ proc nearest_tap {taps target x y reach} {
     return $best
 }
 
-# Each tile is driven by a buffer of its own from the tap whose arrival, with that buffer
-# and the tile's insertion delay from its timing view, puts the tile's registers at the
-# mean of the top's.
+# Each tile and memory gets a clock buffer of its own beside its pin, driven from the tap
+# whose arrival puts the pin where it belongs. A tile's registers then arrive at the mean
+# of the top's, allowing for the tile's insertion delay from its slow view. A memory is
+# clocked 20 to 40 ps ahead of the registers (DR-8). The choice is corrected twice by the
+# arrival measured with the buffer and its wires in place.
 set file [open $::env(TILE_LIB_SS)]
 set text [read $file]
 close $file
@@ -101,34 +103,67 @@ if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+
     error "the tile's slow view gives no insertion delay"
 }
 puts "tile insertion delay $tile_insertion ps"
-set tile_buffer BUFx12_ASAP7_75t_L
-set buffer_delay 40.0
-set reach [dbu 250]
-foreach tile $tiles {
-    set pin [$tile findITerm clk]
-    lassign [$pin getAvgXY] found x y
-    set tap [nearest_tap $taps [expr {$mean - $tile_insertion - $buffer_delay}] $x $y $reach]
-    set name "clkbuf_tile_[instance_index $tile]"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tile_buffer] $name]
-    set net [odb::dbNet_create $block ${name}_out]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $tap
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    $buffer setLocation $x [dbu [expr {[lindex [instances_box $tiles] 1] - 3.0}]]
-    $buffer setPlacementStatus PLACED
+set memory_lead 30.0
+set sink_buffer BUFx12_ASAP7_75t_L
+set buffer_delay 35.0
+set reach [dbu 100]
+set array_bottom [lindex [instances_box $tiles] 1]
+
+proc sink_offset {inst} {
+    global tiles tile_insertion memory_lead
+    if {$inst in $tiles} {
+        return $tile_insertion
+    }
+    return $memory_lead
 }
 
-# Each memory hangs on the tap that clocks it 20 to 40 ps ahead of the registers (DR-8).
-set memory_lead 30.0
-set reach [dbu 120]
-foreach ram $memories {
-    set pin [$ram findITerm clk]
+set sinks {}
+foreach inst [concat $tiles $memories] {
+    set pin [$inst findITerm clk]
     lassign [$pin getAvgXY] found x y
-    $pin connect [nearest_tap $taps [expr {$mean - $memory_lead}] $x $y $reach]
+    # row 1's tiles have their pins in the channel between the tile rows, which holds no cells
+    if {$inst in $tiles} {
+        set y [dbu [expr {$array_bottom - 3.0}]]
+    }
+    set name "clkbuf_sink_[string map {\\ {} [ {} ] {} . _} [$inst getName]]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sink_buffer] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    lappend sinks [list $inst $buffer]
+}
+detailed_placement
+
+# Taps are looked for near each buffer, since a long unbuffered branch would slow the
+# tap's own registers too.
+foreach sink $sinks {
+    lassign $sink inst buffer
+    lassign [[$buffer findITerm A] getAvgXY] found x y
+    [$buffer findITerm A] connect [nearest_tap $taps [expr {$mean - [sink_offset $inst] - $buffer_delay}] $x $y $reach]
 }
 detailed_placement
 estimate_parasitics -placement
+
+foreach round {1 2} {
+    set mean [register_mean]
+    foreach sink $sinks {
+        lassign $sink inst buffer
+        set error [expr {[get_property [get_pins [$inst getName]/clk] arrival_max_rise] + [sink_offset $inst] - $mean}]
+        if {abs($error) < 10.0} {
+            continue
+        }
+        set input [$buffer findITerm A]
+        set tap [$input getNet]
+        lassign [$input getAvgXY] found x y
+        set better [nearest_tap $taps [expr {[tap_arrival $tap] - $error}] $x $y $reach]
+        $input disconnect
+        $input connect $better
+    }
+    estimate_parasitics -placement
+}
 
 # Port budgets count from the tree's mean arrival, so the constraints are read again.
 set ::clock_tree_built 1
@@ -136,21 +171,23 @@ read_flow_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set mean [register_mean]
-foreach tile $tiles {
-    set arrival [get_property [get_pins [$tile getName]/clk] arrival_max_rise]
-    puts [format "tile clock %s %.1f ps, registers at %.1f ps against the top's mean %.1f ps" \
-        [$tile getName] $arrival [expr {$arrival + $tile_insertion}] $mean]
-}
-foreach ram $memories {
-    set arrival [get_property [get_pins [$ram getName]/clk] arrival_max_rise]
-    puts [format "memory clock %s %.1f ps, %.1f ps ahead of the register mean %.1f ps" \
-        [$ram getName] $arrival [expr {$mean - $arrival}] $mean]
+foreach sink $sinks {
+    set inst [lindex $sink 0]
+    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    puts [format "sink clock %s %.1f ps, lands %.1f ps from its target against the register mean %.1f ps" \
+        [$inst getName] $arrival [expr {$arrival + [sink_offset $inst] - $mean}] $mean]
 }
 report_clock_latency -include_internal_latency
 
+write_db $::env(TOP_BUILD)/4_1_tree.odb
+
 # setup, then hold at the fast corner
+# Hold repair stops at the resizer's buffer limit (RSZ-0060) with scan-input misses
+# left, so the stage goes on with what it inserted and the rest is reported.
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+if {[catch {repair_timing -hold -hold_margin $hold_margin -allow_setup_violations} message]} {
+    puts "hold repair stopped: $message"
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -25,7 +25,10 @@ write_db $::env(TOP_BUILD)/5_1_global_route.odb
 # repair on routed wire estimates
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+# Hold repair is held to 5% more buffers here, so that it cannot crowd the routes.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 5} message]} {
+    puts "hold repair stopped: $message"
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt

@@ -11,7 +11,9 @@ set cts_options {-macro_clustering_max_diameter 40 -macro_clustering_size 8}
 
 # repair after the tree
 set cts_setup_margin 20
-set hold_margin 8
+# The top keeps 4 ps, half the tile's, because its hold repair already reaches the
+# resizer's buffer limit.
+set hold_margin 4
 
 # routing
 set min_routing_layer M2
@@ -23,7 +25,7 @@ set layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.10}
 # Each threshold flavour has its own implant, so every flavour needs its own fillers.
 set fill_cells {}
 foreach flavour {L R SL} {
-    foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    foreach name {FILLERxp5 FILLER} {
         lappend fill_cells ${name}_ASAP7_75t_$flavour
     }
 }

@@ -1,0 +1,71 @@
+Tile clock tree and routing
+===========================
+
+The placed tile of run tile-place-1 (RTL of commit 5dabb5b, which is unchanged
+in the tile since 008c49b) was taken through the tile's own clock-tree, global
+route, detailed route and final stages (``make tile-gds``, eight threads).
+Slack is at SS with 5% OCV and the specification's uncertainties, and hold at
+FF. Figures before detailed routing use wires estimated from placement or from
+the global route.
+
+Clock tree
+----------
+
+The tree is built on M2 to M5 with LVT BUFx4, BUFx8 and BUFx12, with clock
+wires estimated on M5. The tree builder puts the tile's 95 clock gates on a
+tree of their own and balances the gated branches against the free ones with
+16 delay buffers. Register clock arrivals at SS span 300 to 369 ps (median
+340 ps).
+
+The first tree run failed setup on the broadcast inputs only::
+
+    Startpoint: bc_data[183] (input port clocked by clk)
+    Endpoint: data[183]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+                                 -93.9   slack (VIOLATED)
+
+The capture flops of the inputs sit on the free branch, which is 38 ps ahead
+of the mean at SS but 32 ps behind it at FF, since the delay buffers that
+balance it scale differently from the gated branches. With the input hold
+budget at 0, hold repair put five buffers on each such input, which took the
+20% of the period that the port budget leaves to the tile. Every tile input is
+driven by a top flop through repeaters, so the tile's function SDC now takes
+its inputs at least 3% of the period (35.3 ps) after the mean arrival, and
+the top's hold checks hold that bound through the tile's hold arcs. The hold
+margin was also lowered from 15 ps to the 8 ps that flat timing needs.
+
+=================================  ============  ============  ============
+figure                             margin 15 ps  margin 8 ps   margin 8 ps,
+                                                               inputs 3%
+=================================  ============  ============  ============
+setup WNS at SS                    -93.9 ps      -62.2 ps      +52.4 ps
+setup TNS at SS                    -14,309 ps    -6,286 ps     0
+hold WNS at FF                     +13.2 ps      +5.3 ps       +5.3 ps
+hold buffers                       5,897         3,453         2,577
+cells                              60,849        58,405        57,529
+utilization                        71.2%         69.6%         69.0%
+accumulate loops at SS             +107.2 ps     +107.2 ps     +107.2 ps
+=================================  ============  ============  ============
+
+Global route
+------------
+
+Global route on M2 to M5 with 25% of each layer held back has no overflow
+(usage M2 56.9%, M3 54.5%, M4 27.6%, M5 15.9%). After repair on global-route
+parasitics, with 213 more hold buffers:
+
+=========================  ==========
+figure                     value
+=========================  ==========
+setup WNS / TNS at SS      +9.8 ps / 0
+hold WNS at FF             +1.0 ps
+accumulate loops at SS     +63.1 ps
+cells                      57,742 (SLVT 307, 0.5%)
+utilization                69.1%
+=========================  ==========
+
+Detailed route
+--------------
+
+Fillers and decaps of every threshold flavour are placed before the detailed
+router; the first run stopped at the filler step (DPL-0050, no fillers for
+the LVT implant) when only RVT fillers were listed.
