@@ -123,7 +123,7 @@ in ``runs/``. Figures from placement use ideal clocks and are estimates.
      - the floorplan check in CI (pin edges, channel widths), and global-route
        overflow around the rings in the first routed top, recorded in
        ``runs/``
-     - open: the top is placed (see the top placement record); the floorplan check of the top and a routed top are not yet run
+     - open: the floorplan check passes on the placed top; the placement's global-route trial overflowed 1,592 edges over the rings under the tree adder (top-route-1), and six of the twelve memories land 31 to 176 ps behind their 30 ps lead after the top's tree
    * - DR-9
      - About 6,200 flops per tile in four chains gave 1,550 flops a chain, just
        under the limit of 1,600, and about 1,780 a chain at ``LANES`` = 4.
@@ -132,7 +132,7 @@ in ``runs/``. Figures from placement use ideal clocks and are estimates.
        ports froze.
      - the chain-length check in CI, and the scan shift simulation through
        every chain
-     - partial: the tile's six chains hold 1,160 or 1,161 flops and pass the floorplan check; the scan shift simulation is not yet run
+     - partial: the tile's six chains hold 1,160 or 1,161 flops, pass the floorplan check, and shift correctly through the top's ports in the scan shift simulation on the placed netlists; the final netlists are not yet simulated
    * - DR-10
      - The eight tiles are identical, and none could pick its own (LSE, D) pair
        out of a common beat, and SCALE had no way into a tile.
@@ -215,7 +215,7 @@ in ``runs/``. Figures from placement use ideal clocks and are estimates.
      - The top's M8 pitch over the tiles is 30 µm or less, and the tile's IR
        run is fed at those landing points.
      - the tile and top IR runs
-     - not yet run
+     - partial: the tile's feed points are the top's 360 landings on one tile (``signoff/abe_tile.sources.toml``), longest unfed strap 8.2 µm; neither level's IR run has been made
    * - DR-20
      - ``out_ready`` is held low for 2,000 cycles from the drain of key 28 at a
        chunk end. The tree waits for the drain, so the first block of the next

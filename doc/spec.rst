@@ -520,6 +520,14 @@ margin from setup to hold at the memory inputs, to avoid hold buffers on their
 address and data pins, and gives the read paths, which have about 800 ps of
 setup slack, the same amount more.
 
+The tree builder builds the tree for the registers and clock gates only. Each
+tile and each memory then gets a buffer of its own beside its clock pin, driven
+from the point of the register tree (the clock port's net or a net of the
+tree's buffers, never behind a clock gate) whose arrival at SS puts the tile's
+registers on the mean of the top's, or the memory 30 ps ahead of it. The
+tile's insertion delay is taken from the ``max_clock_tree_path`` arc of its
+slow view.
+
 ``hclk`` also enters on the west edge and drives a small tree of its own for the
 AHB-Lite registers and the ``hclk`` side of the crossings. In shift mode both
 clocks have a period of 10 ns.
