@@ -90,11 +90,11 @@ the stage did not produce the figure.
    * - top-route-1
      - abe_top
      - 5dabb5b
-     - clock tree; global route running; tiles by their early views
-     - -51.2 (after the tree)
-     - -217.4
-     - -115.1 (buffer limit reached)
-     - 1,592 at placement with 25% held back on every layer
+     - global route (repair on it not finished); tiles by their early views
+     - -51.2 after the tree, -605.0 at global route
+     - -217.4, then -42,124
+     - -115.1 after the tree (buffer limit), -200.4 at global route
+     - 0 (1,592 in the placement trial with 25% held back everywhere)
      - ``-``
      - 64,377 cells placed, then 15,386 hold buffers
      - top_route.rst

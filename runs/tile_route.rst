@@ -69,3 +69,25 @@ Detailed route
 Fillers and decaps of every threshold flavour are placed before the detailed
 router; the first run stopped at the filler step (DPL-0050, no fillers for
 the LVT implant) when only RVT fillers were listed.
+
+The first detailed route, with fillers and decaps placed before it, was
+stopped after three passes of about 40 minutes each with 5,806 violations
+still open. The decaps' M1 obstructions were suspected and both were moved
+after the router, as the platform's own flow does, but the second run showed
+the same counts, so they were not the cause. The router is now held to four
+passes for this first full pass, on twelve threads:
+
+======  ===========  ===============
+pass    violations   time (minutes)
+======  ===========  ===============
+0       26,542       33
+1       6,818        30
+2       6,034        28
+======  ===========  ===============
+
+Global route left M2 and M3 at 57% and 55% of their capacity and M4 and M5 at
+28% and 16%, so most of the violations are expected in the lower layers. A
+global-route trial that held back half of M2 and 40% of M3 to move wires up
+overflowed and was stopped. Finding the rule behind the violations (from the
+router's report) and a layer split that the detailed router can finish is the
+next step for the tile.

@@ -56,3 +56,36 @@ outputs to the top's scan_out ports. Hold repair found 9,027 endpoints, nearly
 all scan inputs inside the accumulator and memory inputs, with WNS -171.7 ps,
 and stopped at the resizer's buffer limit after 15,386 buffers (RSZ-0060) with
 WNS -115.1 ps. The stage now goes on from there and the rest is reported.
+
+Global route
+------------
+
+Global route ran on M2 to M7 with less capacity held back on the upper layers
+(M2 and M3 25%, M4 and M5 15%, M6 and M7 10%), since the placement's trial at
+25% everywhere overflowed 1,592 edges, 1,062 of them east-west on M6 and 340 on
+M4, over rings 3 and 4 under the tree adder, with at most five wires too many
+on any edge. It took 1 hour 44 minutes, most of it in the router's extra
+iterations, and ended with no overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1651389        512428           31.03%             0 /  0 /  0
+    M4             1754716        571218           32.55%             0 /  0 /  0
+    M6             2672948        474923           17.77%             0 /  0 /  0
+    Total         14107695       2982904           21.14%             0 /  0 /  0
+
+On global-route parasitics, before the repair that follows it, setup is far
+off: WNS -605.0 ps, TNS -42.1 ns at SS, and hold -200.4 ps at FF. The worst
+paths are the broadcast to the far tiles and control flops that fan out across
+the die::
+
+    g_tile[3].u_tile/bc_data[146] (abe_tile)            -604.99 (VIOLATED)
+    g_tile[7].u_tile/bc_data[71] (abe_tile)             -491.33 (VIOLATED)
+    u_sequencer.issue_kind[0]$_SDFF_PN0_/D              -485.93 (VIOLATED)
+    g_ring[7].u_ring.chain_valid$_SDFF_PN0_/D           -461.95 (VIOLATED)
+    u_accumulator.old_load$_SDFF_PN0_/D                 -439.41 (VIOLATED)
+
+The repair on global-route parasitics was still running when this pass ended,
+so the top has no detailed route, GDS or views yet. The broadcast's budget
+(the tile takes 80% of the period for its inputs) and the fan-out of the
+control flops are the first things to look at, together with the 15,386 hold
+buffers that the tree's skew called for.

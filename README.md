@@ -14,7 +14,7 @@ The design is **not signed off**. The RTL, the bit-exact model and the
 testbench are complete at full size and the RTL is frozen. Both levels have
 their own clock-tree and routing stages; the tile has been taken through its
 clock tree and global route and into detailed routing, and the top through its
-clock tree into global routing. No level has reached GDS yet, and the full
+clock tree and a global route with no overflow. No level has reached GDS yet, and the full
 `signoff run` of either level is still open. The figures below come from the
 runs named in the table (RTL of commit 5dabb5b, flow of commit 2e36f0f and
 later, as each record says). Figures before detailed routing use estimated
@@ -29,7 +29,7 @@ a review or a failing test, named in its commit.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | tile after global route: WNS +9.8 ps, TNS 0, accumulate loops +63.1 ps; top after its tree: WNS -51.2 ps, TNS -217 ps (tile scan outputs to the scan_out ports) | runs tile-route-1, top-route-1 (estimates) |
+| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | tile after global route: WNS +9.8 ps, TNS 0, accumulate loops +63.1 ps; top after its tree: WNS -51.2 ps, TNS -217 ps, and at global route before repair -605.0 ps (broadcast to the far tiles) | runs tile-route-1, top-route-1 (estimates) |
 | hold | met at FF, 8 ps uncertainty | tile +1.0 ps after global route; top -115.1 ps after its tree, where hold repair stopped at the buffer limit | same runs |
 | fabric clock | 400 MHz, 75 ps setup uncertainty, asynchronous to clk | crossings bounded by set_max_delay in both modes; early sign-off passes | CI, `signoff --early` |
 | modes | function and scan shift at 100 MHz | both SDCs per level; early sign-off passes sdc, constrained and exceptions | CI |
@@ -68,8 +68,8 @@ Closed:
 Open (each is listed in `signoff/pending`):
 - the tile's detailed route, GDS and hand-off views from the routed tile; the
   router is held to a few passes in this first pass and leaves violations
-- the top's global route, detailed route, GDS and views; the top was built
-  against the tile's early views
+- the top's timing at global route (-605 ps before repair), detailed route,
+  GDS and views; the top was built against the tile's early views
 - the top's clock tree: six memories land 31 to 176 ps behind their 30 ps
   lead, and hold repair stopped at the resizer's buffer limit with -115 ps
 - the full `signoff run` of both levels, and with it gate-level simulation,
