@@ -79,12 +79,12 @@ the stage did not produce the figure.
    * - tile-route-1
      - abe_tile
      - 5dabb5b
-     - global route, detailed route held to a few passes (running)
+     - detailed route, four passes of the router
      - +9.8 (global route)
      - 0
-     - +1.0
+     - +1.0 (global route)
      - 0
-     - open
+     - 1,061 router violations
      - 57,742 cells, 69.1% of the core
      - tile_route.rst
    * - top-route-1

@@ -83,11 +83,42 @@ pass    violations   time (minutes)
 0       26,542       33
 1       6,818        30
 2       6,034        28
+3       1,061        23
 ======  ===========  ===============
 
+The 1,061 violations left after the fourth pass are end-of-line keep-outs
+(409), metal spacing (315), shorts (220), end-of-line spacing (74) and cut
+spacing (43), on M2 (503), M3 (322), M4 (187), V3 (35) and M5, V2 and V4 (14).
+No antenna violation was found. The count fell by five in the last pass, so
+more passes will likely close most of them.
+
 Global route left M2 and M3 at 57% and 55% of their capacity and M4 and M5 at
-28% and 16%, so most of the violations are expected in the lower layers. A
+28% and 16%, which matches where the violations are. A
 global-route trial that held back half of M2 and 40% of M3 to move wires up
-overflowed and was stopped. Finding the rule behind the violations (from the
-router's report) and a layer split that the detailed router can finish is the
-next step for the tile.
+overflowed and was stopped. More passes, or a layer split that moves wires
+from M2 and M3 to M4 and M5 without overflow, is the next step for the tile.
+
+Final database
+--------------
+
+The final stage writes the database, DEF and netlist, extracts parasitics with
+the platform's rules and streams out the GDS (``build/abe_tile/6_final.gds``,
+all cells matched to their layouts). With the extracted parasitics, in the
+flow's own timing at SS and FF:
+
+=========================  ==========
+figure                     value
+=========================  ==========
+setup WNS / TNS at SS      +30.3 ps / 0
+hold WNS / TNS at FF       -0.4 ps / -0.4 ps
+accumulate loops at SS     +101.7 ps
+cells                      57,742 (SLVT 307, 0.5%)
+router violations          1,061
+=========================  ==========
+
+These figures come from the flow's timing, not from sign-off, which has not
+run on the tile yet. The timing views of the routed tile give an insertion
+delay of 298 ps at SS, 11 ps less than the early views from the global route,
+which the top's tree was built against. The scan shift simulation passes
+through all six chains of the final netlist (1,160 or 1,161 flops each, 0
+errors). The picture of the final tile is ``abe_tile_final.png``.

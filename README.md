@@ -12,10 +12,10 @@ AHB-Lite registers, 12 SRAMs in all.
 
 The design is **not signed off**. The RTL, the bit-exact model and the
 testbench are complete at full size and the RTL is frozen. Both levels have
-their own clock-tree and routing stages; the tile has been taken through its
-clock tree and global route and into detailed routing, and the top through its
-clock tree and a global route with no overflow. No level has reached GDS yet, and the full
-`signoff run` of either level is still open. The figures below come from the
+their own clock-tree and routing stages. The tile has reached GDS, with its
+detailed route held to four passes of the router and 1,061 violations left.
+The top has its clock tree and a global route with no overflow, but no
+detailed route or GDS. The full `signoff run` of either level is still open. The figures below come from the
 runs named in the table (RTL of commit 5dabb5b, flow of commit 2e36f0f and
 later, as each record says). Figures before detailed routing use estimated
 wires, and the memories have typical-only timing views, so these figures are
@@ -29,11 +29,11 @@ a review or a failing test, named in its commit.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | tile after global route: WNS +9.8 ps, TNS 0, accumulate loops +63.1 ps; top after its tree: WNS -51.2 ps, TNS -217 ps, and at global route before repair -605.0 ps (broadcast to the far tiles) | runs tile-route-1, top-route-1 (estimates) |
-| hold | met at FF, 8 ps uncertainty | tile +1.0 ps after global route; top -115.1 ps after its tree, where hold repair stopped at the buffer limit | same runs |
+| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | tile, routed and extracted in the flow's timing: WNS +30.3 ps, TNS 0, accumulate loops +101.7 ps; top after its tree: WNS -51.2 ps, TNS -217 ps, and at global route before repair -605.0 ps (broadcast to the far tiles) | runs tile-route-1, top-route-1 (estimates) |
+| hold | met at FF, 8 ps uncertainty | tile -0.4 ps on one endpoint after routing; top -115.1 ps after its tree, where hold repair stopped at the buffer limit | same runs |
 | fabric clock | 400 MHz, 75 ps setup uncertainty, asynchronous to clk | crossings bounded by set_max_delay in both modes; early sign-off passes | CI, `signoff --early` |
 | modes | function and scan shift at 100 MHz | both SDCs per level; early sign-off passes sdc, constrained and exceptions | CI |
-| scan | full scan, clock gating throughout | tile 6 chains of 1,160 or 1,161 flops; top 60 chains (48 through the tiles, 11 of up to 1,322 clk flops, one of 151 hclk flops); the shift simulation passes through all of them on the placed netlists | `make scan-shift`, runs tile-place-1, top-route-1 |
+| scan | full scan, clock gating throughout | tile 6 chains of 1,160 or 1,161 flops; top 60 chains (48 through the tiles, 11 of up to 1,322 clk flops, one of 151 hclk flops); the shift simulation passes through all 6 chains of the final tile netlist and all 60 top chains on the placed netlists | `make scan-shift`, runs tile-place-1, top-route-1 |
 | stream budgets | 470 ps in, 530 ps out, AHB 1.1 ns | in the SDC against the mean clock arrival, read again after each tree | constraints/ |
 | tile outline | square, 60% starting utilization | 107.73 um square, 59.8% at the floorplan, 69.1% after the tree and repair | runs/outlines.rst, tile-route-1 |
 | top outline | 1.8:1, streams on the south edge, AHB and clocks west | 555.07 x 308.34 um (1.80:1); pins as the pin plan gives them; the floorplan check passes | runs/outlines.rst, `scripts/check_floorplan.py` |
@@ -62,19 +62,20 @@ Closed:
 - the project's own scripts: the scan shift simulation (`make scan-shift`),
   flat timing with the accumulate-loop report (`make flat-timing`), and the
   target checks (`make check-targets`), each seen to fail on a bad input
-- the tile's clock tree and global route, which meet setup and hold with
-  estimated wires
+- the tile's clock tree, global route, detailed route (with violations left),
+  final database, GDS and hand-off views
 
 Open (each is listed in `signoff/pending`):
-- the tile's detailed route, GDS and hand-off views from the routed tile; the
-  router is held to a few passes in this first pass and leaves violations
+- the tile's 1,061 router violations (the router is held to four passes in
+  this first pass), and its hold of -0.4 ps
 - the top's timing at global route (-605 ps before repair), detailed route,
   GDS and views; the top was built against the tile's early views
 - the top's clock tree: six memories land 31 to 176 ps behind their 30 ps
   lead, and hold repair stopped at the resizer's buffer limit with -115 ps
 - the full `signoff run` of both levels, and with it gate-level simulation,
   equivalence, crossings, layout checks, IR drop, DRC and LVS
-- flat timing and the scan shift simulation on the final netlists
+- flat timing on the final netlists, and the scan shift simulation of the
+  top's final netlist
 - a flow-only multicycle on `scan_en` and `test_mode` in the tile's function
   SDC has a written reason but no proof yet
 - mutants that show only when a clock gate's test enable rises survive the
