@@ -122,3 +122,26 @@ delay of 298 ps at SS, 11 ps less than the early views from the global route,
 which the top's tree was built against. The scan shift simulation passes
 through all six chains of the final netlist (1,160 or 1,161 flops each, 0
 errors). The picture of the final tile is ``abe_tile_final.png``.
+
+Sign-off timing (partial)
+-------------------------
+
+``signoff run signoff/abe_tile.toml --only timing`` was started on the final
+tile (run tile-signoff-timing-1) and had reported these groups when this pass
+ended; its clocks, sdc, constrained and exceptions checks had not reported::
+
+    FAIL  electrical   7 of 13 items passed, 222 s
+            fail slew/func/SS: 18 pins over; worst u_dq_file/place2621/A 0.3471 ns (at most 0.32)
+            fail slew/func/FF: 7 pins over; worst u_dq_file/place2041/A 0.3581 ns (at most 0.32)
+    PASS  parasitics   3 of 3 items passed, 224 s
+    FAIL  slack        27 of 30 items passed, 226 s
+            fail hold/shift/SS: -0.016049 ns (at least 0), scan_in[1] to u_row_store/g_word[6].value[5]$_DFF_P_/SI; 222 of 14003 endpoints miss
+            fail hold/shift/TT: -0.018547 ns (at least 0), bc_data[78] to data[78]$_DFF_P_/D; 289 of 14003 endpoints miss
+            fail hold/shift/FF: -0.020474 ns (at least 0), bc_data[138] to data[138]$_DFF_P_/D; 292 of 14003 endpoints miss
+    PASS  corners      11 of 11 items passed, 226 s
+
+Setup and hold pass in the function mode at every corner. The shift-mode hold
+misses are on the inputs, because the shift SDC still takes them at 0 after
+the mean clock where the function SDC takes 3% of the period, and on scan
+inputs. The slew misses are on placement repeaters inside the dQ register
+file, whose limit comes from the libraries (0.32 ns).
