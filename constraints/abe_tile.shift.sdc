@@ -21,14 +21,19 @@ if {![info exists ::tile_timing_model] || !$::tile_timing_model} {
 set_load 4 [all_outputs]
 
 # port budgets, half the period on every port
+# Inputs come from top flops in shift as in function, so they reach the tile at least
+# the function mode's 35.3 ps (3% of the core period) after the mean arrival; the
+# bound is absolute, since it rests on the top flop's clock-to-output delay and not on
+# the period.
 # Timing models are written without port delays too, which write_timing_model would
 # subtract from the clock-to-output arcs.
 if {![info exists ::tile_timing_model] || !$::tile_timing_model} {
     source /opt/signoff/sdc.tcl
     set outside [at_mean_arrival clk]
     set port_budget [expr {0.5 * 10000}]
+    set input_hold [expr {0.03 * 1176.4}]
     set_input_delay {*}$outside -max $port_budget [all_inputs -no_clocks]
-    set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+    set_input_delay {*}$outside -min $input_hold [all_inputs -no_clocks]
     set_output_delay {*}$outside -max $port_budget [all_outputs]
     set_output_delay {*}$outside -min 0 [all_outputs]
 }

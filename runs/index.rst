@@ -98,3 +98,14 @@ the stage did not produce the figure.
      - ``-``
      - 64,377 cells placed, then 15,386 hold buffers
      - top_route.rst
+   * - tile-signoff-1, tile-signoff-2
+     - abe_tile
+     - 5dabb5b
+     - full sign-off of tile-route-1 (SIGNOFF OPEN; routing, DRC, LVS and slew open)
+     - +30.3 (extracted)
+     - 0
+     - +1.7 (extracted, FF)
+     - ``-``
+     - 822 router violations, 46 markers in 36 of 121 windows
+     - 57,742 cells, 69.1% of the core
+     - tile_signoff.rst

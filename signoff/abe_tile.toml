@@ -27,7 +27,8 @@ load_ff = 4.0
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0.0, 50.0]
+# In shift, inputs still come from top flops: 35.3 ps, the function mode's hold bound.
+input_ns = [0.0353, 5.0]
 output_pct = [0.0, 50.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
