@@ -26,6 +26,10 @@ TOP_VIEWS := $(TOP_FLOW)/libraries.tcl flow/common/libs.tcl flow/common/checks.t
 TOP_TILE_LEF_STAMP := $(call content,top-tile-lef,$(TOP_TILE_LEF))
 TOP_TILE_LIB_STAMP := $(call content,top-tile-lib,$(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF))
 TOP_TILE_GDS_STAMP := $(call content,top-tile-gds,$(BUILD)/abe_tile/6_final.gds)
+# The detailed route always reads the routed tile's abstract, whose blockages come from
+# the tile's own wires; placement and the tree need only its outline, pins and timing.
+TOP_TILE_ROUTE_LEF ?= $(BUILD)/abe_tile/abstract/abe_tile.lef
+TOP_TILE_ROUTE_LEF_STAMP := $(call content,top-tile-route-lef,$(TOP_TILE_ROUTE_LEF))
 
 # run a step with its log, and show the end of the log if it fails
 top_step = $(1) > $(TOP_LOGS)/$(2).log 2>&1 || { tail -20 $(TOP_LOGS)/$(2).log; exit 1; }
@@ -93,11 +97,14 @@ TOP_ROUTE_SETTINGS := $(TOP_FLOW)/route_settings.tcl $(TOP_VIEWS) $(TOP_FLOW)/qu
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(call content,top-cts,$(TOP_FLOW)/cts.tcl $(TOP_ROUTE_SETTINGS))
 	$(call top_step,$(TOP_OPENROAD_BACK) $(TOP_FLOW)/cts.tcl,4_cts)
 
-$(TOP_BUILD)/5_2_global_repair.odb: $(TOP_BUILD)/4_cts.odb $(call content,top-global-route,$(TOP_FLOW)/global_route.tcl $(TOP_ROUTE_SETTINGS))
+$(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/4_cts.odb $(call content,top-global-route,$(TOP_FLOW)/global_route.tcl $(TOP_ROUTE_SETTINGS))
 	$(call top_step,$(TOP_OPENROAD_BACK) $(TOP_FLOW)/global_route.tcl,5_1_global_route)
 
-$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_2_global_repair.odb $(call content,top-detail-route,$(TOP_FLOW)/detail_route.tcl $(TOP_ROUTE_SETTINGS))
-	$(call top_step,$(TOP_OPENROAD_BACK) $(TOP_FLOW)/detail_route.tcl,5_2_detail_route)
+$(TOP_BUILD)/5_2_global_repair.odb: $(TOP_BUILD)/5_1_global_route.odb $(call content,top-global-repair,$(TOP_FLOW)/global_repair.tcl $(TOP_ROUTE_SETTINGS))
+	$(call top_step,$(TOP_OPENROAD_BACK) $(TOP_FLOW)/global_repair.tcl,5_2_global_repair)
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_2_global_repair.odb $(call content,top-detail-route,$(TOP_FLOW)/detail_route.tcl $(TOP_ROUTE_SETTINGS)) $(TOP_TILE_ROUTE_LEF_STAMP)
+	$(call top_step,TILE_ROUTE_LEF=$(abspath $(TOP_TILE_ROUTE_LEF)) $(TOP_OPENROAD_BACK) $(TOP_FLOW)/detail_route.tcl,5_3_detail_route)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_route.odb $(call content,top-final,$(TOP_FLOW)/final.tcl $(TOP_ROUTE_SETTINGS))
 	$(call top_step,$(TOP_OPENROAD_BACK) $(TOP_FLOW)/final.tcl,6_final)

@@ -5,6 +5,22 @@ set_thread_count $::env(TOP_THREADS)
 read_db $::env(TOP_BUILD)/5_2_global_repair.odb
 set reports $::env(TOP_BUILD)/reports
 
+# The top routes against the routed tile's abstract. Its pins and outline are those the
+# placement used; only the blockages, drawn from the tile's own wires, grow. The routed
+# abstract is read as a library of its own and swapped in under every tile instance.
+set route_lef $reports/abe_tile_routed.lef
+file copy -force $::env(TILE_ROUTE_LEF) $route_lef
+read_lef -library $route_lef
+set routed_tile [[[ord::get_db] findLib abe_tile_routed] findMaster abe_tile]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq "abe_tile" && $master ne $routed_tile} {
+        if {![$inst swapMaster $routed_tile]} {
+            error "the routed tile abstract does not fit [$inst getName]"
+        }
+    }
+}
+
 # detailed route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 # The first full pass stops the router after a few passes of its search and keeps the

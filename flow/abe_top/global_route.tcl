@@ -22,21 +22,3 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 write_db $::env(TOP_BUILD)/5_1_global_route.odb
 
-# repair on routed wire estimates
-repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
-# Hold repair is held to 5% more buffers here, so that it cannot crowd the routes.
-if {[catch {repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 5} message]} {
-    puts "hold repair stopped: $message"
-}
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_checks -path_delay max -scenes ss -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/global_route_setup.rpt
-report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/global_route_hold.rpt
-write_db $::env(TOP_BUILD)/5_2_global_repair.odb
-write_guides $::env(TOP_BUILD)/route.guide

@@ -1,0 +1,43 @@
+# Repair on global-route parasitics, from the saved global route.
+source $::env(TOP_FLOW)/libraries.tcl
+source $::env(TOP_FLOW)/query.tcl
+source $::env(TOP_FLOW)/route_settings.tcl
+set_thread_count $::env(TOP_THREADS)
+read_db $::env(TOP_BUILD)/5_1_global_route.odb
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set reports $::env(TOP_BUILD)/reports
+file mkdir $reports
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -scenes ss -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/global_route_setup_before.rpt
+
+# Slew and capacitance first: the placement's wire estimates left 786 nets over the
+# slew limit once the wires took their routed layers.
+repair_design
+report_worst_slack -max -digits 1
+# Setup repair works on the worst endpoints only (repair_tns 0) for a bounded number of
+# passes. The failing paths of the first global route cross the die (broadcast to the
+# far tiles, control fan-out), which sizing and buffering cannot close, and the full
+# repair had not ended after 40 minutes.
+repair_timing -setup -setup_margin 10 -repair_tns 0 -max_passes 5
+# No hold repair here. On global-route parasitics 6,537 endpoints miss hold by up to
+# 193 ps, from the skew of the tree, and the resizer made no progress in 45 minutes.
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -scenes ss -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/global_route_setup.rpt
+report_checks -path_delay min -scenes ff -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/global_route_hold.rpt
+write_db $::env(TOP_BUILD)/5_2_global_repair.odb
