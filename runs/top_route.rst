@@ -84,8 +84,46 @@ the die::
     g_ring[7].u_ring.chain_valid$_SDFF_PN0_/D           -461.95 (VIOLATED)
     u_accumulator.old_load$_SDFF_PN0_/D                 -439.41 (VIOLATED)
 
-The repair on global-route parasitics was still running when this pass ended,
-so the top has no detailed route, GDS or views yet. The broadcast's budget
-(the tile takes 80% of the period for its inputs) and the fan-out of the
-control flops are the first things to look at, together with the 15,386 hold
-buffers that the tree's skew called for.
+Repair on the global route
+--------------------------
+
+The repair now restarts from the saved global route (``5_1_global_route.odb``)
+as a stage of its own, so that a change to it does not repeat the 1 h 44 min
+route. Slew repair found 786 nets over the limit once their wires had layers,
+and put 1,275 buffers on them. Setup repair works on the worst endpoint for
+at most five passes. Hold repair was left out of this stage, because on
+global-route parasitics 6,537 endpoints missed hold by up to 192.7 ps and the
+resizer had made no progress on them after 45 minutes::
+
+    [INFO RSZ-0034] Found 786 slew violations.
+    [INFO RSZ-0038] Inserted 1275 buffers in 786 nets.
+        final |       0 |     737 |        3 |      0 |     7 |    +0.0% | -323.421 | ...
+    [INFO RSZ-0051] Resized 737 instances: 96 up, 4 up match, 0 down, 637 VT
+
+=========================  ==============  =============
+figure (global route)      before repair   after repair
+=========================  ==============  =============
+setup WNS at SS            -605.0 ps       -330.4 ps
+setup TNS at SS            -42,124 ps      -10,001 ps
+hold WNS at FF             -200.4 ps       -120.1 ps
+=========================  ==============  =============
+
+After the repair the reset fan-out from the synchronizer is no longer among
+the twenty worst paths. Apart from a deep path into u_drain.fresh (-175.0 ps,
+which carries a hold buffer of 115.8 ps from the tree stage), the failing
+paths are the broadcast to the far tiles, tile 7 first::
+
+    u_broadcast.bc_data[228]$_SDFF_PN0_ -> g_tile[7].u_tile/bc_data[228]   -330.4
+    u_broadcast.bc_data[220]$_SDFF_PN0_ -> g_tile[7].u_tile/bc_data[220]   -314.1
+    u_broadcast.bc_data[228]$_SDFF_PN0_ -> g_tile[6].u_tile/bc_data[228]   -194.7
+
+The worst one shows three causes. The launch flop's clock arrives at 949 ps,
+about 150 ps after the register mean, through six delay buffers that balance
+the gated branches and a leaf buffer of 150.6 ps (other leaves take about
+40 ps). The data then takes 1,160 ps through seven BUFx16f wire buffers whose
+stages range from 37 to 303 ps. Four wire buffers on the clk port's net, which
+enters at the west edge (x 0, y 26.4 um), add 278 ps before the root; they are
+common to launch and capture and cost only their share of the derate. The
+hold misses (-100 to -120 ps) lie between neighbouring flops on different
+branches of the tree (u_accumulator, u_in, the rings and scan inputs), so
+they also come from the tree's skew rather than from the data paths.

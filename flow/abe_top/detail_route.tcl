@@ -23,10 +23,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # detailed route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-# The first full pass stops the router after a few passes of its search and keeps the
-# violations that are left, since each pass over the tile took 40 minutes and about
-# 5,800 violations were still open after the fourth.
-set route_passes 3
+# The first full pass stops the router after two passes of its search and keeps the
+# violations that are left, since its first pass over the top takes about 80 minutes
+# on eight threads.
+set route_passes 1
 detailed_route -output_drc $reports/route_drc.rpt \
     -droute_end_iter $route_passes -verbose 1
 # Fillers go in after the router, as the platform's own flow does. Placed before it, with
