@@ -1,0 +1,25 @@
+Continuous integration from a fresh clone
+=========================================
+
+``.ci/run`` was run in a fresh clone of commit 7fe60c4, with an empty home
+folder, an empty build folder and only the machine's tool paths in the
+environment, at a lowered priority beside the flow's own runs. It installed
+pytest from PyPI (Icarus Verilog was already on the path, so apt was not
+called) and ran ``make ci``, the README's test command, in about 29 minutes::
+
+    pass four-state (13 s)
+    pass lint (43 s)
+    pass lock (1 s)
+    pass model (29 s)
+    pass tile-abstract (392 s)
+    pass tile-early (79 s)
+    pass tile-floorplan (4 s)
+    pass tile-flow (931 s)
+    pass tile-function (372 s)
+    pass top-early (177 s)
+    pass top-function (920 s)
+    pass top-synth (140 s)
+    12 passed, 0 failed
+
+The apt branch of ``.ci/run`` (iverilog missing from the path) was not
+exercised by this run.
