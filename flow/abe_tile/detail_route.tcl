@@ -9,10 +9,10 @@ read_db $build_dir/5_1_global_route.odb
 
 # detailed route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-# The first full pass stops the router after a few passes of its search and keeps the
-# violations that are left, since each pass over the tile took 40 minutes and about
-# 5,800 violations were still open after the fourth.
-set route_passes 3
+# The router is held to six passes of its search and keeps the violations that are left.
+# Held to four, on twelve threads, it left 26,542, 6,818, 6,034 and 1,061 violations
+# after each pass (33, 30, 28 and 23 minutes), still falling steeply when it stopped.
+set route_passes 5
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -output_maze $build_dir/reports/maze.log \
     -droute_end_iter $route_passes -verbose 1
 # Fillers go in after the router, as the platform's own flow does. Placed before it, with

@@ -23,10 +23,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # detailed route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-# The first full pass stops the router after two passes of its search and keeps the
-# violations that are left, since its first pass over the top takes about 80 minutes
-# on eight threads.
-set route_passes 1
+# The first full pass holds the router to one pass of its search and keeps the
+# violations that are left, so that the top reaches GDS and its sign-off within a working
+# session: a first pass took 113 minutes on eight threads and left 120,408 violations,
+# and the second had fallen only to 97,485 at 30% after another 32 minutes.
+set route_passes 0
 detailed_route -output_drc $reports/route_drc.rpt \
     -droute_end_iter $route_passes -verbose 1
 # Fillers go in after the router, as the platform's own flow does. Placed before it, with

@@ -48,6 +48,32 @@ proc data_source {iterm} {
     }
 }
 
+# the clock gate whose output clocks a flop, or "root" for a flop on an ungated net,
+# looking through buffers and inverters
+proc clock_gate_of {inst} {
+    set iterm [$inst findITerm CLK]
+    while {1} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} {
+            return root
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} {
+            return root
+        }
+        set gate [$driver getInst]
+        if {![regexp {^(BUF|INV|HB)} [[$gate getMaster] getName]]} {
+            return [$gate getName]
+        }
+        set iterm [$gate findITerm A]
+    }
+}
+
 # Disconnects an output port that the RTL ties low, and removes the tie cell and the
 # buffers in front of the port once nothing else uses them.
 proc release_constant_output {bterm} {
@@ -153,20 +179,47 @@ proc stitch_top_chains {limit order_file} {
     }
     puts "scan: [dict size $second_of] synchronizers kept whole"
 
-    # Hilbert order, second stages riding behind their first
+    # Hilbert order by clock gate, second stages riding behind their first. The flops of
+    # one clock gate follow each other, ordered along the curve, and the gates' groups are
+    # ordered by their centres along it. A shift path then stays on one gated branch of
+    # the tree, except once at each change of group: on the first build, ordered along the
+    # curve alone, the hold repair after the tree found 9,027 endpoints, nearly all scan
+    # inputs between neighbouring flops on different branches, and stopped at the
+    # resizer's buffer limit.
     set die [$block getDieArea]
     set order 10
     set cell_size [expr {max([$die dx], [$die dy]) / double(1 << $order) + 1}]
     set out [open $order_file w]
     dict for {clock bits} $chains {
         set ranked {}
+        set group_sum {}
         dict for {inst inst_clock} $domain {
             if {$inst_clock ne $clock || $inst in $seconds} continue
             lassign [scan_centre $inst] x y
             set index [hilbert_index [expr {int(($x - [$die xMin]) / $cell_size)}] [expr {int(($y - [$die yMin]) / $cell_size)}] $order]
-            lappend ranked [list $index $inst]
+            set group [clock_gate_of $inst]
+            lappend ranked [list $index $group $inst]
+            if {![dict exists $group_sum $group]} {
+                dict set group_sum $group [list 0 0 0]
+            }
+            lassign [dict get $group_sum $group] sx sy count
+            dict set group_sum $group [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$count + 1}]]
         }
-        set units [lmap item [lsort -integer -index 0 $ranked] {lindex $item 1}]
+        set groups {}
+        dict for {group sum} $group_sum {
+            lassign $sum sx sy count
+            lappend groups [list [hilbert_index [expr {int(($sx / $count - [$die xMin]) / $cell_size)}] \
+                [expr {int(($sy / $count - [$die yMin]) / $cell_size)}] $order] $group]
+        }
+        # groups whose centres share a cell of the curve keep apart, in name order
+        set group_rank {}
+        foreach item [lsort -integer -index 0 [lsort -index 1 $groups]] {
+            dict set group_rank [lindex $item 1] [dict size $group_rank]
+        }
+        puts "scan: $clock flops in [dict size $group_sum] clock-gate groups"
+        set ranked [lmap item [lsort -integer -index 0 $ranked] {list [dict get $group_rank [lindex $item 1]] {*}$item}]
+        # lsort is a merge sort, so the curve order holds within each group
+        set units [lmap item [lsort -integer -index 0 $ranked] {lindex $item 3}]
         set total [llength $units]
         dict for {first second} $second_of {
             if {[dict get $domain $first] eq $clock} {
