@@ -109,3 +109,26 @@ the stage did not produce the figure.
      - 822 router violations, 46 markers in 36 of 121 windows
      - 57,742 cells, 69.1% of the core
      - tile_signoff.rst
+   * - tile-route-2
+     - abe_tile
+     - 5dabb5b
+     - detailed route, six passes of the router, final database, GDS and views
+     - +1.3 (extracted, flow timing)
+     - 0
+     - +0.5 (extracted, flow timing)
+     - 0
+     - 279 router violations
+     - 57,751 cells, 69.1% of the core
+     - tile_route.rst
+   * - tile-signoff-3
+     - abe_tile
+     - 5dabb5b
+     - full sign-off of tile-route-2 (SIGNOFF OPEN; routing, DRC, LVS and slew open)
+     - +1.3 (extracted)
+     - 0
+     - +1.0 (extracted, FF)
+     - ``-``
+     - 204 router violations, 4 markers in 36 of 121 windows
+     - 57,751 cells, 69.1% of the core
+     - tile_signoff.rst
+

@@ -145,3 +145,38 @@ misses are on the inputs, because the shift SDC still takes them at 0 after
 the mean clock where the function SDC takes 3% of the period, and on scan
 inputs. The slew misses are on placement repeaters inside the dQ register
 file, whose limit comes from the libraries (0.32 ns).
+
+Second build: six router passes (tile-route-2)
+----------------------------------------------
+
+The machine that held the first build was replaced, and the tile was built
+again from synthesis with the committed scripts (``make tile-abstract``, back
+end on twelve threads), with one change: the router is held to six passes
+instead of four, since the count was still falling steeply at the fourth. The
+tree and repair came out slightly different from tile-route-1 (57,751 cells
+after global route against 57,742), and the flow's own timing after global
+route read setup -15.4 ps and hold +1.5 ps.
+
+======  ===========
+pass    violations
+======  ===========
+0       27,386
+1       6,706
+2       6,163
+3       991
+4       523
+5       279
+======  ===========
+
+The detailed route took 2 h 38 min (peak memory 20.6 GB); the whole tile,
+synthesis to hand-off views, about 3 h 20 min. No antenna violation was found.
+With the extracted parasitics, the final stage read setup +1.3 ps at SS, hold
++0.5 ps at FF and the accumulate loops +132.9 ps, in the flow's own timing.
+Stage times (``run time`` lines of the logs): synthesis 241 s, global placement
+549 s, repair and legal placement 203 s, tree 257 s, global route 709 s,
+detailed route 9,508 s, final 243 s, views 67 to 75 s a corner.
+
+The abstract written from the routed tile blocks M1 to M5 up to 106.94 by
+107.63 um; the early abstract, from the global route, up to 106.65 by
+106.67 um. The top of run top-route-2 was routed against the early abstract
+(see the top's record).

@@ -83,3 +83,56 @@ Notes from the run
   16 of 21,325 compare points rest on 20,000 random cycles.
 - One set of RC rules serves the slow and the fast corner.
 - The kit has no antenna rules, so the antenna check does not apply.
+
+Second build (tile-signoff-3)
+-----------------------------
+
+The final tile of run tile-route-2 (six router passes) was put through the
+whole of ``signoff run signoff/abe_tile.toml --record`` on four threads, beside
+the top's detailed route, in 52 minutes. The open items' reasons that the run
+quotes are the rows of signoff/pending as they stood before it (run
+tile-signoff-1's figures); the rows were brought up to the figures below after
+it. The verdict is the same, with smaller counts::
+
+    SIGNOFF OPEN abe_tile (not signed off): 22 passed; open: routing, drc, lvs, electrical;
+    not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+======================  ==========================================  ==============
+figure                  tile-signoff-3                              tile-signoff-2
+======================  ==========================================  ==============
+setup WNS, func         +1.3 ps SS, +91.1 ps TT, +117.4 ps FF       +30.3 ps SS
+hold WNS, func          +12.7 ps SS, +6.5 ps TT, +1.0 ps FF         +1.7 ps FF
+setup WNS, shift        +4,802 ps SS                                +4,789 ps SS
+clock latency           298 ps SS (skew 59 ps, port skew 29 ps)     307 ps
+static IR drop          0.48% (limit 0.5%), 3.37 mV                 0.42%
+power                   10.56 mW (clock 2.55)                       10.6 mW
+cells, utilization      57,751, 69.1%                               57,742, 69.1%
+wire length, vias       305,907 um, 655,343                         304,445 um
+router violations       204                                         822
+DRC markers             4 (M4.S.2), 36 of 121 windows               46
+LVS shorts              33                                          96
+slew over 0.32 ns       41 pins SS, 19 TT, 19 FF (worst 0.367 ns)   18 SS, 6 TT, 7 FF
+mutants, coverage       96.7% (control 80%), 100% lines/branches    same
+======================  ==========================================  ==============
+
+Two more router passes cut the violations that sign-off counts from 822 to 204
+(end-of-line keep-out 102, shorts 49, metal spacing 23, cut spacing 16,
+end-of-line spacing 12, cut shorts 2; M2 121, M3 36, M4 29, vias 18), the DRC
+markers from 46 to 4 and the LVS shorts from 96 to 33. All of them, and every
+slew failure, still lie in the dQ register file, most at the nets of its word
+clock gates::
+
+    fail rules/Short/M2: 25 ... clknet_0_u_dq_file/g_word[14].word_clk and clknet_2_3__leaf_u_dq_file/g_word[14].word_clk at 85.864 70.623 um ...
+    fail rule/M4.S.2: 4 of 'Min. horizontal spacing between M4 : 40nm' at (85.63, 70.33) in abe_tile ...
+    fail slew/func/SS: 41 pins over; worst u_dq_file/_19759_/B 0.3667 ns (at most 0.32)
+
+Setup at SS fell from +30.3 to +1.3 ps with a tree that came out differently
+on the rebuilt machine; it is still met. The padding of the register file's
+cells named above as the next step was tried on a copy of the flow in the
+previous build and did not lower the router's counts after its first two
+passes, so it is not in the flow. Slew on extracted wires still needs a
+repair stage on the routed database, which the flow does not have yet.
+
+The floorplan check on the final tile passes with no miss (SLVT 0.57%, 329 of
+57,751 cells; top signal and supply layer M5; 6 chains, the longest 1,161),
+and the shift simulation passes through all 6 chains of its final netlist.

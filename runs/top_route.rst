@@ -127,3 +127,89 @@ common to launch and capture and cost only their share of the derate. The
 hold misses (-100 to -120 ps) lie between neighbouring flops on different
 branches of the tree (u_accumulator, u_in, the rings and scan inputs), so
 they also come from the tree's skew rather than from the data paths.
+
+Second build: scan chains ordered by clock gate (top-route-2)
+-------------------------------------------------------------
+
+The machine that held the first build was replaced, so both levels were built
+again from the committed scripts. The top's flow changed in one place: its scan
+chains now keep the flops of each clock gate together (127 groups on clk, five
+on hclk), ordered along the same Hilbert curve, since the first build's hold
+repair had found 9,027 endpoints, nearly all scan inputs between neighbouring
+flops on different gated branches. The tiles are again timed by their early
+views from the tile's global route. The shift simulation passes through all 60
+chains of the placed netlists (``scripts/scan_shift.sh --placed top``).
+
+The tree came out different from the first build's (register mean 916.1 ps at
+SS, against 792.9 ps), with the same scripts up to the scan order; the tiles
+land within 48 ps of their target and the memories from 38.6 ps early to
+200.9 ps late (the K/V value memory), again for want of an early enough tap
+within 100 um.
+
+Hold endpoints at FF on the tree before repair, by the pin they end on (run
+top-route-2, read from the saved tree database with placement parasitics):
+
+=================================  =========  =======================
+endpoint                           count      mean slack (ps)
+=================================  =========  =======================
+flop data inputs (D)               2,162      -41.9
+ring memory write data             1,734      -25.1
+accumulator memory write data      402        -9.8
+K/V memory write data              256        -84.9
+scan inputs (SI)                   187        -11.1
+memory address and controls        47         -27 to -53
+clock-gate enables, tile inputs    16         -0.2 to -18.5
+=================================  =========  =======================
+
+Scan inputs are now a small share. The flop misses lie between gated
+branches whose gates the tree reaches at very different times: the worst,
+from a ring's return register to its read-capture register (-114 ps), is
+launched 446 ps after the clock port at FF and captured at 655 ps, the capture
+gate sitting behind seven delay buffers that the launch gate does not have.
+The K/V value memory is clocked 201 ps after its target, so all 256 of its
+write-data pins miss hold by up to 124 ps, and the rings that land late miss on
+their write data for the same reason. Hold repair still stopped at the
+resizer's buffer limit, after 15,421 buffers, with hold at -57.9 ps (first
+build: -115.1 ps) and setup at -56.9 ps (TNS -2,710 ps).
+
+Three changes to the tree were tried on the placed database, each measured by
+the hold endpoints and their total before repair. Each trial built the tree on
+one thread, so its baseline (4,915 endpoints) differs slightly from the flow's
+tree on four threads (4,804):
+
+======================================  ==========  ==============  ===================
+tree                                    endpoints   hold TNS (ns)   register p5 to p95
+                                                                    at SS (ps)
+======================================  ==========  ==============  ===================
+as the flow builds it                   4,915       -173.7          847 to 1,013
+``-balance_levels``                     4,915       -173.7          847 to 1,013
+``-no_insertion_delay``                 5,857       -264.5          655 to 873
+each clock gate moved to the tap that   5,459       ``-``           902 to 1,021
+puts its flops on the mean
+======================================  ==========  ==============  ===================
+
+None of them helped: balancing the gates' means narrowed the spread but moved
+the launch and capture of the failing pairs apart, and the flop misses rose to
+3,263. What remains is to place each memory's clock within a few picoseconds
+of its target (which removes most of the 2,400 write-data misses), and to
+balance the gated branches pair by pair where data crosses between them. These
+trials are not part of the flow.
+
+Global route of top-route-2 ran with the same layer adjustments and ended with
+no overflow after 22 of the router's extra iterations (1 h 8 min of routing,
+1 h 27 min for the stage on four threads), with usage M2 31.2%, M3 28.6%, M4
+31.9%, M5 21.5%, M6 18.1% and M7 9.6%. The repair on it found 625 nets over
+the slew limit (1,053 buffers) and resized 487 cells:
+
+=========================  ==============  =============
+figure (global route)      before repair   after repair
+=========================  ==============  =============
+setup WNS at SS            -541.4 ps       -254.5 ps
+setup TNS at SS            -44,223 ps      -7,607 ps
+hold WNS at FF             -168.0 ps       -150.7 ps
+=========================  ==============  =============
+
+The worst paths are again the broadcast to tile 7 (-254.5 ps) and tile 6
+(-137.3 ps), the scan inputs that cross the die to tile 7 (-194.9 ps), and the
+reset fan-out into u_drain (-217.9 ps to its clock gate's enable).
+
