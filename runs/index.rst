@@ -131,4 +131,15 @@ the stage did not produce the figure.
      - 204 router violations, 4 markers in 36 of 121 windows
      - 57,751 cells, 69.1% of the core
      - tile_signoff.rst
+   * - top-route-2
+     - abe_top
+     - 5dabb5b
+     - detailed route held to one pass, final database and GDS; tiles by their early views and early abstract
+     - -56.9 after the tree, -254.5 at global route after repair, -227.4 extracted (flow timing)
+     - -2,710, then -7,607, then -8,381
+     - -57.9 after the tree (buffer limit), -150.7 at global route, -132.7 extracted
+     - 0 (22 extra iterations)
+     - 81,254 router violations
+     - 84,655 standard cells (15,421 hold buffers)
+     - top_route.rst
 

@@ -213,3 +213,62 @@ The worst paths are again the broadcast to tile 7 (-254.5 ps) and tile 6
 (-137.3 ps), the scan inputs that cross the die to tile 7 (-194.9 ps), and the
 reset fan-out into u_drain (-217.9 ps to its clock gate's enable).
 
+
+Detailed route and final database (top-route-2)
+-----------------------------------------------
+
+The detailed route read the tile's early abstract in place of the routed one,
+so that it could start before the tile's views were written: the two differ
+only in the extent of their M1 to M5 blockage, which the routed tile's
+abstract takes to 106.94 by 107.63 um and the early one to 106.65 by 106.67 um
+of the 107.73 um tile. A strip up to 0.96 um wide along each tile's north edge
+and 0.29 um along its east edge was therefore open to the top's wires on M2 to
+M5 where the tile has shapes of its own; the GDS of this run may carry shorts
+or spacing errors there. The next run routes against the routed abstract
+(the Makefile's default).
+
+The router was held to one pass, on ten threads. It took 98 minutes (peak
+memory 21.6 GB) and left 81,254 violations (first build: 120,408 after its
+first pass). Its report lists at most 10,000 of each kind, 49,824 in all;
+``scripts/route_drc_map.py`` counts them and draws them over the die
+(``runs/abe_top_route_drc.png``)::
+
+    by type:  Lef58EolKeepOut 10000, Metal Spacing 10000, Short 10000, Recheck 10000,
+              Lef58SpacingEndOfLine 5514, Lef58CutSpacingTable 3544, Cut Short 765, Corner Spacing 1
+    by layer: M2 19322, M3 11307, M4 10781, V3 2114, M5 1968, M6 1820, V4 1339, V2 515, M7 236, ...
+    by region: standard-cell area 48383, over fakeram7_64x256 1077, over abe_tile 364
+    densest 20 um windows (x0, y0: count):
+         320.0     60.0: 2338
+         340.0     60.0: 1828
+         120.0     60.0: 1651
+
+.. image:: abe_top_route_drc.png
+
+Nearly every listed violation lies in the standard-cell area, and most of them
+on M2 to M4. The densest windows are the 10.8 um band of rows between the
+rings and the first row of tiles, which holds the repeaters of every net that
+reaches the tiles and meets the pins on the south edges of tiles 0 to 3; the
+ring channels and the logic rows along the south edge follow. Over the tiles,
+where the top has only M6 and M7, there are almost none. A column of via
+violations runs along the east edge of tile 2. Global route had left these
+regions without overflow (M2 to M4 at 29 to 32% on average), so its capacity
+model there is too generous for the pin density; widening the band under the
+tile array, holding back more of M2 to M4 in it, and fewer hold buffers (the
+tree's skew) are the causes to work on.
+
+The final stage extracted the routed top with the platform's rules. In the
+flow's own timing (both corners in one session), setup at SS is -227.4 ps
+(TNS -8,381 ps) and hold at FF -132.7 ps; the worst setup paths are the reset
+fan-out into u_drain (-227.4 ps to its clock gate's enable) and the broadcast
+to tile 7 (-192.0 ps), and the worst hold paths run from the rings' chain
+registers into u_out (-132.7 ps) and from the rings' capture registers into
+their memories (-121.7 ps).
+
+The GDS was streamed with the tile's GDS of run tile-route-2 merged in
+(``build/abe_top/6_final.gds``, 321 MB; the memories have no layout and are
+left as empty cells). The floorplan check on the final top passes with no
+miss: SLVT 7.7% (6,521 of 84,655 standard cells), top signal layer M7 over
+87,536 routed nets, supply up to M9, widest channel between tiles 8.1 um, 12
+chains of the top's own (the longest 1,312 flops) and no cell outside the core.
+
+.. image:: abe_top_final.png

@@ -11,15 +11,17 @@ AHB-Lite registers, 12 SRAMs in all.
 ![abe_top placed, with the tiles as blocks](runs/abe_top_place_small.png)
 
 The design is **not signed off**. The RTL, the bit-exact model and the
-testbench are complete at full size and the RTL is frozen. Both levels have
-their own clock-tree and routing stages. The tile has reached GDS, with its
-detailed route held to four passes of the router and 1,061 violations left.
-The top has its clock tree and a global route with no overflow, but no
-detailed route or GDS. The full `signoff run` of either level is still open. The figures below come from the
-runs named in the table (RTL of commit 5dabb5b, flow of commit 2e36f0f and
-later, as each record says). Figures before detailed routing use estimated
-wires, and the memories have typical-only timing views, so these figures are
-estimates.
+testbench are complete at full size and the RTL is frozen. The tile has been
+built from synthesis to GDS and hand-off views and put through the whole of
+`signoff run`: SIGNOFF OPEN, 22 checks passed, with routing, DRC, LVS and slew
+open, all inside its dQ register file (run tile-signoff-3). The top has its
+clock tree, a global route without overflow and a detailed route held to one
+pass of the router (TOP_STATUS). The top's `signoff run` has not been run.
+The figures below come from the runs named in the table (RTL of commit
+5dabb5b, flow of commit 32e2112 for tile-route-2, tile-signoff-3 and
+top-route-2). Figures before detailed routing use estimated wires, and the
+memories have typical-only timing views, so every figure on a memory path is
+an estimate.
 
 RTL freeze: the RTL was frozen with the commit that added this line, at the
 RTL of commit 5dabb5b. An RTL change from now on needs a reason from a report,
@@ -29,21 +31,22 @@ a review or a failing test, named in its commit.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | tile, routed and extracted in the flow's timing: WNS +30.3 ps, TNS 0, accumulate loops +101.7 ps; top after its tree: WNS -51.2 ps, TNS -217 ps, and at global route before repair -605.0 ps (broadcast to the far tiles) | runs tile-route-1, top-route-1 (estimates) |
-| hold | met at FF, 8 ps uncertainty | tile -0.4 ps on one endpoint after routing; top -115.1 ps after its tree, where hold repair stopped at the buffer limit | same runs |
-| fabric clock | 400 MHz, 75 ps setup uncertainty, asynchronous to clk | crossings bounded by set_max_delay in both modes; early sign-off passes | CI, `signoff --early` |
-| modes | function and scan shift at 100 MHz | both SDCs per level; early sign-off passes sdc, constrained and exceptions | CI |
-| scan | full scan, clock gating throughout | tile 6 chains of 1,160 or 1,161 flops; top 60 chains (48 through the tiles, 11 of up to 1,322 clk flops, one of 151 hclk flops); the shift simulation passes through all 6 chains of the final tile netlist and all 60 top chains on the placed netlists | `make scan-shift`, runs tile-place-1, top-route-1 |
+| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | tile signed-off timing: WNS +1.3 ps at SS, TNS 0, accumulate loops +132.9 ps (flow timing); top at global route after repair: WNS -254.5 ps, TNS -7,607 ps (broadcast and scan inputs to tile 7, reset fan-out into the drain unit) TOP_SETUP | tile-signoff-3, top-route-2 |
+| hold | met at FF, 8 ps uncertainty | tile +1.0 ps at FF, +12.7 ps at SS; top -57.9 ps after its tree (hold repair stopped at the buffer limit, 15,421 buffers), -150.7 ps at global route TOP_HOLD | tile-signoff-3, top-route-2 |
+| fabric clock | 400 MHz, 75 ps setup uncertainty, asynchronous to clk | crossings bounded by set_max_delay in both modes; the tile's crossings check passes | tile-signoff-3, CI |
+| modes | function and scan shift at 100 MHz | both SDCs per level; the tile's sdc, constrained, exceptions and clocks checks pass; shift setup +4,802 ps at SS | tile-signoff-3, CI |
+| scan | full scan, clock gating throughout | tile 6 chains of 1,160 or 1,161 flops; top 60 chains (48 through the tiles, 11 of 1,311 or 1,312 clk flops ordered by clock gate, one of 151 hclk flops); the shift simulation passes through all 6 chains of the final tile netlist TOP_SCAN | `make scan-shift`, tile-route-2, top-route-2 |
 | stream budgets | 470 ps in, 530 ps out, AHB 1.1 ns | in the SDC against the mean clock arrival, read again after each tree | constraints/ |
-| tile outline | square, 60% starting utilization | 107.73 um square, 59.8% at the floorplan, 69.1% after the tree and repair | runs/outlines.rst, tile-route-1 |
+| tile outline | square, 60% starting utilization | 107.73 um square, 59.8% at the floorplan, 69.1% final | runs/outlines.rst, tile-signoff-3 |
 | top outline | 1.8:1, streams on the south edge, AHB and clocks west | 555.07 x 308.34 um (1.80:1); pins as the pin plan gives them; the floorplan check passes | runs/outlines.rst, `scripts/check_floorplan.py` |
-| channels between tiles | 10 um at most | 8.1 um | floorplan check on top-route-1 |
-| routing layers | tiles M1-M5, top M1-M7, M8-M9 power | tile routes on M2-M5 with its straps on M5; top on M2-M7 with its mesh on M8 and M9 | flow/ |
-| SLVT | 32% of cells at most, per level | tile 0.5%, top 8.7% | tile-route-1, floorplan check of the placed top |
-| static IR drop | 2% per rail (0.5% tile, 1.5% top) | not measured yet; the tile's run is fed at the top's M8 landings (`signoff/abe_tile.sources.toml`) | open |
+| channels between tiles | 10 um at most | 8.1 um | floorplan check |
+| routing layers | tiles M1-M5, top M1-M7, M8-M9 power | tile routes on M2-M5 with its straps on M5 (checked on the final tile); top on M2-M7 with its mesh on M8 and M9 | floorplan check, flow/ |
+| SLVT | 32% of cells at most, per level | tile 0.57%; top 8.7% (placed) | floorplan check on tile-route-2 |
+| static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.48% (3.37 mV), fed at the top's M8 landings; top not measured | tile-signoff-3 |
+| power | none given | tile 10.56 mW on the sustained workload (clock 2.55 mW) | tile-signoff-3 |
 | throughput | mean block interval 2,150 cycles at most | 2,138 cycles, mean and longest | bench `+test=workload` |
-| size | 28,000-cell tiles, 18,000-cell top (estimates) | tile 54,594 cells at LANES 2; top 56,254 cells with 3,378 buffers | runs/tile_size.rst, top synthesis |
-| function | bench, coverage, mutants | 12 of 12 runs pass at both levels; coverage 100% of lines and branches at both levels, with three written exclusions at the top; mutants 28 of 30 and 17 of 20 at the top, 29 of 30 and 16 of 20 at the tile (RTL of 5dabb5b) | `signoff run --only bench,coverage,mutants`, in CI |
+| size | 28,000-cell tiles, 18,000-cell top (estimates) | tile 54,597 cells synthesized, 57,751 final; top 56,254 cells with 3,378 buffers at synthesis | runs/tile_size.rst, tile-signoff-3 |
+| function | bench, coverage, mutants | 12 of 12 runs pass at both levels; coverage 100% of lines and branches at both levels, with three written exclusions at the top; tile mutants 96.7% (control 80%) in its sign-off run | tile-signoff-3, `signoff run --only bench,coverage,mutants` in CI |
 
 ## What is closed and what is open
 
@@ -53,36 +56,42 @@ Closed:
 - the bit-exact model and its cases, the RTL of both levels at full size, and
   the testbench, which passes all twelve runs at both levels in the sign-off
   tool, with 100% line and branch coverage and mutation scores above their
-  bars; coverage runs in CI
+  bars; coverage runs in CI, which passes 12 of 12 steps from a fresh clone
+  with an empty home folder (`runs/ci.rst`)
 - RTL freeze
-- constraints of both levels in both modes; the early sign-off run passes on
-  both levels
+- constraints of both levels in both modes
 - the four-state simulation (`make four-state`, Icarus), in which no control
   output of the top is unknown after reset
 - the project's own scripts: the scan shift simulation (`make scan-shift`),
-  flat timing with the accumulate-loop report (`make flat-timing`), and the
-  target checks (`make check-targets`), each seen to fail on a bad input
-- the tile's clock tree, global route, detailed route (with violations left),
-  final database, GDS and hand-off views
+  flat timing with the accumulate-loop report (`make flat-timing`), the
+  target checks (`make check-targets`) and the map of the router's violations
+  (`scripts/route_drc_map.py`), each seen to fail on a bad input
+- the tile from synthesis to GDS and hand-off views, its full `signoff run`
+  recorded (22 checks pass, 4 are open), and its floorplan check on
+  the final layout (no miss)
 
 Open (each is listed in `signoff/pending`):
-- the tile's 1,061 router violations (the router is held to four passes in
-  this first pass), and its hold of -0.4 ps
-- the top's timing at global route (-605 ps before repair), detailed route,
-  GDS and views; the top was built against the tile's early views
-- the top's clock tree: six memories land 31 to 176 ps behind their 30 ps
-  lead, and hold repair stopped at the resizer's buffer limit with -115 ps
-- the full `signoff run` of both levels, and with it gate-level simulation,
-  equivalence, crossings, layout checks, IR drop, DRC and LVS
-- flat timing on the final netlists, and the scan shift simulation of the
-  top's final netlist
+- the tile's routing (204 router violations), DRC (4 markers in the windows
+  the deck ran), LVS (33 shorts) and slew (41 pins at SS), all in the dQ
+  register file; the flow has no repair on the routed database yet
+- the top's timing: setup -254.5 ps at global route after repair (broadcast to
+  the far tiles, scan inputs, reset fan-out), and hold, where repair stops at
+  the resizer's buffer limit; its tree clocks the memories up to 201 ps from
+  their target and reaches gated branches up to 210 ps apart
+- the top's detailed route (held to one pass), TOP_OPEN
+- the top's full `signoff run`, with its IR drop, DRC and LVS; the top was
+  routed against the tile's early abstract, whose blockage stops up to 1 um
+  short of the routed tile's north and east edges
+- `make signoff` from a clean checkout has not been run as one command; the
+  stages it chains were run one by one this time
 - a flow-only multicycle on `scan_en` and `test_mode` in the tile's function
   SDC has a written reason but no proof yet
 - mutants that show only when a clock gate's test enable rises survive the
   function bench (one at the tile level)
 - the tile is about twice the planned cell count (see `runs/tile_size.rst`)
 
-The `signoff` command has not been run in full, so no level is signed off.
+Only the `signoff` command's `SIGNOFF PASS` signs a level off; neither level
+has it.
 
 ## Using the repository
 
@@ -106,6 +115,7 @@ with the `klayout` module (`$PYTHON_EXE`), and pytest (installed by
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each level and the project's own scripts |
 | `make scan-shift` | the scan shift simulation through every chain of both final netlists |
 | `make flat-timing` | flat timing of the whole engine from both levels' sign-off netlists and SPEFs, accumulate-loop report first |
+| `python3 scripts/route_drc_map.py REPORT --def DEF --lef LEF --png PNG` | counts the detailed router's violations by type, layer and region and draws them over the die |
 | `make check-targets` | the targets that `signoff` does not judge (SLVT share, outlines, channels, pin sides, layers and the split of the drop) on both final layouts and both signoff reports |
 
 `build/` holds every generated file and is never committed; it may be a link
