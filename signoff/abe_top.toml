@@ -38,6 +38,12 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.sv"]
 
+# AHB-Lite inputs that the register file does not read
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "haddr[5]", "haddr[6]", "haddr[7]", "haddr[8]", "haddr[9]", "haddr[10]", "haddr[11]", "haddr[12]", "haddr[13]", "haddr[14]", "haddr[15]", "haddr[16]", "haddr[17]", "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]", "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]", "htrans[0]", "hburst[0]", "hburst[1]", "hburst[2]", "hprot[0]", "hprot[1]", "hprot[2]", "hprot[3]"]
+reason = "The registers decode haddr[4:2] only: haddr[31:5] is not decoded and haddr[1:0] is ignored on a word access, as the interface specification's Registers section gives. htrans[0] only tells a sequential transfer from a non-sequential one, which these registers treat alike, and hburst and hprot are ignored, as its Top ports table gives."
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
