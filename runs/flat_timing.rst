@@ -1,0 +1,59 @@
+Flat timing of the engine
+=========================
+
+``scripts/flat_timing.sh`` times ``abe_top`` with all eight ``abe_tile``
+instances in one OpenSTA session a mode and corner: the top's final netlist
+and SPEF of run top-route-2 (``build/abe_top/6_final.v`` and ``6_final.spef``,
+extracted by the flow with the platform's rules, one extraction for both
+corners) and the tile's sign-off netlist and SPEF of run tile-signoff-3 at each
+corner, read under every tile instance. Clocks propagate from the top's clock
+ports through both levels' trees. Every memory figure is an estimate, since
+the memories have a typical view alone. Command::
+
+    FLAT_TOP_NETLIST=build/abe_top/6_final.v FLAT_TOP_SPEF=build/abe_top/6_final.spef \
+        FLAT_THREADS=4 scripts/flat_timing.sh
+
+The top was routed with the router held to one pass (81,254 violations left)
+against the tile's early abstract, so these are the figures of a dirty first
+layout.
+
+Accumulate loops
+----------------
+
+The session's first output, func mode at SS: the S and dP loops of every tile
+instance under the top's tree. All 16 loops are positive::
+
+    all registers of the accumulator:      all 16 loops positive, worst 132.9 ps in g_tile[4].u_tile dP
+    accumulator bits to accumulator bits:  all 16 loops positive, worst 194.4 ps in g_tile[1].u_tile S
+
+Every instance gives the same figures (dP 132.9 ps over all 114 registers of
+the loop, 196.1 ps bit to bit; S 160.9 and 194.4 ps), since the tile's clock
+pin is driven from the top and the loop paths stay inside the tile.
+
+Slack by mode and corner
+------------------------
+
+=========  =========  ===========  =======  ========  ===========  =======
+run        setup WNS  setup TNS    failing  hold WNS  hold TNS     failing
+=========  =========  ===========  =======  ========  ===========  =======
+func, SS   -302.9     -14,049.0    218      -135.9    -37,061.6    1,314
+=========  =========  ===========  =======  ========  ===========  =======
+
+Worst paths, func mode at SS (slack in ps)::
+
+    setup:
+         -302.9  u_broadcast.bc_data[212]$_SDFF_PN0_/QN -> g_tile[7].u_tile/data[212]$_DFF_P_/D
+         -227.4  _90742_/QN -> u_drain.u_position_gate.u_icg/ENA
+    hold:
+         -135.9  scan_in[58] -> u_accumulator.drained_data[62]$_DFF_P_/SI
+         -107.5  g_ring[3].u_ring.chain_data[195]$_DFF_P_/QN -> u_out.g_entry[2].data[195]$_DFF_P_/D
+         -106.9  g_tile[6].u_tile/u_return_packer/rt_stage$_SDFF_PP0_/QN -> g_ring[5].u_ring.tap_stage$_SDFF_PN0_/D
+    setup out of the tiles: -120.2 (tile 3's return data to scan_out[22])
+    hold into the tiles: +12.3; hold out of the tiles: -106.9
+
+The broadcast into the far tile is the worst setup path, as in the top's own
+timing, and flat timing reads it 111 ps worse than the top's own timing with
+the tile's early view (-192.0 ps there); the difference was not traced in
+this run. Hold out of the tiles misses by up to 107 ps:
+tile 6 is clocked 48 ps ahead of its target in the top's tree, and the rings
+capture the tiles' return data on late branches.

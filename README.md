@@ -16,7 +16,8 @@ built from synthesis to GDS and hand-off views and put through the whole of
 `signoff run`: SIGNOFF OPEN, 22 checks passed, with routing, DRC, LVS and slew
 open, all inside its dQ register file (run tile-signoff-3). The top has its
 clock tree, a global route without overflow and a detailed route held to one
-pass of the router (TOP_STATUS). The top's `signoff run` has not been run.
+pass of the router, which leaves 81,254 violations, and its final database
+and GDS (run top-route-2). The top's `signoff run` has not been run.
 The figures below come from the runs named in the table (RTL of commit
 5dabb5b, flow of commit 32e2112 for tile-route-2, tile-signoff-3 and
 top-route-2). Figures before detailed routing use estimated wires, and the
@@ -31,11 +32,11 @@ a review or a failing test, named in its commit.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | tile signed-off timing: WNS +1.3 ps at SS, TNS 0, accumulate loops +132.9 ps (flow timing); top at global route after repair: WNS -254.5 ps, TNS -7,607 ps (broadcast and scan inputs to tile 7, reset fan-out into the drain unit) TOP_SETUP | tile-signoff-3, top-route-2 |
-| hold | met at FF, 8 ps uncertainty | tile +1.0 ps at FF, +12.7 ps at SS; top -57.9 ps after its tree (hold repair stopped at the buffer limit, 15,421 buffers), -150.7 ps at global route TOP_HOLD | tile-signoff-3, top-route-2 |
+| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | flat timing of the engine on the final netlists: WNS -302.9 ps at SS (broadcast into tile 7), accumulate loops +132.9 ps; tile sign-off timing: WNS +1.3 ps at SS, TNS 0, accumulate loops +132.9 ps (flow timing); top at global route after repair: WNS -254.5 ps, TNS -7,607 ps (broadcast and scan inputs to tile 7, reset fan-out into the drain unit); routed and extracted, in the flow's timing: -227.4 ps, TNS -8,381 ps | runs/flat_timing.rst, tile-signoff-3, top-route-2 |
+| hold | met at FF, 8 ps uncertainty | flat timing -135.9 ps at SS (TNS -37.1 ns, 1,314 endpoints); tile +1.0 ps at FF, +12.7 ps at SS; top -57.9 ps after its tree (hold repair stopped at the buffer limit, 15,421 buffers), -150.7 ps at global route; -132.7 ps routed and extracted, in the flow's timing | tile-signoff-3, top-route-2 |
 | fabric clock | 400 MHz, 75 ps setup uncertainty, asynchronous to clk | crossings bounded by set_max_delay in both modes; the tile's crossings check passes | tile-signoff-3, CI |
 | modes | function and scan shift at 100 MHz | both SDCs per level; the tile's sdc, constrained, exceptions and clocks checks pass; shift setup +4,802 ps at SS | tile-signoff-3, CI |
-| scan | full scan, clock gating throughout | tile 6 chains of 1,160 or 1,161 flops; top 60 chains (48 through the tiles, 11 of 1,311 or 1,312 clk flops ordered by clock gate, one of 151 hclk flops); the shift simulation passes through all 6 chains of the final tile netlist TOP_SCAN | `make scan-shift`, tile-route-2, top-route-2 |
+| scan | full scan, clock gating throughout | tile 6 chains of 1,160 or 1,161 flops; top 60 chains (48 through the tiles, 11 of 1,311 or 1,312 clk flops ordered by clock gate, one of 151 hclk flops); the shift simulation passes through all 6 chains of the final tile netlist and all 60 chains of the final top with its tiles | `make scan-shift`, tile-route-2, top-route-2 |
 | stream budgets | 470 ps in, 530 ps out, AHB 1.1 ns | in the SDC against the mean clock arrival, read again after each tree | constraints/ |
 | tile outline | square, 60% starting utilization | 107.73 um square, 59.8% at the floorplan, 69.1% final | runs/outlines.rst, tile-signoff-3 |
 | top outline | 1.8:1, streams on the south edge, AHB and clocks west | 555.07 x 308.34 um (1.80:1); pins as the pin plan gives them; the floorplan check passes | runs/outlines.rst, `scripts/check_floorplan.py` |
@@ -66,6 +67,13 @@ Closed:
   flat timing with the accumulate-loop report (`make flat-timing`), the
   target checks (`make check-targets`) and the map of the router's violations
   (`scripts/route_drc_map.py`), each seen to fail on a bad input
+- the top from synthesis to its final database and GDS (dirty: one router
+  pass), with the floorplan check passing on the final layout (SLVT 7.7%,
+  channels 8.1 um, signal layers up to M7) and the shift simulation passing
+  through all 60 chains of the final netlists
+- flat timing of the whole engine on both levels' final netlists with their
+  SPEFs, whose accumulate-loop report shows all 16 loops positive (worst
+  +132.9 ps at SS, `runs/flat_timing.rst`)
 - the tile from synthesis to GDS and hand-off views, its full `signoff run`
   recorded (22 checks pass, 4 are open), and its floorplan check on
   the final layout (no miss)
@@ -78,7 +86,9 @@ Open (each is listed in `signoff/pending`):
   the far tiles, scan inputs, reset fan-out), and hold, where repair stops at
   the resizer's buffer limit; its tree clocks the memories up to 201 ps from
   their target and reaches gated branches up to 210 ps apart
-- the top's detailed route (held to one pass), TOP_OPEN
+- the top's detailed route, held to one pass of the router, with 81,254
+  violations left, most on M2 to M4 in the band of rows under the tile array
+  and in the ring channels (`runs/abe_top_route_drc.png`)
 - the top's full `signoff run`, with its IR drop, DRC and LVS; the top was
   routed against the tile's early abstract, whose blockage stops up to 1 um
   short of the routed tile's north and east edges
