@@ -37,7 +37,15 @@ Slack by mode and corner
 run        setup WNS  setup TNS    failing  hold WNS  hold TNS     failing
 =========  =========  ===========  =======  ========  ===========  =======
 func, SS   -302.9     -14,049.0    218      -135.9    -37,061.6    1,314
+func, FF   -30.1      -56.5        3        -134.8    -105,096.9   2,935
+shift, SS  +962.5     0            0        -135.9    -37,044.5    1,313
 =========  =========  ===========  =======  ========  ===========  =======
+
+Each session took 14 to 15 minutes on four threads (917 s, 885 s and 826 s).
+The shift session at FF had not finished when these figures were recorded.
+The shift sessions ran in a second invocation beside the first
+(``FLAT_RUNS="shift:ss shift:ff" FLAT_OUT=build/flat_timing_shift``), to save
+time; the script runs its sessions one after another.
 
 Worst paths, func mode at SS (slack in ps)::
 
@@ -50,6 +58,10 @@ Worst paths, func mode at SS (slack in ps)::
          -106.9  g_tile[6].u_tile/u_return_packer/rt_stage$_SDFF_PP0_/QN -> g_ring[5].u_ring.tap_stage$_SDFF_PN0_/D
     setup out of the tiles: -120.2 (tile 3's return data to scan_out[22])
     hold into the tiles: +12.3; hold out of the tiles: -106.9
+
+At FF the worst hold paths are the rings' chain registers into u_out
+(-134.8 ps), tile 6's return stage into ring 5 (-127.4 ps) and the rings'
+capture registers into their memories (-120.7 ps, an estimate).
 
 The broadcast into the far tile is the worst setup path, as in the top's own
 timing, and flat timing reads it 111 ps worse than the top's own timing with

@@ -142,4 +142,15 @@ the stage did not produce the figure.
      - 81,254 router violations
      - 84,655 standard cells (15,421 hold buffers)
      - top_route.rst
+   * - top-signoff-partial-1
+     - abe_top
+     - 5dabb5b
+     - first sign-off groups of top-route-2 (lock, size, placement and grid pass; structure failed on 37 unread AHB inputs, since listed); stopped before its timing groups ended
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 84,655 standard cells
+     - top_route.rst
 

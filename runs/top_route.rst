@@ -272,3 +272,32 @@ miss: SLVT 7.7% (6,521 of 84,655 standard cells), top signal layer M7 over
 chains of the top's own (the longest 1,312 flops) and no cell outside the core.
 
 .. image:: abe_top_final.png
+
+The shift simulation (``scripts/scan_shift.sh top``, Verilator) passes through
+all 60 chains of the final top netlist with the final tile netlist under every
+tile instance: 0 of 60 chains failed, and none of the five synchronizer first
+stages ends a chain.
+
+First sign-off groups of the final top (top-signoff-partial-1)
+--------------------------------------------------------------
+
+The full ``signoff run`` of the top did not fit in the working session after
+the detailed route. A run of its first groups was started on four threads
+(``signoff run signoff/abe_top.toml --out build/signoff/abe_top_partial
+--only lock,placement,size,structure,grid,parasitics,slack,corners,electrical,routing,ir -j 4``)
+and was stopped after 36 minutes, with these groups finished::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 75 s
+    FAIL  structure    5 of 6 items passed, 110 s
+            fail unread_input: 37 unread inputs not listed under [[allow]] what = "unread_input": haddr[0], haddr[10], haddr[11], haddr[12], haddr[13] and 32 more
+    PASS  placement    4 of 4 items passed, 238 s
+    PASS  grid         7 of 7 items passed, 1019 s
+
+The 37 inputs are the AHB-Lite bits that the registers do not decode or that
+the interface specification says are ignored (haddr outside [4:2], htrans[0],
+hburst, hprot). They are now listed under ``[[allow]]`` in
+``signoff/abe_top.toml`` with that reason, and ``--only structure`` then
+passes (7 of 7, in its own output folder). Parasitics, slack, corners,
+electrical, routing and IR drop had not finished when the run was stopped;
+they, and the function, logic, DRC and LVS groups, wait for the top's full run.

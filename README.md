@@ -17,7 +17,10 @@ built from synthesis to GDS and hand-off views and put through the whole of
 open, all inside its dQ register file (run tile-signoff-3). The top has its
 clock tree, a global route without overflow and a detailed route held to one
 pass of the router, which leaves 81,254 violations, and its final database
-and GDS (run top-route-2). The top's `signoff run` has not been run.
+and GDS (run top-route-2). The top's full `signoff run` has not been run; a
+run of its first groups passed lock, size, placement and grid, and its
+structure check passes with the AHB inputs that the registers do not read
+now listed.
 The figures below come from the runs named in the table (RTL of commit
 5dabb5b, flow of commit 32e2112 for tile-route-2, tile-signoff-3 and
 top-route-2). Figures before detailed routing use estimated wires, and the
