@@ -76,7 +76,8 @@ Closed:
   through all 60 chains of the final netlists
 - flat timing of the whole engine on both levels' final netlists with their
   SPEFs, whose accumulate-loop report shows all 16 loops positive (worst
-  +132.9 ps at SS, `runs/flat_timing.rst`)
+  +132.9 ps at SS, `runs/flat_timing.rst`); the shift session at FF had not
+  finished when the figures were recorded
 - the tile from synthesis to GDS and hand-off views, its full `signoff run`
   recorded (22 checks pass, 4 are open), and its floorplan check on
   the final layout (no miss)
@@ -85,8 +86,10 @@ Open (each is listed in `signoff/pending`):
 - the tile's routing (204 router violations), DRC (4 markers in the windows
   the deck ran), LVS (33 shorts) and slew (41 pins at SS), all in the dQ
   register file; the flow has no repair on the routed database yet
-- the top's timing: setup -254.5 ps at global route after repair (broadcast to
-  the far tiles, scan inputs, reset fan-out), and hold, where repair stops at
+- the engine's timing: flat setup -302.9 ps at SS (broadcast into tile 7) and
+  hold -135.9 ps at SS and -134.8 ps at FF; at the top, setup -254.5 ps at
+  global route after repair (broadcast to the far tiles, scan inputs, reset
+  fan-out), and hold, where repair stops at
   the resizer's buffer limit; its tree clocks the memories up to 201 ps from
   their target and reaches gated branches up to 210 ps apart
 - the top's detailed route, held to one pass of the router, with 81,254
@@ -96,7 +99,8 @@ Open (each is listed in `signoff/pending`):
   routed against the tile's early abstract, whose blockage stops up to 1 um
   short of the routed tile's north and east edges
 - `make signoff` from a clean checkout has not been run as one command; the
-  stages it chains were run one by one this time
+  stages it chains were run as separate make targets and scripts in runs
+  tile-route-2, tile-signoff-3 and top-route-2
 - a flow-only multicycle on `scan_en` and `test_mode` in the tile's function
   SDC has a written reason but no proof yet
 - mutants that show only when a clock gate's test enable rises survive the
