@@ -39,10 +39,10 @@ run        setup WNS  setup TNS    failing  hold WNS  hold TNS     failing
 func, SS   -302.9     -14,049.0    218      -135.9    -37,061.6    1,314
 func, FF   -30.1      -56.5        3        -134.8    -105,096.9   2,935
 shift, SS  +962.5     0            0        -135.9    -37,044.5    1,313
+shift, FF  +1,069.7   0            0        -134.8    -104,999.4   2,934
 =========  =========  ===========  =======  ========  ===========  =======
 
-Each session took 14 to 15 minutes on four threads (917 s, 885 s and 826 s).
-The shift session at FF had not finished when these figures were recorded.
+Each session took 14 to 15 minutes on four threads (917, 885, 826 and 813 s).
 The shift sessions ran in a second invocation beside the first
 (``FLAT_RUNS="shift:ss shift:ff" FLAT_OUT=build/flat_timing_shift``), to save
 time; the script runs its sessions one after another.
