@@ -286,7 +286,8 @@ def special_job(seed):
     for rows in blocks:
         chunk.blocks.append(Block(q=[r[0] for r in rows], do=[r[1] for r in rows],
                                   lse=[r[2] for r in rows], d=[r[3] for r in rows]))
-    return Job(scale=scale, chunks=[chunk, positive_infinity_chunk(rng, scale, len(blocks))])
+    return Job(scale=scale, chunks=[chunk, positive_infinity_chunk(rng, scale, len(blocks)),
+                                    nan_value_chunk(rng, scale, len(blocks))])
 
 
 INFINITE_KEY = 9
@@ -311,6 +312,37 @@ def positive_infinity_chunk(rng, scale, qblocks):
 
             # LSE and D of the first row as if that key were finite
             rows.append((q, do) + forward(q, do, finite_k if r == 0 else k, v, scale))
+        blocks.append(block_of(rows))
+    return Chunk(k=k, v=v, blocks=blocks)
+
+# (key, column, pattern): every column is even, so each NaN sits in dot lane 0
+NAN_VALUES = ((0, 0, 0x7F81), (13, 22, 0xFFC0), (31, 62, 0x7FFF))
+NAN_ROW_PATTERNS = (0x0000, 0x8000, 0x0003)
+
+
+def nan_value_chunk(rng, scale, qblocks):
+    # V is NaN in one column of three keys, so dP is NaN on those keys in every row
+    # and every dQ output of the chunk is NaN. Row 0, which tile 0 holds, has no other
+    # special value, so a NaN that the dot phase reads as a number or drops leaves its
+    # dQ finite. There dO is tiny in block 0 and a zero or a subnormal in later blocks.
+    k = [normal_vector(rng) for _ in range(KEYS)]
+    v = [normal_vector(rng) for _ in range(KEYS)]
+    finite_v = [list(key) for key in v]
+    for j, e, pattern in NAN_VALUES:
+        v[j][e] = pattern
+    blocks = []
+    for b in range(qblocks):
+        rows = []
+        for r in range(ROWS):
+            q, do = normal_vector(rng), normal_vector(rng)
+            for i, (_, e, _) in enumerate(NAN_VALUES):
+                if r == 0 and b == 0:
+                    do[e] = bf16_from_float(rng.gauss(0.0, 1.0) * 2.0 ** -28)
+                    if bf16_is_zero(do[e]):
+                        do[e] = 0x3180
+                elif r == 0 or r == 1:
+                    do[e] = NAN_ROW_PATTERNS[i]
+            rows.append((q, do) + forward(q, do, k, finite_v, scale))
         blocks.append(block_of(rows))
     return Chunk(k=k, v=v, blocks=blocks)
 
