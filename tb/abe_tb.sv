@@ -119,6 +119,22 @@ module abe_tb;
       .scan_out (scan_out)
   );
 
+  // The tile's implementation SDC gives paths from scan_en and test_mode eight cycles,
+  // which holds only while each change of them is followed by eight quiet clk cycles.
+  logic [1:0] test_pins_last;
+  int unsigned test_pins_quiet = 8;
+
+  always @(posedge clk) begin
+    if ({scan_en, test_mode} !== test_pins_last) begin
+      assert (test_pins_quiet >= 8)
+      else $error("scan_en or test_mode changed %0d clk cycles after their last change", test_pins_quiet);
+      test_pins_quiet <= 0;
+    end else if (test_pins_quiet < 8) begin
+      test_pins_quiet <= test_pins_quiet + 1;
+    end
+    test_pins_last <= {scan_en, test_mode};
+  end
+
   // single slave on the bus
   assign hready = hreadyout;
 
