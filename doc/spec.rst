@@ -686,7 +686,10 @@ take under 40 seconds in all.
        key and overflowing partials
    * - ``+test=backpressure``
      - long ``out_ready`` stalls at block ends and across a chunk end, among
-       them one of 2,000 cycles late in a drain
+       them one of 2,000 cycles late in a drain, then a second job with
+       stalls of 55 cycles at its first chunk's block ends. The free ring
+       slots absorb these, so every block interval of that job must stay
+       within the throughput goal.
    * - ``+test=core_reset``
      - ``rst_n`` alone in mid-traffic, an access in the first cycle after it
        ends, and a full job after it

@@ -287,7 +287,8 @@ def special_job(seed):
         chunk.blocks.append(Block(q=[r[0] for r in rows], do=[r[1] for r in rows],
                                   lse=[r[2] for r in rows], d=[r[3] for r in rows]))
     return Job(scale=scale, chunks=[chunk, positive_infinity_chunk(rng, scale, len(blocks)),
-                                    nan_value_chunk(rng, scale, len(blocks))])
+                                    nan_value_chunk(rng, scale, len(blocks)),
+                                    infinite_query_chunk(rng, scale, len(blocks))])
 
 
 INFINITE_KEY = 9
@@ -343,6 +344,35 @@ def nan_value_chunk(rng, scale, qblocks):
                 elif r == 0 or r == 1:
                     do[e] = NAN_ROW_PATTERNS[i]
             rows.append((q, do) + forward(q, do, k, finite_v, scale))
+        blocks.append(block_of(rows))
+    return Chunk(k=k, v=v, blocks=blocks)
+
+INFINITE_QUERY_ROW = 5
+INFINITE_QUERY_COLUMN = 36
+
+
+def infinite_query_chunk(rng, scale, qblocks):
+    # q is -inf in one even column of row 5 in block 0 and +inf there in block 1, which puts
+    # the infinity in dot lane 0 of tile 5. k stays positive in that column, so S of the row
+    # is -inf on every key in block 0 and +inf in block 1. In block 0, P is +0, the row's dQ
+    # is +0 and dK is NaN in that column only.
+    k = [normal_vector(rng) for _ in range(KEYS)]
+    v = [normal_vector(rng) for _ in range(KEYS)]
+    for j in range(KEYS):
+        k[j][INFINITE_QUERY_COLUMN] &= 0x7FFF
+        if bf16_is_zero(k[j][INFINITE_QUERY_COLUMN]):
+            k[j][INFINITE_QUERY_COLUMN] = ONE
+    blocks = []
+    for b in range(qblocks):
+        rows = []
+        for r in range(ROWS):
+            q, do = normal_vector(rng), normal_vector(rng)
+
+            # LSE and D as if q were finite
+            lse, d = forward(q, do, k, v, scale)
+            if r == INFINITE_QUERY_ROW:
+                q[INFINITE_QUERY_COLUMN] = 0xFF80 if b == 0 else 0x7F80
+            rows.append((q, do, lse, d))
         blocks.append(block_of(rows))
     return Chunk(k=k, v=v, blocks=blocks)
 

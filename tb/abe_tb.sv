@@ -8,6 +8,7 @@ module abe_tb;
   localparam int AHB_WAIT_LIMIT = 1000;
   localparam int TICKETS = 1 << 16;
   localparam int BLOCK_CYCLES_GOAL = 2150;
+  localparam int SHORT_HOLD = 55;
   localparam real HCLK_PERIOD = 2.5;
   localparam real SAMPLE_MARGIN = 0.05;
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
@@ -986,6 +987,7 @@ module abe_tb;
     int dq_beats;
 
     load_case(0, "chunks");
+    load_case(1, "workload");
     per_chunk = slot_out_beats[0] / int'(slot_chunks[0]);
     dq_beats = int'(64 * slot_qblocks[0]);
     for (int c = 0; c < int'(slot_chunks[0]); c++) begin
@@ -1006,6 +1008,20 @@ module abe_tb;
     end
     power_up();
     run_job(0);
+
+    // a hold this short ends before the next block's fourth key needs the dq slot, so no
+    // block may fall behind the throughput goal
+    for (int b = 0; b < int'(slot_qblocks[1]); b++) begin
+      hold_beat.push_back(64 * b);
+      hold_length.push_back(SHORT_HOLD);
+    end
+    run_job(1);
+    if (row_ends.size() != int'(slot_qblocks[1] * slot_chunks[1]))
+      error($sformatf("%0d row loads seen, %0d expected", row_ends.size(), slot_qblocks[1] * slot_chunks[1]));
+    for (int i = 1; i < row_ends.size(); i++)
+      if (row_ends[i] - row_ends[i-1] > BLOCK_CYCLES_GOAL)
+        error($sformatf("row loads of blocks %0d and %0d are %0d cycles apart after %0d-cycle out_ready holds, more than %0d",
+                        i - 1, i, row_ends[i] - row_ends[i-1], SHORT_HOLD, BLOCK_CYCLES_GOAL));
     if (hold_next != hold_beat.size()) error($sformatf("only %0d of %0d out_ready holds were applied", hold_next, hold_beat.size()));
   endtask
 
