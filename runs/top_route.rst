@@ -301,3 +301,57 @@ hburst, hprot). They are now listed under ``[[allow]]`` in
 passes (7 of 7, in its own output folder). Parasitics, slack, corners,
 electrical, routing and IR drop had not finished when the run was stopped;
 they, and the function, logic, DRC and LVS groups, wait for the top's full run.
+
+Third build: clock chains and balanced gate groups (top-route-3)
+----------------------------------------------------------------
+
+The tree of top-route-2 left two causes of the hold misses: memories clocked
+up to 201 ps from their target, for want of a tap within 100 um, and gated
+branches whose registers arrived from 746 to 998 ps against a mean of 879 ps
+at SS, because the tree builder balances the gates' inputs but not the delay
+below each gate. The stage was also inconsistent in its wire model: the tree
+was built with clock wires on M5, but reading the constraints again put the
+platform's clock model back, so the sinks were matched, repaired and reported
+on a model with 2.7 times the resistance. The tile's tree, built and timed on
+M5, has a routed insertion delay of 309 ps at SS, within the 142 to 354 ps
+that its tree stage estimated, so M5 is kept for the whole stage.
+
+Each tile and memory is now clocked through a chain of its own, a launch
+buffer beside a tap of the register tree, a repeater every 100 um and a sink
+buffer beside the pin, so that any ungated tap can serve it. Then every group
+of registers, by its clock gate or by its leaf buffer if ungated, that lies
+more than 10 ps from the register mean is hung on a chain too. The taps are
+chosen from an estimate, chosen again from measured arrivals for up to six
+rounds, and the launch buffer's size and threshold flavour take up what is
+left. 293 of 294 groups ended on chains, with 860 chain and sink buffers.
+
+The stage was run with this script on the placed database of top-route-2 on
+four threads, in a separate build folder, and its databases were taken into
+the build; the make target reproduces them from the same inputs. Figures from
+the stage and from one measurement script run on both trees (M5 clock model,
+hold at FF before repair):
+
+=====================================  ==============  ==================
+figure                                 top-route-2     top-route-3
+=====================================  ==============  ==================
+memories from their target at SS       -38.6 to +200.9 -7.3 to +9.6
+tiles from their target at SS          -47.8 to +22.5  -2.5 to +2.5
+register groups from the mean at SS    -129 to +126    -8.5 to +19.7
+hold endpoints at the tree             3,654           3,420
+flop D pins among them                 1,537 (-33.0)   966 (-13.0)
+hold buffers inserted                  15,421 (limit)  8,828
+worst setup after repair               -56.9 ps        -45.6 ps
+setup TNS after repair                 -2,710 ps       -225.6 ps
+worst hold after repair                -57.9 ps        +1.2 ps
+=====================================  ==============  ==================
+
+The top-route-2 column of the tree rows is that tree measured again on the M5
+model; its stage figures (last three rows) were read on the platform model.
+The worst setup endpoints are now scan ports (``scan_out[43]`` and tile 7's
+``scan_in[0]``). Rings 1 and 5 land 37.3 and 20.4 ps ahead of the registers,
+inside the 20 to 40 ps of DR-8, ring 5 at its edge. Seven chain inputs have a
+slew above 100 ps (worst 222 ps, under the 320 ps limit), and seven groups are
+still more than 15 ps from the mean at FF. The memories' write data still
+miss hold before repair (1,575 ring and 503 accumulator pins), because the
+memory views ask for 50 ps of hold and the 30 ps lead at SS shrinks at FF.
+Clock power and area of the added buffers were not evaluated.

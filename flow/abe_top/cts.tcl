@@ -51,7 +51,7 @@ proc tap_arrival {net} {
             return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
         }
     }
-    error "tap [$net getName] has no load"
+    return ""
 }
 proc register_mean {} {
     set total 0.0
@@ -62,40 +62,77 @@ proc register_mean {} {
     }
     return [expr {$total / $count}]
 }
-set mean [register_mean]
 
-# the tap whose arrival is nearest a target, among those within reach of a pin
-proc nearest_tap {taps target x y reach} {
-    set best ""
-    set best_error 1e12
-    foreach net $taps {
-        set driver [lindex [$net getITerms] 0]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
+# register groups
+# Registers are grouped by the clock gate above them, or by their leaf buffer where no
+# gate is. The tree builder balances the gates' clock pins but not the subtrees below
+# them, so the groups spread over 180 ps at SS. Each group lands like a sink, on a chain
+# to its gate's clock pin or its leaf buffer's input.
+proc head_of {iterm} {
+    set net [$iterm getNet]
+    set leaf ""
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
             }
         }
-        lassign [$driver getAvgXY] found dx dy
-        if {abs($dx - $x) + abs($dy - $y) > $reach} {
-            continue
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$inst findITerm CLK]
         }
-        set error [expr {abs([tap_arrival $net] - $target)}]
-        if {$error < $best_error} {
-            set best $net
-            set best_error $error
+        if {![regexp {^(BUF|INV)} $master]} {
+            return ""
         }
+        if {$leaf eq ""} {
+            set leaf $inst
+        }
+        set net [[$inst findITerm A] getNet]
     }
-    if {$best eq ""} {
-        error "no tap within [microns $reach] um of ([microns $x], [microns $y])"
+    if {$leaf eq ""} {
+        return ""
     }
-    return $best
+    return [$leaf findITerm A]
+}
+set group_pins {}
+foreach pin [all_registers -clock_pins -clock clk] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm getNet] eq "NULL"} continue
+    set head [head_of $iterm]
+    if {$head ne ""} {
+        dict lappend group_pins $head $pin
+    }
+}
+# A leaf buffer's own net is kept from the groups' taps, so that no two leaves can
+# drive each other.
+set leaf_nets {}
+dict for {head pins} $group_pins {
+    set inst [$head getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        lappend leaf_nets [[$inst findITerm Y] getNet]
+    }
+}
+puts "clock groups: [dict size $group_pins]"
+
+proc group_arrival {head} {
+    global group_pins
+    set total 0.0
+    set pins [dict get $group_pins $head]
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
 }
 
-# Each tile and memory gets a clock buffer of its own beside its pin, driven from the tap
-# whose arrival puts the pin where it belongs. A tile's registers then arrive at the mean
-# of the top's, allowing for the tile's insertion delay from its slow view. A memory is
-# clocked 20 to 40 ps ahead of the registers (DR-8). The choice is corrected twice by the
-# arrival measured with the buffer and its wires in place.
+# Each tile and memory is clocked through a chain of its own: a launch buffer beside the
+# tap's driver, a repeater every 100 um, and a sink buffer beside the pin. The tap then
+# carries one buffer input however far away the sink is, so any ungated tap can be used.
+# A tile's registers arrive at the mean of the top's, allowing for the tile's insertion
+# delay from its slow view. A memory is clocked 30 ps ahead of the registers, in the
+# middle of the 20 to 40 ps that DR-8 allows.
 set file [open $::env(TILE_LIB_SS)]
 set text [read $file]
 close $file
@@ -105,78 +142,367 @@ if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+
 puts "tile insertion delay $tile_insertion ps"
 set memory_lead 30.0
 set sink_buffer BUFx12_ASAP7_75t_L
-set buffer_delay 35.0
-set reach [dbu 100]
+set chain_buffer BUFx12_ASAP7_75t_L
+set repeater_spacing 100.0
 set array_bottom [lindex [instances_box $tiles] 1]
+# a group within this of the mean keeps its place in the tree
+set group_window 10.0
 
-proc sink_offset {inst} {
-    global tiles tile_insertion memory_lead
-    if {$inst in $tiles} {
-        return $tile_insertion
+proc driver_point {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            return [list [microns $x] [microns $y]]
+        }
     }
-    return $memory_lead
+    return {}
 }
 
+# slow-corner delay from tap to pin over a given length, before the chain is measured
+proc chain_estimate {length} {
+    global repeater_spacing
+    set stages [expr {int($length / $repeater_spacing) + 1}]
+    set segment [expr {$length / $stages}]
+    return [expr {45.0 + $stages * (22.0 + 0.04 * $segment + 0.0037 * $segment * $segment)}]
+}
+
+# The tap that puts a pin nearest its target, with bias the chain's measured excess over
+# its estimate. Each 100 um of chain counts as 2 ps of error, so that near taps are preferred:
+# wire delay does not scale with the corner, and a long chain lands later at FF than at SS.
+proc nearest_tap {target x y bias {exclude {}}} {
+    global tap_times
+    set best ""
+    set best_error 1e12
+    dict for {net time} $tap_times {
+        if {$net in $exclude} continue
+        lassign [driver_point $net] tap_x tap_y
+        set length [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        set error [expr {abs($time + [chain_estimate $length] + $bias - $target) + 0.02 * $length}]
+        if {$error < $best_error} {
+            set best $net
+            set best_error $error
+        }
+    }
+    return $best
+}
+
+proc place_buffer {name master x y} {
+    set buffer [odb::dbInst_create [ord::get_db_block] [find_master $master] $name]
+    $buffer setLocation [dbu $x] [dbu $y]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+proc clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# chain from a tap to a sink buffer, replacing the sink's earlier chain
+proc build_chain {label sink tap} {
+    global chains chain_buffer repeater_spacing
+    if {[dict exists $chains $label]} {
+        foreach buffer [dict get $chains $label buffers] {
+            set net [[$buffer findITerm Y] getNet]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+        }
+    }
+    lassign [driver_point $tap] from_x from_y
+    lassign [[$sink findITerm A] getAvgXY] found to_x to_y
+    set to_x [microns $to_x]
+    set to_y [microns $to_y]
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set stages [expr {int($length / $repeater_spacing) + 1}]
+    set buffers {}
+    set input $tap
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set fraction [expr {double($stage) / $stages}]
+        set buffer [place_buffer clkbuf_chain_${label}_$stage $chain_buffer \
+            [expr {$from_x + $fraction * ($to_x - $from_x)}] [expr {$from_y + $fraction * ($to_y - $from_y)}]]
+        [$buffer findITerm A] connect $input
+        set input [clock_net clkbuf_chain_${label}_${stage}_out]
+        [$buffer findITerm Y] connect $input
+        lappend buffers $buffer
+    }
+    [$sink findITerm A] connect $input
+    dict set chains $label [dict create tap $tap buffers $buffers length $length]
+}
+
+# The clk port's own net has no driver to put a launch buffer beside, and is too early anyway.
+# A tap left without loads by the groups is skipped.
+proc time_taps {} {
+    global taps tap_times
+    set tap_times {}
+    foreach net $taps {
+        if {[llength [driver_point $net]]} {
+            set time [tap_arrival $net]
+            if {$time ne ""} {
+                dict set tap_times $net $time
+            }
+        }
+    }
+}
+
+# Every sink lands at a pin: a tile's or memory's clk, a gate's CLK or a leaf buffer's A.
+# A macro is off by its pin's arrival against its target, a group by its registers' mean.
+proc landing_error {label mean} {
+    global landings
+    set landing [dict get $landings $label]
+    if {[dict exists $landing head]} {
+        return [expr {[group_arrival [dict get $landing head]] - $mean}]
+    }
+    return [expr {[get_property [get_pins [dict get $landing pin]] arrival_max_rise] + [dict get $landing offset] - $mean}]
+}
+proc landing_arrival {label} {
+    global landings
+    return [get_property [get_pins [dict get $landings $label pin]] arrival_max_rise]
+}
+proc excluded_taps {label} {
+    global landings leaf_nets
+    if {[dict exists $landings $label head]} {
+        return $leaf_nets
+    }
+    return {}
+}
+
+proc label_of {name} {
+    return [string map {\\ {} [ {} ] {} . _} $name]
+}
+
+# sink buffer beside a pin, driving it on a net of its own
+proc add_sink {label iterm x y} {
+    global sink_buffer sinks
+    set buffer [place_buffer clkbuf_sink_$label $sink_buffer [microns $x] [microns $y]]
+    set net [clock_net clkbuf_sink_${label}_out]
+    [$buffer findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    lappend sinks [list $label $buffer]
+    return $buffer
+}
+
+# group onto a chain, with its target at its gate's or leaf's input
+proc add_group {head target} {
+    global landings leaf_nets
+    set pin_name [[$head getInst] getName]/[[$head getMTerm] getName]
+    set label [label_of [[$head getInst] getName]]
+    dict set landings $label [dict create pin $pin_name head $head]
+    lassign [$head getAvgXY] found x y
+    set buffer [add_sink $label $head $x $y]
+    build_chain $label $buffer [nearest_tap $target [microns $x] [microns $y] 0.0 $leaf_nets]
+}
+proc group_target {head mean} {
+    set pin [get_pins [[$head getInst] getName]/[[$head getMTerm] getName]]
+    return [expr {[get_property $pin arrival_max_rise] - [group_arrival $head] + $mean}]
+}
+
+# sink buffers, then chains from the estimate
 set sinks {}
+set chains {}
+set landings {}
+set mean [register_mean]
+time_taps
+# Groups beyond the window are moved onto chains, with targets taken on the tree as
+# the builder left it.
+set moving {}
+dict for {head pins} $group_pins {
+    if {abs([group_arrival $head] - $mean) > $group_window} {
+        lappend moving $head [group_target $head $mean]
+    }
+}
 foreach inst [concat $tiles $memories] {
     set pin [$inst findITerm clk]
     lassign [$pin getAvgXY] found x y
     # row 1's tiles have their pins in the channel between the tile rows, which holds no cells
     if {$inst in $tiles} {
         set y [dbu [expr {$array_bottom - 3.0}]]
+        set offset $tile_insertion
+    } else {
+        set offset $memory_lead
     }
-    set name "clkbuf_sink_[string map {\\ {} [ {} ] {} . _} [$inst getName]]"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sink_buffer] $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${name}_out]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    lappend sinks [list $inst $buffer]
+    set label [label_of [$inst getName]]
+    dict set landings $label [dict create pin [$inst getName]/clk offset $offset]
+    set buffer [add_sink $label $pin $x $y]
+    build_chain $label $buffer [nearest_tap [expr {$mean - $offset}] [microns $x] [microns $y] 0.0]
 }
-detailed_placement
 
-# Taps are looked for near each buffer, since a long unbuffered branch would slow the
-# tap's own registers too.
-foreach sink $sinks {
-    lassign $sink inst buffer
-    lassign [[$buffer findITerm A] getAvgXY] found x y
-    [$buffer findITerm A] connect [nearest_tap $taps [expr {$mean - [sink_offset $inst] - $buffer_delay}] $x $y $reach]
+# groups
+foreach {head target} $moving {
+    add_group $head $target
 }
+puts "clock groups moved onto chains: [expr {[llength $moving] / 2}]"
 detailed_placement
 estimate_parasitics -placement
 
-foreach round {1 2} {
+# Taps are chosen again from measured arrivals. The chain's excess over its estimate is
+# carried to the other taps, whose chains differ mostly in length. A tap is tried once per
+# sink, and each sink goes back to the best tap measured. Groups that the moves push
+# beyond the window join in the first four rounds.
+set tried {}
+foreach round {1 2 3 4 5 6} {
     set mean [register_mean]
+    time_taps
+    set moves {}
+    set missed 0
+    set joining {}
+    if {$round <= 4} {
+        dict for {head pins} $group_pins {
+            if {[dict exists $landings [label_of [[$head getInst] getName]]]} continue
+            if {abs([group_arrival $head] - $mean) > $group_window} {
+                lappend joining $head [group_target $head $mean]
+            }
+        }
+    }
     foreach sink $sinks {
-        lassign $sink inst buffer
-        set error [expr {[get_property [get_pins [$inst getName]/clk] arrival_max_rise] + [sink_offset $inst] - $mean}]
-        if {abs($error) < 10.0} {
+        lassign $sink label buffer
+        set tap [dict get $chains $label tap]
+        set error [landing_error $label $mean]
+        dict set tried $label $tap $error
+        if {abs($error) < 5.0 || $round == 6} {
             continue
         }
-        set input [$buffer findITerm A]
-        set tap [$input getNet]
-        lassign [$input getAvgXY] found x y
-        set better [nearest_tap $taps [expr {[tap_arrival $tap] - $error}] $x $y $reach]
-        $input disconnect
-        $input connect $better
+        incr missed
+        set arrival [landing_arrival $label]
+        set chain [expr {$arrival - [dict get $tap_times $tap]}]
+        set bias [expr {$chain - [chain_estimate [dict get $chains $label length]]}]
+        lassign [[$buffer findITerm A] getAvgXY] found x y
+        set better [nearest_tap [expr {$arrival - $error}] [microns $x] [microns $y] $bias \
+            [concat [dict keys [dict get $tried $label]] [excluded_taps $label]]]
+        lappend moves $label $buffer $better
     }
+    puts [format "chain round %d: %d of %d sinks 5 ps or more from their targets, %d groups joining, register mean %.1f ps" \
+        $round $missed [llength $sinks] [expr {[llength $joining] / 2}] $mean]
+    if {![llength $moves] && ![llength $joining]} {
+        break
+    }
+    foreach {label buffer tap} $moves {
+        build_chain $label $buffer $tap
+    }
+    foreach {head target} $joining {
+        add_group $head $target
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+set moves 0
+foreach sink $sinks {
+    lassign $sink label buffer
+    set best ""
+    dict for {tap error} [dict get $tried $label] {
+        if {$best eq "" || abs($error) < abs([dict get $tried $label $best])} {
+            set best $tap
+        }
+    }
+    if {$best ne [dict get $chains $label tap]} {
+        build_chain $label $buffer $best
+        incr moves
+    }
+}
+if {$moves} {
+    detailed_placement
     estimate_parasitics -placement
 }
 
+# Tree buffers whose loads all went to chains are removed, from the leaves up.
+set removed 0
+set pending [lmap net $taps {$net getName}]
+while {[llength $pending]} {
+    set next {}
+    foreach name $pending {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$driver eq "" || $loads || [llength [$net getBTerms]]} continue
+        lappend next [[[$driver findITerm A] getNet] getName]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+    }
+    set pending $next
+}
+puts "tree buffers left without loads and removed: $removed"
+detailed_placement
+estimate_parasitics -placement
+
+# The remaining error is trimmed by the size and threshold of the launch buffer. A swap
+# drops the estimate of the buffer's nets, which would then time as bare pins, so they are
+# estimated again each time.
+proc swap_launch {launch master} {
+    replace_cell [$launch getName] $master
+    foreach pin {A Y} {
+        est::estimate_parasitic_net [get_nets -of_objects [get_pins [$launch getName]/$pin]]
+    }
+}
+set trims {}
+foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {
+    foreach flavour {L R SL} {
+        lappend trims BUFx${size}_ASAP7_75t_$flavour
+    }
+}
+set mean [register_mean]
+foreach sink $sinks {
+    lassign $sink label buffer
+    set launch [lindex [dict get $chains $label buffers] 0]
+    set best [[$launch getMaster] getName]
+    set best_error [landing_error $label $mean]
+    foreach master $trims {
+        if {abs($best_error) < 2.0} {
+            break
+        }
+        swap_launch $launch $master
+        set error [landing_error $label $mean]
+        if {abs($error) < abs($best_error)} {
+            set best $master
+            set best_error $error
+        }
+    }
+    swap_launch $launch $best
+    puts [format "chain trim: %s launches from %s on %s, lands %+.1f ps from its target" \
+        $label $best [[dict get $chains $label tap] getName] $best_error]
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
 # Port budgets count from the tree's mean arrival, so the constraints are read again.
+# Reading them puts back the platform's clock wire model, so M5 is set again to time the
+# tree, its repair and the report on the model it was built with.
 set ::clock_tree_built 1
 read_flow_constraints
+set_wire_rc -clock -layer $clock_layer
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set mean [register_mean]
-foreach sink $sinks {
-    set inst [lindex $sink 0]
-    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+dict for {label landing} $landings {
+    if {[dict exists $landing head]} continue
+    set arrival [get_property [get_pins [dict get $landing pin]] arrival_max_rise]
     puts [format "sink clock %s %.1f ps, lands %.1f ps from its target against the register mean %.1f ps" \
-        [$inst getName] $arrival [expr {$arrival + [sink_offset $inst] - $mean}] $mean]
+        [dict get $landing pin] $arrival [expr {$arrival + [dict get $landing offset] - $mean}] $mean]
 }
+set spread {}
+set beyond 0
+dict for {head pins} $group_pins {
+    set error [expr {[group_arrival $head] - $mean}]
+    lappend spread $error
+    if {abs($error) > 20.0} {
+        incr beyond
+        puts [format "clock group %s, %d registers, %+.1f ps from the register mean" \
+            [[$head getInst] getName] [llength $pins] $error]
+    }
+}
+set spread [lsort -real $spread]
+puts [format "clock groups: %d from %+.1f to %+.1f ps against the register mean, %d beyond 20 ps" \
+    [llength $spread] [lindex $spread 0] [lindex $spread end] $beyond]
 report_clock_latency -include_internal_latency
 
 write_db $::env(TOP_BUILD)/4_1_tree.odb
