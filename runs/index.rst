@@ -154,3 +154,14 @@ the stage did not produce the figure.
      - 84,655 standard cells
      - top_route.rst
 
+   * - top-signoff-1
+     - abe_top
+     - 5dabb5b
+     - full sign-off of top-route-2 (SIGNOFF FAIL; crossings, macros, routing, DRC, LVS, slack, clocks and slew fail; crossings since listed and passing)
+     - -227.4 (extracted)
+     - -8,298
+     - -134.8 (extracted, FF)
+     - ``-``
+     - shorts 21,892 and more, markers in 27 rules over 348 of 1,736 windows, 2,733 LVS shorts
+     - 12,950 um2 of standard cells
+     - top_signoff.rst

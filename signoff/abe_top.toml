@@ -38,6 +38,31 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.sv"]
 
+# crossings between clk and hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_job.status_toggle", "u_regs.start_request", "u_regs.u_status_mirror.status_seen"]
+reason = "The START request and the status toggle and its acknowledgement are single bits that change once per handshake, each through a two-stage abe_sync in the receiving clock."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_regs.u_status_mirror.u_reset_sync.stage", "u_reset_sync.stage"]
+modes = ["func"]
+reason = "rst_n is asynchronous to both clocks and is synchronized separately in clk for the core and in hclk for CORE_IN_RESET."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_job.status_word"]
+to = ["u_regs.u_status_mirror.core_ack", "u_regs.u_status_mirror.core_busy", "u_regs.u_status_mirror.core_done"]
+reason = "The status word changes only while its toggle equals the acknowledgement from hclk, and the mirror loads it only when the synchronized toggle differs from status_seen, so it is held for the whole handshake."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_scale", "u_regs.cfg_qblocks", "u_regs.cfg_chunks"]
+to = ["u_job.job_scale", "u_job.job_qblocks", "u_job.job_chunks"]
+reason = "SCALE, QBLOCKS and CHUNKS are loaded into the job registers through a clock gate enabled by the synchronized START request, and the registers hold them from the write of START until the core acknowledges it."
+
 # AHB-Lite inputs that the register file does not read
 [[allow]]
 what = "unread_input"

@@ -1,0 +1,94 @@
+Top sign-off
+============
+
+The final top of run top-route-2 (RTL of commit 5dabb5b, one pass of the
+detailed router, routed against the tile's early abstract) was put through
+the whole of ``signoff run signoff/abe_top.toml --record`` on six threads,
+with the tile's routed views and GDS of run tile-route-2 (run
+top-signoff-1, flow of commit 32e2112, configuration of commit 88f7141). It
+took 3 hours 26 minutes, an hour and a half of them in the DRC deck, which ran
+on 348 of the die's 1,736 windows.
+
+Result
+------
+
+::
+
+    SIGNOFF FAIL abe_top (not signed off): 20 passed; failed: crossings, macros, routing, drc,
+    lvs, slack, clocks, electrical; open: levels; not applicable: frozen, antenna, rebuilt,
+    faults, record
+
+The function and logic groups pass: lock, size, structure, design, bench (16
+items), equivalence, coverage, gate-level simulation (24 items), rtl,
+mutants, placement, parasitics, corners, power, exceptions, constrained, sdc,
+IR drop and goals. Everything that fails comes from the state of the layout,
+except the crossings.
+
+======================  ==========================================
+figure                  top-signoff-1
+======================  ==========================================
+setup WNS, func         -227.4 ps SS, -82.9 ps TT, -17.9 ps FF
+hold WNS, func          -118.2 ps SS, -126.6 ps TT, -134.8 ps FF
+hold endpoints at FF    2,861 of 34,519 (TNS -101.8 ns)
+port register skew      269.5 ps at SS (limit 58.8 ps)
+slew over 0.32 ns       719 pins SS, 142 TT, 131 FF (worst 0.573 ns)
+clock slew over 60 ps   188 pins at TT (worst 445.5 ps)
+static IR drop          passes 1.5%, with ideal supplies over M9
+power                   186.3 mW on the workload (tiles at 10.56 mW each)
+router violations       shorts 21,892, end-of-line keep-out 25,168,
+                        metal spacing 8,090, cut spacing 3,470
+DRC markers             27 rules, 348 of 1,736 windows
+LVS shorts              2,733 (VDD to VSS among them)
+wire length             1,655,730 um
+======================  ==========================================
+
+The tool's own lines for the failed checks::
+
+    FAIL  crossings    1 of 2 items passed, 315 s
+            fail unlisted/func: 72 crossings with no [[crossing]] entry: rst_n (asynchronous) to u_regs.u_status_mirror.u_reset_sync.stage[0] (hclk), ...
+    FAIL  slack        26 of 36 items passed, 2573 s
+            fail setup/func/SS: -0.22742 ns (at least 0), _90742_/QN to u_drain.u_position_gate.u_icg/ENA; 146 of 34524 endpoints miss, by 8.298 ns in all
+            fail hold/func/FF: -0.13475 ns (at least 0), g_ring[3].u_ring.chain_data[195]$_DFF_P_/QN to u_out.g_entry[2].data[195]$_DFF_P_/D; 2861 of 34519 endpoints miss, by 101.8 ns in all
+    FAIL  clocks       11 of 16 items passed, 4753 s
+            fail port_skew/func/SS/clk: 0.26951 ns (at most 0.05882), u_accumulator.drained_data[62]$_DFF_P_/CLK at 1.099, mean 0.8292; 1055 of 1322 port registers over
+            fail slew/func/TT: 445.51 ps (at most 60), g_ring[1].u_ring.return_data[66]$_DFF_P_/CLK; 188 of 14577 pins over
+    FAIL  electrical   7 of 13 items passed, 2569 s
+            fail slew/func/SS: 719 pins over; worst wire27932/A 0.5725 ns (at most 0.32), wire29082/A 0.5642 ns (at most 0.32)
+    FAIL  macros       18 of 19 items passed, 5983 s
+            fail lef/abe_tile: 11 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+    FAIL  lvs          6 of 7 items passed, 6704 s
+            fail shorts: 2733 shorts: clk to clknet_2_1__leaf_u_in.g_entry[0].entry_clk to ... VDD to VSS to _00005_ to _00007_, ...
+    FAIL  drc          3 of 30 items passed, 12339 s
+            fail rule/M4.AUX.3: 3810 of 'M4 may not bend' at (437.08, 72.36) in abe_top, ...
+            fail rule/V6.S.1-2-3: 122 of 'Min. spacing between V6 : 45nm' at (107.73, 77.92) in abe_top, ...
+    OPEN  levels       0 of 1 items passed, 0 s
+
+Causes
+------
+
+The crossings between ``clk`` and ``hclk`` had never been listed, since CI
+runs only the function groups. The specification's section on clock-domain
+crossings names them all, and the configuration now has four entries: the
+START and status synchronizers, the reset, and the SCALE, QBLOCKS, CHUNKS and
+status word qualified by those synchronizers. The check then passes on its own
+(``signoff run signoff/abe_top.toml --only crossings``, in an output folder of
+its own)::
+
+    PASS  crossings    6 of 6 items passed, 202 s
+
+The routing, DRC and LVS failures are the router's open violations after its
+one pass. Most lie in the band of rows under the tile array (y 60 to 82 um),
+and many are between signal wires and the supply's straps and vias. The
+macros failure is the early
+abstract that the top was routed against.
+
+Hold and the port skew come from the tree: gated branches reached up to
+210 ps apart and memories clocked up to 201 ps late, with hold repair stopped
+at the resizer's buffer limit. Run top-route-3 rebuilt the tree with chains to
+every memory, tile and off-mean gate group (see the top's routing record).
+Setup at SS is the reset fan-out into u_drain and the broadcast to tile 7, and
+slew is on wire repeaters whose routed wires are longer than their estimate;
+the top has no repair on extracted wires yet.
+
+Every failed check but the crossings is listed in signoff/pending under its
+``abe_top:`` key.
