@@ -17,7 +17,7 @@ tile_step = $(1) > $(TILE_LOGS)/$(2).log 2>&1 || { tail -20 $(TILE_LOGS)/$(2).lo
 # DFFHQx4 is barred because it has no scan twin.
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: tile-views-early tile-views-placed tile-synth tile-floorplan tile-place tile-cts tile-global-route tile-route tile-final tile-gds tile-abstract tile-ci tile-check tile-early
+.PHONY: tile-views-early tile-views-placed tile-synth tile-floorplan tile-place tile-cts tile-global-route tile-route tile-eco tile-final tile-gds tile-abstract tile-ci tile-check tile-early
 
 tile-synth: $(TILE_BUILD)/synth.v
 tile-floorplan: $(TILE_BUILD)/2_3_scan.odb
@@ -25,6 +25,7 @@ tile-place: $(TILE_BUILD)/3_place.odb
 tile-cts: $(TILE_BUILD)/4_cts.odb
 tile-global-route: $(TILE_BUILD)/5_1_global_route.odb
 tile-route: $(TILE_BUILD)/5_route.odb
+tile-eco: $(TILE_BUILD)/5_3_eco.odb
 tile-final: $(TILE_BUILD)/6_final.odb
 tile-gds: $(TILE_BUILD)/6_final.gds
 tile-abstract: $(TILE_BUILD)/abstract/abe_tile.lef $(TILE_BUILD)/abstract/abe_tile_ss.lib $(TILE_BUILD)/abstract/abe_tile_tt.lib $(TILE_BUILD)/abstract/abe_tile_ff.lib
@@ -79,6 +80,13 @@ $(TILE_BUILD)/5_1_global_route.odb: $(TILE_BUILD)/4_cts.odb $(call content,tile-
 
 $(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/5_1_global_route.odb $(call content,tile-detail-route,$(TILE_FLOW)/detail_route.tcl $(TILE_FLOW)/route_settings.tcl)
 	$(call tile_step,$(TILE_OPENROAD_BACK) $(TILE_FLOW)/detail_route.tcl,5_2_detail_route)
+
+# Slew repair on extracted wires and a new route for the nets left in violation. The
+# final stage does not read it yet, since its first run had not converged.
+$(TILE_BUILD)/5_3_eco.odb: $(TILE_BUILD)/5_route.odb $(call content,tile-eco,$(TILE_FLOW)/eco.tcl $(TILE_FLOW)/extract.tcl $(TILE_FLOW)/route_settings.tcl constraints/abe_tile.func.sdc)
+	mkdir -p $(TILE_BUILD)/eco
+	$(call tile_step,TILE_EXTRACT_DB=$< TILE_EXTRACT_SPEF=$(TILE_BUILD)/eco/routed.spef $(TILE_OPENROAD_BACK) $(TILE_FLOW)/extract.tcl,5_3_extract)
+	$(call tile_step,$(TILE_OPENROAD_BACK) $(TILE_FLOW)/eco.tcl,5_3_eco)
 
 $(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/5_route.odb $(call content,tile-final,$(TILE_FLOW)/final.tcl $(TILE_FLOW)/route_settings.tcl constraints/abe_tile.func.sdc)
 	$(call tile_step,$(TILE_OPENROAD_BACK) $(TILE_FLOW)/final.tcl,6_final)
