@@ -180,3 +180,43 @@ The abstract written from the routed tile blocks M1 to M5 up to 106.94 by
 107.63 um; the early abstract, from the global route, up to 106.65 by
 106.67 um. The top of run top-route-2 was routed against the early abstract
 (see the top's record).
+
+ECO on the routed tile (tile-eco-1)
+-----------------------------------
+
+A stage on the routed database (``make tile-eco``) was added to clear the
+router's last violations and the slew failures without a new route of the
+whole tile. All 279 open violations of tile-route-2 lie in the dQ register
+file, 102 of them along the root nets of the 64 word clock gates, which the
+tree builder routes with double spacing. The stage takes that rule off the
+register file's 130 clock nets, repairs slew (20% margin) and hold on wires
+extracted from the routed database, places only the new and resized cells,
+and routes again the nets that changed or that the router named (670 nets),
+with every other net's guides cleared so that its wiring stands.
+
+Two faults were found on the way. Extraction in the same session orders the
+wires and drops the router's patches: the first run met 842,876 violations
+halfway through the router's first pass and was stopped, and extraction now
+runs in a session of its own. The ECO route also stops with DRT-1231 (a pin
+without access point) on an untouched net, ``u_return_packer/_227_`` at
+(93.0, 5.5) um, in the router's third pass. The stage then routes that net
+and the kept nets whose guides cover the pin again, but its first attempt at
+this failed on a script error, since fixed.
+
+======================  ==============  ==================  ==================
+router pass             tile-route-2    trial, route only   tile-eco-1
+                        (whole tile)    (271 nets)          (670 nets)
+======================  ==============  ==================  ==================
+first                   27,386          3,814               5,806
+second                  6,706           457                 673
+third                   6,163           stopped, DRT-1231   stopped at 70% (656),
+                                                            DRT-1231
+======================  ==============  ==================  ==================
+
+The repair found 20 slew violations on the flow's extraction (sign-off found
+41 on its own) and put 22 buffers on 19 nets, resized 3 cells, and added 178
+hold buffers for the 8 ps margin. Each pass of the ECO route still sweeps the
+whole die, about 25 minutes for the first two on six threads (peak memory 20
+GB), so a run of twenty passes needs most of a working session. The final
+stage still reads the router's database, and the tile's open items stand as in
+run tile-signoff-3.

@@ -153,7 +153,7 @@ proc route_again {net} {
     }
     foreach entry [dict get $kept_guides [$net getName]] {
         lassign $entry layer via_layer x0 y0 x1 y1 congested connected jumper
-        set guide [odb::dbGuide_create $net $layer $via_layer [odb::Rect $x0 $y0 $x1 $y1] $congested]
+        set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
         $guide setIsConnectedToTerm $connected
         $guide setIsJumper $jumper
     }
