@@ -23,3 +23,21 @@ called) and ran ``make ci``, the README's test command, in about 29 minutes::
 
 The apt branch of ``.ci/run`` (iverilog missing from the path) was not
 exercised by this run.
+
+The same was repeated on commit 597b396, after the stronger special and
+backpressure cases and the bench assertion on ``scan_en`` and ``test_mode``,
+in about 29 minutes beside the top's global route::
+
+    pass model (39 s)
+    pass lint (44 s)
+    pass four-state (14 s)
+    pass lock (1 s)
+    pass tile-function (432 s)
+    pass top-function (624 s)
+    pass tile-flow (999 s)
+    pass tile-floorplan (4 s)
+    pass tile-early (89 s)
+    pass tile-abstract (304 s)
+    pass top-synth (171 s)
+    pass top-early (178 s)
+    12 passed, 0 failed

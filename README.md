@@ -14,18 +14,20 @@ The design is **not signed off**. The RTL, the bit-exact model and the
 testbench are complete at full size and the RTL is frozen. The tile has been
 built from synthesis to GDS and hand-off views and put through the whole of
 `signoff run`: SIGNOFF OPEN, 22 checks passed, with routing, DRC, LVS and slew
-open, all inside its dQ register file (run tile-signoff-3). The top has its
-clock tree, a global route without overflow and a detailed route held to one
-pass of the router, which leaves 81,254 violations, and its final database
-and GDS (run top-route-2). The top's full `signoff run` has not been run; a
-run of its first groups passed lock, size, placement and grid, and its
-structure check passes with the AHB inputs that the registers do not read
-now listed.
+open, all inside its dQ register file (run tile-signoff-3). The top has been
+built to its final database and GDS with a detailed route held to one pass of
+the router (run top-route-2) and put through the whole of `signoff run`:
+SIGNOFF FAIL, 20 checks passed, with every function and logic group passing
+and routing, DRC, LVS, timing, clocks, slew and the early tile abstract
+failing (run top-signoff-1). The crossings, which also failed there, are now
+listed and pass. A new clock tree for the top (run top-route-3) clocks every
+memory within 10 ps of its target and every register group within 20 ps of
+the mean, and halves the hold repair.
 The figures below come from the runs named in the table (RTL of commit
-5dabb5b, flow of commit 32e2112 for tile-route-2, tile-signoff-3 and
-top-route-2). Figures before detailed routing use estimated wires, and the
-memories have typical-only timing views, so every figure on a memory path is
-an estimate.
+5dabb5b; flow of commit 32e2112 for tile-route-2, tile-signoff-3, top-route-2
+and top-signoff-1; flow of commit b60819b for top-route-3). Figures before
+detailed routing use estimated wires, and the memories have typical-only
+timing views, so every figure on a memory path is an estimate.
 
 RTL freeze: the RTL was frozen with the commit that added this line, at the
 RTL of commit 5dabb5b. An RTL change from now on needs a reason from a report,
@@ -35,9 +37,9 @@ a review or a failing test, named in its commit.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | flat timing of the engine on the final netlists: WNS -302.9 ps at SS (broadcast into tile 7), accumulate loops +132.9 ps; tile sign-off timing: WNS +1.3 ps at SS, TNS 0, accumulate loops +132.9 ps (flow timing); top at global route after repair: WNS -254.5 ps, TNS -7,607 ps (broadcast and scan inputs to tile 7, reset fan-out into the drain unit); routed and extracted, in the flow's timing: -227.4 ps, TNS -8,381 ps | runs/flat_timing.rst, tile-signoff-3, top-route-2 |
-| hold | met at FF, 8 ps uncertainty | flat timing -135.9 ps at SS (TNS -37.1 ns, 1,314 endpoints); tile +1.0 ps at FF, +12.7 ps at SS; top -57.9 ps after its tree (hold repair stopped at the buffer limit, 15,421 buffers), -150.7 ps at global route; -132.7 ps routed and extracted, in the flow's timing | tile-signoff-3, top-route-2 |
-| fabric clock | 400 MHz, 75 ps setup uncertainty, asynchronous to clk | crossings bounded by set_max_delay in both modes; the tile's crossings check passes | tile-signoff-3, CI |
+| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | flat timing of the engine on the final netlists: WNS -302.9 ps at SS (broadcast into tile 7), accumulate loops +132.9 ps; tile sign-off timing: WNS +1.3 ps at SS, TNS 0, accumulate loops +132.9 ps (flow timing); top at global route after repair: WNS -254.5 ps, TNS -7,607 ps (broadcast and scan inputs to tile 7, reset fan-out into the drain unit); routed and extracted: -227.4 ps in the top's sign-off (146 endpoints, TNS -8,298 ps) | runs/flat_timing.rst, tile-signoff-3, top-route-2, top-signoff-1 |
+| hold | met at FF, 8 ps uncertainty | flat timing -135.9 ps at SS (TNS -37.1 ns, 1,314 endpoints); tile +1.0 ps at FF, +12.7 ps at SS; top -57.9 ps after its tree (hold repair stopped at the buffer limit, 15,421 buffers), -150.7 ps at global route; -134.8 ps at FF in the top's sign-off (2,861 endpoints); with the new tree of top-route-3, +1.2 ps after its repair with 8,828 buffers (estimated wires) | tile-signoff-3, top-route-2, top-signoff-1, top-route-3 |
+| fabric clock | 400 MHz, 75 ps setup uncertainty, asynchronous to clk | crossings bounded by set_max_delay in both modes; the crossings check passes at the tile, and at the top with its four entries | tile-signoff-3, runs/top_signoff.rst |
 | modes | function and scan shift at 100 MHz | both SDCs per level; the tile's sdc, constrained, exceptions and clocks checks pass; shift setup +4,802 ps at SS | tile-signoff-3, CI |
 | scan | full scan, clock gating throughout | tile 6 chains of 1,160 or 1,161 flops; top 60 chains (48 through the tiles, 11 of 1,311 or 1,312 clk flops ordered by clock gate, one of 151 hclk flops); the shift simulation passes through all 6 chains of the final tile netlist and all 60 chains of the final top with its tiles | `make scan-shift`, tile-route-2, top-route-2 |
 | stream budgets | 470 ps in, 530 ps out, AHB 1.1 ns | in the SDC against the mean clock arrival, read again after each tree | constraints/ |
@@ -46,11 +48,11 @@ a review or a failing test, named in its commit.
 | channels between tiles | 10 um at most | 8.1 um | floorplan check |
 | routing layers | tiles M1-M5, top M1-M7, M8-M9 power | tile routes on M2-M5 with its straps on M5 (checked on the final tile); top on M2-M7 with its mesh on M8 and M9 | floorplan check, flow/ |
 | SLVT | 32% of cells at most, per level | tile 0.57%; top 8.7% (placed) | floorplan check on tile-route-2 |
-| static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.48% (3.37 mV), fed at the top's M8 landings; top not measured | tile-signoff-3 |
-| power | none given | tile 10.56 mW on the sustained workload (clock 2.55 mW) | tile-signoff-3 |
+| static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.48% (3.37 mV), fed at the top's M8 landings; the top passes its 1.5%, fed over its M9 pin shapes | tile-signoff-3, top-signoff-1 |
+| power | none given | tile 10.56 mW on the sustained workload (clock 2.55 mW); top 186.3 mW with its tiles, an estimate since the memories' power is the configuration's figure | tile-signoff-3, top-signoff-1 |
 | throughput | mean block interval 2,150 cycles at most | 2,138 cycles, mean and longest | bench `+test=workload` |
 | size | 28,000-cell tiles, 18,000-cell top (estimates) | tile 54,597 cells synthesized, 57,751 final; top 56,254 cells with 3,378 buffers at synthesis | runs/tile_size.rst, tile-signoff-3 |
-| function | bench, coverage, mutants | 12 of 12 runs pass at both levels; coverage 100% of lines and branches at both levels, with three written exclusions at the top; tile mutants 96.7% (control 80%) in its sign-off run | tile-signoff-3, `signoff run --only bench,coverage,mutants` in CI |
+| function | bench, coverage, mutants | 12 of 12 runs pass at both levels; coverage 100% of lines and branches at both levels, with three written exclusions at the top; mutants: tile 29 of 30 and 17 of 20 in control, top 28 of 30 (one proved equivalent) and 19 of 20 in control; every survivor traced to no output change | runs/mutants.rst, `signoff run --only bench,coverage,mutants` in CI |
 
 ## What is closed and what is open
 
@@ -60,10 +62,14 @@ Closed:
 - the bit-exact model and its cases, the RTL of both levels at full size, and
   the testbench, which passes all twelve runs at both levels in the sign-off
   tool, with 100% line and branch coverage and mutation scores above their
-  bars; coverage runs in CI, which passes 12 of 12 steps from a fresh clone
-  with an empty home folder (`runs/ci.rst`)
+  bars; every surviving mutant of both draws has either been caught by a
+  stronger case or traced to no change at any output (`runs/mutants.rst`);
+  coverage runs in CI (`runs/ci.rst`)
 - RTL freeze
-- constraints of both levels in both modes
+- constraints of both levels in both modes; the flow-only multicycle on
+  `scan_en` and `test_mode` in the tile's SDC is held by a bench assertion
+  (`runs/bench_assertions.rst`); the top's clock-domain crossings are listed
+  and pass
 - the four-state simulation (`make four-state`, Icarus), in which no control
   output of the top is unknown after reset
 - the project's own scripts: the scan shift simulation (`make scan-shift`),
@@ -73,7 +79,8 @@ Closed:
 - the top from synthesis to its final database and GDS (dirty: one router
   pass), with the floorplan check passing on the final layout (SLVT 7.7%,
   channels 8.1 um, signal layers up to M7) and the shift simulation passing
-  through all 60 chains of the final netlists
+  through all 60 chains of the final netlists, and its full `signoff run`
+  recorded (run top-signoff-1, `runs/top_signoff.rst`)
 - flat timing of the whole engine on both levels' final netlists with their
   SPEFs, whose accumulate-loop report shows all 16 loops positive (worst
   +132.9 ps at SS, `runs/flat_timing.rst`), in both modes at SS and FF
@@ -84,26 +91,24 @@ Closed:
 Open (each is listed in `signoff/pending`):
 - the tile's routing (204 router violations), DRC (4 markers in the windows
   the deck ran), LVS (33 shorts) and slew (41 pins at SS), all in the dQ
-  register file; the flow has no repair on the routed database yet
-- the engine's timing: flat setup -302.9 ps at SS (broadcast into tile 7) and
-  hold -135.9 ps at SS and -134.8 ps at FF; at the top, setup -254.5 ps at
-  global route after repair (broadcast to the far tiles, scan inputs, reset
-  fan-out), and hold, where repair stops at
-  the resizer's buffer limit; its tree clocks the memories up to 201 ps from
-  their target and reaches gated branches up to 210 ps apart
-- the top's detailed route, held to one pass of the router, with 81,254
-  violations left, most on M2 to M4 in the band of rows under the tile array
-  and in the ring channels (`runs/abe_top_route_drc.png`)
-- the top's full `signoff run`, with its IR drop, DRC and LVS; the top was
-  routed against the tile's early abstract, whose blockage stops up to 1 um
-  short of the routed tile's north and east edges
-- `make signoff` from a clean checkout has not been run as one command; the
-  stages it chains were run as separate make targets and scripts in runs
-  tile-route-2, tile-signoff-3 and top-route-2
-- a flow-only multicycle on `scan_en` and `test_mode` in the tile's function
-  SDC has a written reason but no proof yet
-- mutants that show only when a clock gate's test enable rises survive the
-  function bench (one at the tile level)
+  register file; the ECO stage on the routed database (`make tile-eco`) has
+  not yet run to its end (run tile-eco-1 stopped in its third router pass on
+  a pin without access, with 656 violations), so the final stage still reads
+  the router's database
+- the top's sign-off (run top-signoff-1): routing (21,892 shorts and more
+  after one router pass), DRC, LVS (2,733 shorts, VDD to VSS among them),
+  setup -227.4 ps at SS, hold -134.8 ps at FF, port-register skew up to 270 ps,
+  slew on 719 pins, and the early tile abstract it was routed against
+- the engine's flat timing: setup -302.9 ps at SS (broadcast into tile 7) and
+  hold -135.9 ps at SS and -134.8 ps at FF, on the final netlists of runs
+  tile-route-2 and top-route-2
+- the top's new tree (run top-route-3) has been taken to global route only;
+  its detailed route against the routed tile's abstract, and a repair stage
+  on the top's routed database, are the next steps
+- `make signoff` from a clean checkout has not been run as one command: the
+  tile takes about four hours to its final database and the top about five,
+  which one working session does not hold; the stages it chains were run as
+  separate make targets and scripts in the runs named above
 - the tile is about twice the planned cell count (see `runs/tile_size.rst`)
 
 Only the `signoff` command's `SIGNOFF PASS` signs a level off; neither level
