@@ -165,3 +165,14 @@ the stage did not produce the figure.
      - shorts 21,892 and more, markers in 27 rules over 348 of 1,736 windows, 2,733 LVS shorts
      - 12,950 um2 of standard cells
      - top_signoff.rst
+   * - tile-eco-1
+     - abe_tile
+     - 5dabb5b
+     - ECO on the routed tile of tile-route-2 (slew and hold repair, 670 nets routed again); stopped in the third router pass on DRT-1231
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 5,806, then 673, then 656 at 70% of the third pass
+     - 200 cells added (22 slew, 178 hold buffers)
+     - tile_route.rst
