@@ -92,3 +92,47 @@ the top has no repair on extracted wires yet.
 
 Every failed check but the crossings is listed in signoff/pending under its
 ``abe_top:`` key.
+
+Where the layout failures come from
+-----------------------------------
+
+The markers and router violations of top-signoff-1 were sorted by the
+nearest supply shape on the same layer (within 60 nm), from the run's own
+shape and wire lists. The DRC counts cover only the 348 windows the deck ran.
+The proposed grid changes below have not been run.
+
+==============================================  ==============  ===================
+cause                                           DRC markers     router violations
+==============================================  ==============  ===================
+the grid's own M5-to-M8 landing stacks          2,386           0
+(M6.W.2 2,035, V7.M7.EN.1 351)
+signal wires against the M2-to-M5 rail stacks'  6,918           9,405
+M3 and M4 pads
+signal wires against the landing stacks' M6     647             1,040
+and M7 pads and V5 to V7 arrays
+signal wires against M5 straps and VIA45        94              160
+signal routing alone                            2,867           54,085
+==============================================  ==============  ===================
+
+The core's M5 straps stand every 2.7 um, which is 56.25 M5 tracks, so no strap
+centre lies on a track, and the M2-to-M5 stack under each strap at every rail
+puts its M4 pad on a track only at one rail in eight. Every landing of the
+1.6 um M8 straps is a 20-cut array whose M6 pad (1.536 um) exceeds the M6
+width limit of 0.64 um. Two M8 straps cross the 11 um band between the rings
+and the tiles, so the band carries two rows of these blockages across the
+whole die, where the wires of tile row 0 come down to the ring channels.
+V7.M7.EN.1 comes from the platform's M8-to-M7 via rule, which gives M7 no
+enclosure at the array's end cuts.
+
+The LVS short from VDD to VSS is not in the grid: no VDD shape touches a VSS
+shape. 154 signal nets are shorted to both supplies by the router, mostly at
+the rail stacks' pads, which joins the two supplies through them.
+
+The changes that follow for ``flow/abe_top/pdn.tcl``: a core strap pitch of a
+whole number of M5 tracks (2.688 um, 56 tracks) with strap centres on tracks,
+pads snapped to the M3 and M4 tracks, landing arrays held to eight rows so
+their M6 pad stays under 0.64 um, and a fixed M8-to-M7 via with the enclosure
+that the deck asks for. The M8 pitch of 10.8 um does not divide the tile row
+pitch of 115.83 um, so the landings differ from tile to tile, against the
+specification's power grid section, which asks for one landing pattern in all
+eight tiles.
