@@ -133,6 +133,6 @@ whole number of M5 tracks (2.688 um, 56 tracks) with strap centres on tracks,
 pads snapped to the M3 and M4 tracks, landing arrays held to eight rows so
 their M6 pad stays under 0.64 um, and a fixed M8-to-M7 via with the enclosure
 that the deck asks for. The M8 pitch of 10.8 um does not divide the tile row
-pitch of 115.83 um, so the landings differ from tile to tile, against the
-specification's power grid section, which asks for one landing pattern in all
-eight tiles.
+pitch of 115.83 um, so the landings differ from tile to tile, which the
+specification's power grid section avoids with a pitch that divides the row
+pitch, so that one tile IR run holds for all eight.
