@@ -220,3 +220,11 @@ whole die, about 25 minutes for the first two on six threads (peak memory 20
 GB), so a run of twenty passes needs most of a working session. The final
 stage still reads the router's database, and the tile's open items stand as in
 run tile-signoff-3.
+
+A second run (tile-eco-2) with the guide restore fixed repeated the first
+exactly (5,806, then 673 violations) and met DRT-1231 at the same pin in the
+third pass. The stage then routed that net and the eight kept nets whose
+guides cover the pin again, and started the router anew. That second attempt
+begins again from the unrouted state, so each DRT-1231 costs the passes
+before it (about 75 minutes here). The run was stopped at the end of the
+working session, in that second attempt's pin access.

@@ -355,3 +355,32 @@ still more than 15 ps from the mean at FF. The memories' write data still
 miss hold before repair (1,575 ring and 503 accumulator pins), because the
 memory views ask for 50 ps of hold and the 30 ps lead at SS shrinks at FF.
 Clock power and area of the added buffers were not evaluated.
+
+Global route of top-route-3 (``make TOP_TILE_ABSTRACT=build/abe_tile/abstract_early
+TOP_THREADS=4 top-global-route``, same layer adjustments) ended with no
+overflow after 29 of the router's extra iterations, against 22 for
+top-route-2, in 2 hours of routing and 2 hours 18 minutes for the stage::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1651546        524717           31.77%             0 /  0 /  0
+    M4             1754716        584310           33.30%             0 /  0 /  0
+    Total         14107852       3076372           21.81%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1978126 um
+
+On global-route parasitics, before repair, timing is much worse than in
+top-route-2:
+
+=========================  ==============  ==============
+figure (global route)      top-route-2     top-route-3
+=========================  ==============  ==============
+setup WNS at SS            -541.4 ps       -704.3 ps
+setup TNS at SS            -44,223 ps      -113,319 ps
+hold WNS at FF             -168.0 ps       -233.1 ps
+=========================  ==============  ==============
+
+The chains and groups were matched on the M5 estimate of the clock wires,
+and global route gives the chains their own layers and lengths, so the
+balance found at the tree need not hold; the paths behind these figures have
+not been read yet. The groups' arrivals on global-route parasitics, and a
+second balancing pass after global route, are the next things to look at,
+ahead of the detailed route.

@@ -102,9 +102,14 @@ Open (each is listed in `signoff/pending`):
 - the engine's flat timing: setup -302.9 ps at SS (broadcast into tile 7) and
   hold -135.9 ps at SS and -134.8 ps at FF, on the final netlists of runs
   tile-route-2 and top-route-2
-- the top's new tree (run top-route-3) has been taken to global route only;
-  its detailed route against the routed tile's abstract, and a repair stage
-  on the top's routed database, are the next steps
+- the top's new tree (run top-route-3) routes globally without overflow, but
+  on global-route parasitics its timing before repair is worse than the old
+  tree's (setup -704.3 ps, hold -233.1 ps at FF), since its chains were
+  balanced on an estimate of the clock wires; the groups' arrivals on routed
+  parasitics, the power grid's pads and landing arrays that cause most of the
+  top's DRC markers (`runs/top_signoff.rst`), the detailed route against the
+  routed tile's abstract and a repair stage on the top's routed database are
+  the next steps
 - `make signoff` from a clean checkout has not been run as one command: the
   tile takes about four hours to its final database and the top about five,
   which one working session does not hold; the stages it chains were run as
