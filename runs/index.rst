@@ -180,9 +180,9 @@ the stage did not produce the figure.
      - abe_top
      - 5dabb5b
      - clock tree with chains to every tile, memory and off-mean register group, then global route (placement of top-route-2, tiles by their early views)
-     - -45.6 after the tree (M5 clock estimate), -704.3 at global route before repair
-     - -225.6, then -113,319
-     - +1.2 after the tree, -233.1 at global route before repair
+     - -45.6 after the tree (M5 clock estimate), -704.3 at global route, -293.3 after repair
+     - -225.6, then -113,319, then -14,658
+     - +1.2 after the tree, -233.1 at global route, -220.3 after repair
      - 0 (29 extra iterations)
      - ``-``
      - 8,828 hold buffers, 860 chain and sink buffers

@@ -367,8 +367,8 @@ top-route-2, in 2 hours of routing and 2 hours 18 minutes for the stage::
     Total         14107852       3076372           21.81%             0 /  0 /  0
     [INFO GRT-0018] Total wirelength: 1978126 um
 
-On global-route parasitics, before repair, timing is much worse than in
-top-route-2:
+On global-route parasitics timing is worse than in top-route-2, before and
+after the repair stage (16 minutes):
 
 =========================  ==============  ==============
 figure (global route)      top-route-2     top-route-3
@@ -376,6 +376,10 @@ figure (global route)      top-route-2     top-route-3
 setup WNS at SS            -541.4 ps       -704.3 ps
 setup TNS at SS            -44,223 ps      -113,319 ps
 hold WNS at FF             -168.0 ps       -233.1 ps
+after the repair stage:
+setup WNS at SS            -254.5 ps       -293.3 ps
+setup TNS at SS            -7,607 ps       -14,658 ps
+hold WNS at FF             -150.7 ps       -220.3 ps
 =========================  ==============  ==============
 
 The chains and groups were matched on the M5 estimate of the clock wires,

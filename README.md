@@ -103,8 +103,8 @@ Open (each is listed in `signoff/pending`):
   hold -135.9 ps at SS and -134.8 ps at FF, on the final netlists of runs
   tile-route-2 and top-route-2
 - the top's new tree (run top-route-3) routes globally without overflow, but
-  on global-route parasitics its timing before repair is worse than the old
-  tree's (setup -704.3 ps, hold -233.1 ps at FF), since its chains were
+  on global-route parasitics its timing is worse than the old tree's (after
+  repair, setup -293.3 ps and hold -220.3 ps at FF, against -254.5 and -150.7), since its chains were
   balanced on an estimate of the clock wires; the groups' arrivals on routed
   parasitics, the power grid's pads and landing arrays that cause most of the
   top's DRC markers (`runs/top_signoff.rst`), the detailed route against the
