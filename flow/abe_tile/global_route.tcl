@@ -15,6 +15,19 @@ set_platform_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
+# The tree builder gives its nets double spacing. In the dQ register file, whose 64
+# word clock gates sit among rows of flops, that rule left most of the router's last
+# violations along the gates' clock nets in run tile-route-2, so the file's clock nets
+# are routed with default spacing. They are short local nets inside the file.
+set ndr_cleared 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [string match "*u_dq_file*" [$net getName]]} {
+        $net setNonDefaultRule NULL
+        incr ndr_cleared
+    }
+}
+puts "double spacing taken off $ndr_cleared clock nets of the dQ register file"
+
 # global route
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
 pin_access
@@ -23,7 +36,9 @@ estimate_parasitics -global_routing
 report_stage $build_dir/reports/global_route.rpt $netlist $design abe_dot_accumulator*
 
 # repair on routed wire estimates
-repair_design
+# Slew and capacitance keep a margin against the sign-off extraction, which read slew
+# up to 15% over the global route's estimate inside the dQ register file (tile-signoff-3).
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 global_route -start_incremental
