@@ -388,3 +388,74 @@ balance found at the tree need not hold; the paths behind these figures have
 not been read yet. The groups' arrivals on global-route parasitics, and a
 second balancing pass after global route, are the next things to look at,
 ahead of the detailed route.
+
+Clock balance on global-route parasitics (top-balance-1)
+--------------------------------------------------------
+
+The arrivals of top-route-3 were read on its global-route database twice in
+one session, first with the clock wires estimated on M5 as the tree stage
+timed them, then on the global route's parasitics:
+
+=================================  ==============  ==============
+figure at SS                       M5 estimate     global route
+=================================  ==============  ==============
+register mean                      799.2 ps        974.0 ps
+register arrival change            ``-``           +174.7 ps mean, 65.5 ps s.d., up to +433.9 ps
+chain landings about the mean      ``-``           -183.8 to +255.0 ps
+=================================  ==============  ==============
+
+The stage delays that grow most are the chains' own wires. The global route
+detours them, mostly in the band between the rings and the tile array (y of
+50 to 100 um), where its extra iterations cleared the overflow::
+
+    clkbuf_chain_clkbuf_leaf_115_clk_regs_0_out    62 um apart    349.98 um routed
+    clkbuf_chain_clkbuf_leaf_63_clk_regs_3_out    198 um apart    285.57 um routed
+    clkbuf_chain_g_ring4_..._quarter_gate_u_icg_1_out  80 um apart  273.03 um routed
+
+Over the guides, clock nets were 1.48 times their half-perimeter and signal
+nets 1.24 times (a tenth of the signal nets sampled), and 84 clock nets more
+than twice it, 73 of them in that band. Routing the clock nets on upper
+layers alone would not avoid it, since the chains already run on M6 and M7
+and M6 carries the band's east-west demand.
+
+A new stage after global route (``flow/abe_top/clock_balance.tcl``, make
+target ``5_1_clock_balance.odb``) moves each chain that lands more than 10 ps
+from the register mean to the tap that its measured excess predicts, routes
+the changed nets again incrementally, and repeats, with the window widened to
+20 ps after four rounds. Each chain then returns to the best tap it has
+tried. It was run on the global route of top-route-3 on three threads:
+
+====================================  ==============  ==============  ==============
+figure (global route)                 top-route-3     4 rounds        8 rounds
+====================================  ==============  ==============  ==============
+chain landings about the mean         -183.8/+255.0   -44.0/+51.5     -29.8/+56.1
+chains beyond 20 ps (of 313)          244             39              30
+setup WNS at SS                       -704.3 ps       -498.5 ps       -513.6 ps
+hold WNS at FF                        -233.1 ps       -132.6 ps       -132.6 ps
+run time                              ``-``           450 s           656 s
+after the repair stage:
+setup WNS at SS                       -293.3 ps       ``-``           -265.4 ps
+setup TNS at SS                       -14,658 ps      ``-``           -5,290 ps
+hold WNS at FF                        -220.3 ps       ``-``           -132.6 ps
+====================================  ==============  ==============  ==============
+
+The hold misses left are inside gated subtrees, which the chains do not
+reach. The worst (-132.6 ps) is a scan path between two registers under the
+same gate, ``u_tree.g_lane[1].u_lane.decode_clk``, whose leaf buffers differ
+by 146 ps at FF because the global route detours one leaf's input net::
+
+    41.9  490.6 ^ clkbuf_1_1_0_u_tree.g_lane[1].u_lane.decode_clk/Y (BUFx12_ASAP7_75t_L)
+   168.3  658.8 ^ clkbuf_leaf_10_u_tree.g_lane[1].u_lane.decode_clk/Y (BUFx8_ASAP7_75t_L)
+
+The worst setup path is the core reset's fan-out from
+``u_reset_sync.stage[1]`` to ``u_drain``, 16 repeaters and 1,162 ps of data
+path across the die, which no tree can close. It needs the reset to reach
+each unit through a register of its own near that unit, a change to the RTL
+that the sign-off reports (top-signoff-1 and this run) give as the reason.
+Flat synthesis merges such equal registers, so the replicas must be kept
+apart in synthesis; that has not been done yet. The next misses are scan
+ports of tiles 3 and 7 and the broadcast into tile 7.
+
+A trial of the global router's other engine (``global_route -use_cugr``) on
+the tree of top-route-3 ended in 74 seconds of routing with 67,138 overflow
+and setup -1,683.5 ps at SS, so it was not followed.

@@ -1,0 +1,400 @@
+source $::env(TOP_FLOW)/libraries.tcl
+source $::env(TOP_FLOW)/query.tcl
+source $::env(TOP_FLOW)/route_settings.tcl
+set_thread_count $::env(TOP_THREADS)
+read_db $::env(TOP_BUILD)/5_1_global_route.odb
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+set reports $::env(TOP_BUILD)/reports
+file mkdir $reports
+
+# The chains of the tree were balanced on wires estimated on M5. The global route
+# detours many of them around the crowded band between the rings and the tile array,
+# up to five times their length, which moved the register mean from 799 to 974 ps at
+# SS and spread the chains' landings from -125 to +250 ps about it. Each chain is moved
+# here to a tap that lands it on the mean with the routed wires, and routed again.
+
+# slow-corner arrivals
+proc pin_arrival {name} {
+    return [get_property [get_pins $name] arrival_max_rise]
+}
+proc register_mean {} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins -clock clk] {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+proc driver_point {net} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+        return {}
+    }
+    lassign [$driver getAvgXY] found x y
+    return [list [microns $x] [microns $y]]
+}
+
+# register groups, headed by their clock gate or else their leaf buffer, as the tree
+# stage formed them
+proc head_of {iterm} {
+    set net [$iterm getNet]
+    set leaf ""
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$inst findITerm CLK]
+        }
+        if {![regexp {^(BUF|INV)} $master]} {
+            return ""
+        }
+        if {$leaf eq ""} {
+            set leaf $inst
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    if {$leaf eq ""} {
+        return ""
+    }
+    return [$leaf findITerm A]
+}
+set group_pins {}
+foreach pin [all_registers -clock_pins -clock clk] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm getNet] eq "NULL"} continue
+    set head [head_of $iterm]
+    if {$head ne ""} {
+        dict lappend group_pins [[$head getInst] getName] $pin
+    }
+}
+proc group_arrival {head_name} {
+    global group_pins
+    set total 0.0
+    set pins [dict get $group_pins $head_name]
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# tile insertion delay from its slow view
+set file [open $::env(TILE_LIB_SS)]
+set text [read $file]
+close $file
+if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)} $text -> tile_insertion]} {
+    error "the tile's slow view gives no insertion delay"
+}
+set memory_lead 30.0
+
+# chains and their landings
+# A sink buffer drives a tile's or memory's clk, a gate's CLK or a leaf buffer's input.
+set chains {}
+foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_sink_(.*)$} [$inst getName] -> label]} continue
+    set sink_net [[$inst findITerm Y] getNet]
+    set load ""
+    foreach iterm [$sink_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set load $iterm
+        }
+    }
+    set load_inst [$load getInst]
+    set master [[$load_inst getMaster] getName]
+    set landing [dict create sink $inst pin [$load_inst getName]/[[$load getMTerm] getName]]
+    if {$master eq "abe_tile"} {
+        dict set landing offset $tile_insertion
+    } elseif {[string match fakeram* $master]} {
+        dict set landing offset $memory_lead
+    } elseif {[dict exists $group_pins [$load_inst getName]]} {
+        dict set landing head [$load_inst getName]
+    } else {
+        error "sink buffer [$inst getName] drives [$load_inst getName], which heads no register group"
+    }
+    set buffers {}
+    set net [[$inst findITerm A] getNet]
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match "clkbuf_chain_${label}_*" [[$driver getInst] getName]]} break
+        set buffers [linsert $buffers 0 [$driver getInst]]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {![llength $buffers]} {
+        error "sink buffer [$inst getName] has no chain"
+    }
+    dict set landing buffers $buffers
+    dict set landing tap $net
+    dict set chains $label $landing
+}
+puts "clock chains: [dict size $chains]"
+
+proc landing_error {label mean} {
+    global chains
+    set landing [dict get $chains $label]
+    if {[dict exists $landing head]} {
+        return [expr {[group_arrival [dict get $landing head]] - $mean}]
+    }
+    return [expr {[pin_arrival [dict get $landing pin]] + [dict get $landing offset] - $mean}]
+}
+
+# Taps are the nets of the ungated tree above the chains: the clk port's net and every
+# net that a tree buffer drives from it. Chain and sink nets are not taps, nor are leaf
+# nets that head a group, so that no chain can drive its own input.
+proc find_taps {} {
+    global block chains group_pins
+    set heads [dict keys $group_pins]
+    set taps {}
+    set pending [list [[$block findBTerm clk] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        lappend taps $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set name [$inst getName]
+            if {![$iterm isInputSignal] || ![regexp {^BUFx\d+f?_ASAP7} [[$inst getMaster] getName]]} continue
+            if {[string match clkbuf_chain_* $name] || [string match clkbuf_sink_* $name] || $name in $heads} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend pending $output
+            }
+        }
+    }
+    return $taps
+}
+proc time_taps {} {
+    global tap_times
+    set tap_times {}
+    foreach net [find_taps] {
+        if {![llength [driver_point $net]]} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set time [pin_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                if {$time ne ""} {
+                    dict set tap_times $net $time
+                }
+                break
+            }
+        }
+    }
+}
+
+# same chain model as the tree stage
+set chain_buffer BUFx12_ASAP7_75t_L
+set repeater_spacing 100.0
+proc chain_estimate {length} {
+    global repeater_spacing
+    set stages [expr {int($length / $repeater_spacing) + 1}]
+    set segment [expr {$length / $stages}]
+    return [expr {45.0 + $stages * (22.0 + 0.04 * $segment + 0.0037 * $segment * $segment)}]
+}
+proc chain_length {label} {
+    global chains
+    lassign [driver_point [dict get $chains $label tap]] from_x from_y
+    lassign [[[dict get $chains $label sink] findITerm A] getAvgXY] found to_x to_y
+    return [expr {abs([microns $to_x] - $from_x) + abs([microns $to_y] - $from_y)}]
+}
+proc nearest_tap {target x y bias exclude} {
+    global tap_times
+    set best ""
+    set best_error 1e12
+    dict for {net time} $tap_times {
+        if {$net in $exclude} continue
+        lassign [driver_point $net] tap_x tap_y
+        set length [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        set error [expr {abs($time + [chain_estimate $length] + $bias - $target) + 0.02 * $length}]
+        if {$error < $best_error} {
+            set best $net
+            set best_error $error
+        }
+    }
+    return $best
+}
+proc place_buffer {name master x y} {
+    set buffer [odb::dbInst_create [ord::get_db_block] [find_master $master] $name]
+    $buffer setLocation [dbu $x] [dbu $y]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+proc clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# Chain buffers get the round in their names, since the router still holds the old
+# ones' guides until the incremental route ends.
+proc build_chain {label tap round} {
+    global chains chain_buffer repeater_spacing
+    set sink [dict get $chains $label sink]
+    set old_tap [dict get $chains $label tap]
+    foreach buffer [dict get $chains $label buffers] {
+        set net [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+    lassign [driver_point $tap] from_x from_y
+    lassign [[$sink findITerm A] getAvgXY] found to_x to_y
+    set to_x [microns $to_x]
+    set to_y [microns $to_y]
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set stages [expr {int($length / $repeater_spacing) + 1}]
+    set buffers {}
+    set input $tap
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set fraction [expr {double($stage) / $stages}]
+        set name clkbuf_chain_${label}_r${round}_$stage
+        set buffer [place_buffer $name $chain_buffer \
+            [expr {$from_x + $fraction * ($to_x - $from_x)}] [expr {$from_y + $fraction * ($to_y - $from_y)}]]
+        [$buffer findITerm A] connect $input
+        set input [clock_net ${name}_out]
+        [$buffer findITerm Y] connect $input
+        lappend buffers $buffer
+    }
+    [$sink findITerm A] connect $input
+    dict set chains $label buffers $buffers
+    dict set chains $label tap $tap
+}
+
+proc report_landings {tag} {
+    global chains
+    set mean [register_mean]
+    set errors {}
+    dict for {label landing} $chains {
+        lappend errors [landing_error $label $mean]
+    }
+    set errors [lsort -real $errors]
+    set beyond 0
+    foreach error $errors {
+        if {abs($error) > 20.0} {
+            incr beyond
+        }
+    }
+    puts [format "%s: register mean %.1f ps, chain landings %+.1f to %+.1f ps, %d of %d beyond 20 ps" \
+        $tag $mean [lindex $errors 0] [lindex $errors end] $beyond [llength $errors]]
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}
+
+estimate_parasitics -global_routing
+report_landings "global route"
+
+# Each round moves every chain more than the window from its target to the tap that
+# the measured excess of its present chain predicts, then routes the changed nets.
+# A chain keeps the taps it has tried and returns to its best one at the end. Moves
+# shift the register mean and the routes of their neighbours, so the window widens
+# after four rounds to let the rest settle.
+set tried {}
+foreach round {1 2 3 4 5 6 7 8} {
+    set window [expr {$round <= 4 ? 10.0 : 20.0}]
+    set mean [register_mean]
+    time_taps
+    set moves {}
+    dict for {label landing} $chains {
+        set error [landing_error $label $mean]
+        dict set tried $label [dict get $landing tap] $error
+        if {abs($error) < $window} continue
+        set tap [dict get $landing tap]
+        set sink [dict get $landing sink]
+        set arrival [pin_arrival [$sink getName]/A]
+        set bias 0.0
+        if {[dict exists $tap_times $tap]} {
+            set bias [expr {$arrival - [dict get $tap_times $tap] - [chain_estimate [chain_length $label]]}]
+        }
+        lassign [[$sink findITerm A] getAvgXY] found x y
+        set better [nearest_tap [expr {$arrival - $error}] [microns $x] [microns $y] $bias \
+            [dict keys [dict get $tried $label]]]
+        if {$better ne ""} {
+            lappend moves $label $better
+        }
+    }
+    puts [format "balance round %d: %d of %d chains moved" $round [expr {[llength $moves] / 2}] [dict size $chains]]
+    if {![llength $moves]} break
+    global_route -start_incremental
+    foreach {label tap} $moves {
+        build_chain $label $tap $round
+    }
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/congestion_balance_$round.rpt
+    estimate_parasitics -global_routing
+    report_landings "balance round $round"
+}
+
+# back to the best tap measured
+set mean [register_mean]
+set moves {}
+dict for {label landing} $chains {
+    dict set tried $label [dict get $landing tap] [landing_error $label $mean]
+    set best ""
+    dict for {tap error} [dict get $tried $label] {
+        if {$best eq "" || abs($error) < abs([dict get $tried $label $best])} {
+            set best $tap
+        }
+    }
+    if {$best ne [dict get $landing tap]} {
+        lappend moves $label $best
+    }
+}
+puts "chains returned to their best tap: [expr {[llength $moves] / 2}]"
+global_route -start_incremental
+foreach {label tap} $moves {
+    build_chain $label $tap 9
+}
+
+# tree buffers left without loads, from the leaves up
+set removed 0
+set pending [lmap net [find_taps] {$net getName}]
+while {[llength $pending]} {
+    set next {}
+    foreach name $pending {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$driver eq "" || $loads || [llength [$net getBTerms]]} continue
+        lappend next [[[$driver findITerm A] getNet] getName]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+    }
+    set pending $next
+}
+puts "tree buffers left without loads and removed: $removed"
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_balance_9.rpt
+estimate_parasitics -global_routing
+
+check_placement -verbose
+report_landings "balanced"
+set mean [register_mean]
+set out [open $reports/clock_balance.txt w]
+dict for {label landing} $chains {
+    puts $out [format "%s %+.1f %s" $label [landing_error $label $mean] [[dict get $landing tap] getName]]
+}
+close $out
+report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/clock_balance_hold.rpt
+report_checks -path_delay max -scenes ss -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/clock_balance_setup.rpt
+write_db $::env(TOP_BUILD)/5_1_clock_balance.odb
