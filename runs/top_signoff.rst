@@ -136,3 +136,46 @@ that the deck asks for. The M8 pitch of 10.8 um does not divide the tile row
 pitch of 115.83 um, so the landings differ from tile to tile, which the
 specification's power grid section avoids with a pitch that divides the row
 pitch, so that one tile IR run holds for all eight.
+
+Grid changes (top-grid-1)
+-------------------------
+
+The changes above went into ``flow/abe_top/pdn.tcl`` and were checked on the
+grid alone, on the top's floorplan database: the grid was streamed out with
+the tile's GDS and the platform's deck was run flat on 48 windows of
+10 x 10 um (12 chosen to hold core rows, the band under the tiles, tile
+edges and every kind of memory, and 36 at random), with every shape within
+0.6 um of a window kept. The whole die was not run.
+
+================================  ==========  ==========  ==========  ==========
+rule                              12 chosen,  12 chosen,  36 random,  36 random,
+                                  before      after       before      after
+================================  ==========  ==========  ==========  ==========
+M6.W.2                            67          0           165         0
+V7.M7.EN.1                        16          0           25          0
+any other rule that sign-off      0           0           0           0
+counts
+================================  ==========  ==========  ==========  ==========
+
+- The core's M5 straps stand every 2.688 um (56 tracks) with every centre on
+  a track, and the rail stacks' M3 and M4 pads are put on their tracks
+  (``-ongrid {M3 M4}``). Of 56,784 stacks, all M3 and M4 pads are now centred
+  on a track, against none and 12.4% before. The memories' straps are
+  snapped to tracks too.
+- The landing arrays from M5 to M8 stop at eight cuts, which keeps their M6
+  pad at 0.600 um, under the 0.64 um limit.
+- Where an M5 strap ends inside an M8 strap (106 landings under the ring
+  memories), the platform's M8-to-M7 rule fits one cut more than the M7-to-M6
+  rule below it, and that end cut has no M7 enclosure. Those V7 arrays are
+  rebuilt with the V6 row count after pdngen. A fixed via for the whole
+  connection was tried first, but pdngen then dropped 259 partial landings,
+  144 of them at tile edges, which moved the tile's feed points.
+- The memories' M4-to-M5 via is given a cut pitch of its own, since at the
+  default it takes the name of a tile via with a smaller M4 pad and the
+  stream-out merges the two, which put the memories' pads into the tiles in
+  a first trial (540 M4.W.3 markers in 12 windows).
+
+The M8 and M9 straps did not move, and the tile landings file is byte for
+byte the one before. Not checked: the markers against signal wires (off-track
+pads), which need a routed top; the top's IR drop with eight-cut landings
+instead of twenty; and the die outside the 48 windows.
