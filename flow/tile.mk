@@ -81,14 +81,13 @@ $(TILE_BUILD)/5_1_global_route.odb: $(TILE_BUILD)/4_cts.odb $(call content,tile-
 $(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/5_1_global_route.odb $(call content,tile-detail-route,$(TILE_FLOW)/detail_route.tcl $(TILE_FLOW)/route_settings.tcl)
 	$(call tile_step,$(TILE_OPENROAD_BACK) $(TILE_FLOW)/detail_route.tcl,5_2_detail_route)
 
-# Slew repair on extracted wires and a new route for the nets left in violation. The
-# final stage does not read it yet, since its first run had not converged.
+# slew and hold repair on extracted wires, and a new route for the nets that changed
 $(TILE_BUILD)/5_3_eco.odb: $(TILE_BUILD)/5_route.odb $(call content,tile-eco,$(TILE_FLOW)/eco.tcl $(TILE_FLOW)/extract.tcl $(TILE_FLOW)/route_settings.tcl constraints/abe_tile.func.sdc)
 	mkdir -p $(TILE_BUILD)/eco
 	$(call tile_step,TILE_EXTRACT_DB=$< TILE_EXTRACT_SPEF=$(TILE_BUILD)/eco/routed.spef $(TILE_OPENROAD_BACK) $(TILE_FLOW)/extract.tcl,5_3_extract)
 	$(call tile_step,$(TILE_OPENROAD_BACK) $(TILE_FLOW)/eco.tcl,5_3_eco)
 
-$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/5_route.odb $(call content,tile-final,$(TILE_FLOW)/final.tcl $(TILE_FLOW)/route_settings.tcl constraints/abe_tile.func.sdc)
+$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/5_3_eco.odb $(call content,tile-final,$(TILE_FLOW)/final.tcl $(TILE_FLOW)/route_settings.tcl constraints/abe_tile.func.sdc)
 	$(call tile_step,$(TILE_OPENROAD_BACK) $(TILE_FLOW)/final.tcl,6_final)
 	$(call tile_step,$(PYTHON_EXE) flow/common/picture.py $(TILE_BUILD)/6_final.def $(TILE_BUILD)/reports/final.png $(TILE_PICTURE_LEFS),6_picture)
 

@@ -228,3 +228,37 @@ guides cover the pin again, and started the router anew. That second attempt
 begins again from the unrouted state, so each DRT-1231 costs the passes
 before it (about 75 minutes here). The run was stopped at the end of the
 working session, in that second attempt's pin access.
+
+Third build: default spacing in the dQ register file (tile-route-3)
+-------------------------------------------------------------------
+
+Three changes were made for this run, which starts from the tree of
+tile-route-2. The global route takes the tree builder's double spacing off
+the dQ register file's 130 clock nets, since most of tile-route-2's last
+violations lay along the word clock gates' nets. The repair after global
+route keeps a slew margin of 20% and a capacitance margin of 10% against the
+sign-off extraction. The router may run up to ten passes, and stops early
+once no violation is left. The back end ran on twelve threads.
+
+Global route has no overflow (M2 56.8%, M3 54.2%, M4 27.2%, M5 15.5%).
+After its repair, with 305 hold buffers, setup is -6.9 ps at SS (TNS
+-13.4 ps) and hold -0.5 ps at FF on global-route parasitics. The router
+converged in seven passes, in 73 minutes against 2 hours 33 minutes for six
+passes before:
+
+======  ==============  ==============  =================
+pass    tile-route-2    tile-route-3    time (minutes)
+======  ==============  ==============  =================
+0       27,386          23,901          16
+1       6,706           5,206           20
+2       6,163           4,366           16
+3       991             263             8
+4       523             20              2
+5       279             3               2
+6       ``-``           0               1
+======  ==============  ==============  =================
+
+In the flow's timing of the final database, with extracted parasitics,
+setup is +15.8 ps at SS, hold -2.0 ps at FF and the accumulate loops
++127.8 ps, with 57,721 cells (SLVT 354, 0.6%). The sign-off of this database
+is run tile-signoff-4 (``runs/tile_signoff.rst``).

@@ -136,3 +136,32 @@ repair stage on the routed database, which the flow does not have yet.
 The floorplan check on the final tile passes with no miss (SLVT 0.57%, 329 of
 57,751 cells; top signal and supply layer M5; 6 chains, the longest 1,161),
 and the shift simulation passes through all 6 chains of its final netlist.
+
+Routed clean (tile-signoff-4)
+-----------------------------
+
+The final tile of run tile-route-3, routed with no violation left, was put
+through the whole of ``signoff run signoff/abe_tile.toml --record`` on eight
+threads in 23 minutes::
+
+    SIGNOFF FAIL abe_tile (not signed off): 21 passed; failed: routing, drc, lvs, slack;
+    open: electrical; not applicable: frozen, macros, antenna, rebuilt, levels, goals,
+    faults, record
+
+Routing, DRC and LVS now pass. They fail only on their own pending rows::
+
+    fail pending/*: nothing fails under the pending row abe_tile:routing: remove the row
+
+Two items are left. Hold misses by 2.8 ps at FF on one scan path in both
+modes, and slew is over the libraries' limit on 25 pins at SS, all inside
+the dQ register file::
+
+    fail hold/func/FF: -0.002752 ns (at least 0), u_tail/u_mul/low_1[29]$_DFF_P_/QN to
+        u_dq_file/g_word[46].value[14]$_DFF_P_/SI; 1 of 14003 endpoints miss
+    fail slew/func/SS: 25 pins over; worst u_dq_file/_15882_/A 0.3516 ns (at most 0.32)
+
+The slew margin at global route did not reach these pins, because the
+sign-off extraction of the routed wires reads higher than the global
+route's estimate. Both are left to the ECO stage on the routed database,
+which repairs on extracted wires. Setup is +15.8 ps at SS, the tile's power
+10.55 mW, and the static drop passes.

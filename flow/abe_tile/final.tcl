@@ -6,7 +6,7 @@ source flow/abe_tile/route_settings.tcl
 set_thread_count $::env(TILE_THREADS)
 
 read_platform_libs ss ff
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_3_eco.odb
 set ::tile_scan_free 1
 set ::clock_tree_built 1
 read_sdc_strict $flow_sdc

@@ -28,8 +28,10 @@ report_worst_slack -max -digits 1
 # far tiles, control fan-out), which sizing and buffering cannot close, and the full
 # repair had not ended after 40 minutes.
 repair_timing -setup -setup_margin 10 -repair_tns 0 -max_passes 5
-# No hold repair here. On global-route parasitics 6,537 endpoints miss hold by up to
-# 193 ps, from the skew of the tree, and the resizer made no progress in 45 minutes.
+# Hold repair is held to a fifth more buffers. With the chains balanced on the routed
+# wires, 3,590 endpoints missed by up to 133 ps at FF and took 8,686 buffers in 31
+# minutes (top-balance-1). Before the balance stage the resizer made no progress.
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
