@@ -187,3 +187,47 @@ the stage did not produce the figure.
      - ``-``
      - 8,828 hold buffers, 860 chain and sink buffers
      - top_route.rst
+   * - top-balance-1
+     - abe_top
+     - 5dabb5b
+     - the chains of top-route-3's tree moved to new taps on global-route parasitics (eight rounds of incremental routing), then the repair stage, then a trial hold repair
+     - -513.6 balanced, -265.4 after repair
+     - -36,872, then -5,290
+     - -132.6 balanced, -26.5 after hold repair (8,686 buffers, 3 endpoints)
+     - 0 (incremental)
+     - ``-``
+     - 30 of 313 chains beyond 20 ps of the mean
+     - top_route.rst
+   * - top-grid-1
+     - abe_top
+     - 5dabb5b
+     - power grid alone on the floorplan, deck run flat on 48 windows of 10 um, before and after the grid changes
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - M6.W.2 232 and V7.M7.EN.1 41 before, 0 after
+     - ``-``
+     - top_signoff.rst
+   * - tile-route-3
+     - abe_tile
+     - 5dabb5b
+     - global route with default spacing on the dQ register file's clock nets and a slew margin, detailed route to convergence (seven passes), final database, GDS and views
+     - -6.9 at global route, +15.8 extracted (flow timing)
+     - 0
+     - -2.0 (extracted, flow timing)
+     - 0
+     - 0 router violations
+     - 57,721 cells
+     - tile_route.rst
+   * - tile-signoff-4
+     - abe_tile
+     - 5dabb5b
+     - full sign-off of tile-route-3 (SIGNOFF FAIL; routing, DRC and LVS pass but their pending rows were still listed; hold -2.8 ps on one scan path, slew on 25 pins)
+     - +15.8 (extracted)
+     - 0
+     - -2.8 (extracted, FF)
+     - ``-``
+     - 0
+     - 7,654 um2 of standard cells
+     - tile_signoff.rst
