@@ -262,3 +262,28 @@ In the flow's timing of the final database, with extracted parasitics,
 setup is +15.8 ps at SS, hold -2.0 ps at FF and the accumulate loops
 +127.8 ps, with 57,721 cells (SLVT 354, 0.6%). The sign-off of this database
 is run tile-signoff-4 (``runs/tile_signoff.rst``).
+
+ECO on the clean route (tile-eco-3 and tile-eco-4)
+--------------------------------------------------
+
+The ECO stage was run on the routed database of tile-route-3. On wires
+extracted in a session of their own it found 11 nets over the slew limit
+with its 20% margin and put a buffer on each, found no setup miss, and put
+157 hold buffers on the endpoints under the 8 ps margin; 168 cells were
+added, resized or moved, and 336 nets had to be routed again.
+
+In tile-eco-3 only those nets were routed, among the kept wires of the rest.
+The router stopped in its first pass on a pin without access
+(``u_dq_file/g_word[9].value[18]$_DFF_P_/SE``, DRT-1231), started again with
+28 more nets, and then stalled: 3,151, 1,402, 1,349, 1,268, 1,261 and 1,256
+violations after six passes. It was stopped.
+
+The stage now clears every signal wire after the incremental global route
+and routes the whole tile again from its guides, as the first build did. In
+tile-eco-4 that converged in eight passes and 69 minutes (24,703, 4,910,
+4,305, 249, 8, 5, 5 and 0 violations), and the whole stage took 77 minutes
+on eleven threads. In the flow's timing of the final database, with
+extracted parasitics, setup is +13.9 ps at SS, hold +3.9 ps at FF and the
+accumulate loops +134.7 ps, with 57,889 cells (SLVT 354, 0.6%). The scan
+shift simulation passes through all six chains of the final netlist, and the
+floorplan check passes on the final layout with no miss.

@@ -459,3 +459,49 @@ ports of tiles 3 and 7 and the broadcast into tile 7.
 A trial of the global router's other engine (``global_route -use_cugr``) on
 the tree of top-route-3 ended in 74 seconds of routing with 67,138 overflow
 and setup -1,683.5 ps at SS, so it was not followed.
+
+Fourth build: new grid, balance after global route, hold repair (top-route-4)
+-----------------------------------------------------------------------------
+
+The top was built again from its floorplan (``make top-global-route
+TOP_THREADS=4``) with the grid of top-grid-1, the clock balance stage after
+global route and hold repair in the repair stage, against the views of the
+routed tile of tile-route-3. Synthesis was not run again.
+
+The tree stage landed every tile within 3 ps of its target, every memory
+within 3.3 ps and every register group within -13.9 to +16.0 ps of the mean
+on the M5 estimate, with 11,437 hold buffers (setup -24.8 ps, TNS -114 ps,
+hold +1.0 ps). Global route ended with no overflow after 12 of the router's
+extra iterations, in 26 minutes of routing (2 hours with the old grid), and
+with 4% less wire::
+
+    M2             1626122        508490           31.27%             0 /  0 /  0
+    M4             1731361        543774           31.41%             0 /  0 /  0
+    M6             2730898        563178           20.62%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1899772 um
+
+====================================  ==============  ==============
+figure (global route, SS and FF)      top-route-3     top-route-4
+====================================  ==============  ==============
+chains beyond 20 ps, routed           244 of 313      178 of 312
+chains beyond 20 ps, balanced         30 of 313       7 of 312
+setup WNS, balanced                   -513.6 ps       -556.4 ps
+hold WNS, balanced                    -132.6 ps       -97.3 ps
+after the repair stage:
+setup WNS                             -265.4 ps       -137.2 ps
+setup TNS                             -5,290 ps       -2,898 ps
+hold WNS                              -132.6 ps       -35.9 ps
+hold buffers of the repair stage      none            4,304
+====================================  ==============  ==============
+
+The top-route-3 column is run top-balance-1. After its eighth round the
+balance stage had only 2 chains beyond 20 ps (-21.3 to +20.4 ps); the return
+of each chain to its best tap measured in earlier rounds then left 7, since
+those measurements were made among other routes.
+
+The worst setup paths are the broadcast into tile 7 (-137.2 ps, with 186 ps
+of setup time at the tile's input) and the reset fan-out into the rings and
+the accumulator (-134.6 ps to ``g_ring[7]``). The worst hold paths run from
+the tree adder's sums into the accumulator (-26.1 ps). The detailed route of
+this build was not started: the tile's final views changed after it began
+(run tile-eco-4), so the top's next build starts again from its floorplan.

@@ -125,82 +125,15 @@ foreach net [dict values $dirty] {
 }
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
 
-# The router routes every net that has guides, over the wires it already has, so only
-# the nets routed again keep theirs and the rest of the wiring stands as it is. Their
-# guides are kept aside for a net that has to join the route later.
-set kept_guides {}
+# The whole tile is routed again from its guides. Routing only the changed nets among the
+# kept wires stalled near 1,260 violations after six passes in run tile-eco-3, and stopped
+# on pins that the kept wires left without access (DRT-1231) in every run before it.
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [dict exists $dirty [$net getName]]} {
-        continue
-    }
-    set guides {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
-            [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-    }
-    dict set kept_guides [$net getName] $guides
-    $net clearGuides
-}
-
-proc route_again {net} {
-    global kept_guides
-    if {![dict exists $kept_guides [$net getName]]} {
-        return
-    }
-    if {[$net getWire] ne "NULL"} {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    foreach entry [dict get $kept_guides [$net getName]] {
-        lassign $entry layer via_layer x0 y0 x1 y1 congested connected jumper
-        set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-        $guide setIsConnectedToTerm $connected
-        $guide setIsJumper $jumper
-    }
-    dict unset kept_guides [$net getName]
 }
-
-# kept nets whose guides cover a point
-proc nets_at {block x y} {
-    global kept_guides
-    set found {}
-    dict for {name guides} $kept_guides {
-        foreach entry $guides {
-            lassign $entry layer via_layer x0 y0 x1 y1
-            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-                lappend found [$block findNet $name]
-                break
-            }
-        }
-    }
-    return $found
-}
-
-# A kept wire can leave a pin without access (DRT-1231), which stops the router. The
-# pin's net and every kept net whose guides cover the pin are then routed again too.
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $build_dir/reports/route_drc_eco.rpt -droute_end_iter 20 -verbose 1} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {$attempt == 4 || ![llength $pins]} {
-        error "detailed route: $message"
-    }
-    foreach {match pin} $pins {
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-        lassign [$iterm getAvgXY] found x y
-        set nets [concat [list [$iterm getNet]] [nets_at $block $x $y]]
-        puts "ECO: $pin has no access point, [llength $nets] nets routed again"
-        foreach net $nets {
-            route_again $net
-        }
-    }
-}
+detailed_route -output_drc $build_dir/reports/route_drc_eco.rpt -droute_end_iter 9 -verbose 1
 
 filler_placement $fill_cells
 global_connect
