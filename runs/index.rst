@@ -231,3 +231,58 @@ the stage did not produce the figure.
      - 0
      - 7,654 um2 of standard cells
      - tile_signoff.rst
+   * - tile-eco-3
+     - abe_tile
+     - 5dabb5b
+     - ECO on tile-route-3 (11 slew and 157 hold buffers, 336 nets routed among the kept wires); stalled and stopped after six router passes
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 3,151, then 1,402, down to 1,256
+     - 168 cells added, resized or moved
+     - tile_route.rst
+   * - tile-eco-4
+     - abe_tile
+     - 5dabb5b
+     - the same ECO with the whole tile routed again from its guides (eight router passes), final database, GDS and views
+     - +13.9 (extracted, flow timing)
+     - 0
+     - +3.9 (extracted, flow timing)
+     - ``-``
+     - 0 router violations
+     - 57,889 cells
+     - tile_route.rst
+   * - tile-signoff-5
+     - abe_tile
+     - 5dabb5b
+     - full sign-off of tile-eco-4 (SIGNOFF FAIL only on pending rows that no longer fail)
+     - +13.9 (extracted)
+     - 0
+     - +5.0 (extracted, FF)
+     - ``-``
+     - 0
+     - 7,669 um2 of standard cells
+     - tile_signoff.rst
+   * - tile-signoff-6
+     - abe_tile
+     - 5dabb5b
+     - full sign-off of tile-eco-4 with those rows removed: SIGNOFF PASS, 26 checks passed
+     - +13.9 (extracted)
+     - 0
+     - +5.0 (extracted, FF)
+     - ``-``
+     - 0
+     - 7,669 um2 of standard cells
+     - tile_signoff.rst
+   * - top-route-4
+     - abe_top
+     - 5dabb5b
+     - floorplan with the new grid to global route, clock balance and repair with hold (tiles by the views of tile-route-3)
+     - -24.8 after the tree, -556.4 balanced at global route, -137.2 after repair
+     - -114, then -23,006, then -2,898
+     - +1.0 after the tree, -97.3 balanced, -35.9 after repair
+     - 0 (12 extra iterations)
+     - ``-``
+     - 11,437 and 4,304 hold buffers
+     - top_route.rst

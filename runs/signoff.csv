@@ -1,18 +1,18 @@
 name,figure,value
 abe_tile,bench_block_cycles,2138
 abe_tile,bench_block_cycles_max,2138
-abe_tile,cell_area_um2,7654.16
+abe_tile,cell_area_um2,7668.69
 abe_tile,core_area_um2,11145
 abe_tile,die_area_um2,11605.8
 abe_tile,excepted_endpoints,0
 abe_tile,exceptions,4
-abe_tile,hold_slack_ns,-0.002752
+abe_tile,hold_slack_ns,0.005029
 abe_tile,period_ns,1.1764
-abe_tile,power_mw,10.5512
-abe_tile,setup_slack_ns,0.015782
+abe_tile,power_mw,10.5571
+abe_tile,setup_slack_ns,0.013898
 abe_tile,synth_cells,54597
 abe_tile,timed_endpoints,28278
-abe_tile,wire_length_um,304202
+abe_tile,wire_length_um,305143
 abe_top,bench_block_cycles,2138
 abe_top,bench_block_cycles_max,2138
 abe_top,cell_area_um2,12950.5

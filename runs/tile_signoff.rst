@@ -165,3 +165,38 @@ sign-off extraction of the routed wires reads higher than the global
 route's estimate. Both are left to the ECO stage on the routed database,
 which repairs on extracted wires. Setup is +15.8 ps at SS, the tile's power
 10.55 mW, and the static drop passes.
+
+Signed off (tile-signoff-5 and tile-signoff-6)
+----------------------------------------------
+
+The final tile of run tile-eco-4 was put through the whole of
+``signoff run signoff/abe_tile.toml --record`` on ten threads in 22 minutes
+(tile-signoff-5). Every check passed on the design, and the run failed only
+because the pending rows of routing, DRC, LVS and slew were still listed::
+
+    SIGNOFF FAIL abe_tile (not signed off): 22 passed; failed: routing, drc, lvs, electrical
+    fail pending/*: nothing fails under the pending row abe_tile:electrical: remove the row
+
+With those rows removed, the whole run was made again on twelve threads in
+18 minutes (tile-signoff-6)::
+
+    SIGNOFF PASS abe_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt,
+    levels, goals, faults, record
+
+=========================  ==============  ==============  ==============
+figure                     tile-signoff-3  tile-signoff-4  tile-signoff-6
+=========================  ==============  ==============  ==============
+router violations          204             0               0
+DRC markers                4               0               0
+LVS shorts                 33              0               0
+pins over the slew limit   41 (SS)         25 (SS)         0
+setup WNS at SS            +1.3 ps         +15.8 ps        +13.9 ps
+hold WNS at FF             +1.0 ps         -2.8 ps         +5.0 ps
+static drop                0.48%           0.47%           0.47%
+power                      10.56 mW        10.55 mW        10.56 mW
+=========================  ==============  ==============  ==============
+
+The notes of the run still apply: the kit has no LVS deck, so the GDS's metal
+and vias are traced to the cells' pins and no device is extracted, the kit
+has no antenna rules, and one set of RC rules serves the slow and the fast
+corner.

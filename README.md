@@ -10,24 +10,26 @@ AHB-Lite registers, 12 SRAMs in all.
 
 ![abe_top placed, with the tiles as blocks](runs/abe_top_place_small.png)
 
-The design is **not signed off**. The RTL, the bit-exact model and the
-testbench are complete at full size and the RTL is frozen. The tile has been
-built from synthesis to GDS and hand-off views and put through the whole of
-`signoff run`: SIGNOFF OPEN, 22 checks passed, with routing, DRC, LVS and slew
-open, all inside its dQ register file (run tile-signoff-3). The top has been
-built to its final database and GDS with a detailed route held to one pass of
-the router (run top-route-2) and put through the whole of `signoff run`:
+The design is **not signed off**: the tile is, the top is not. The RTL, the
+bit-exact model and the testbench are complete at full size and the RTL is
+frozen. The tile has been built from synthesis through an ECO on its routed
+database to GDS and hand-off views, and passes the whole of `signoff run`:
+SIGNOFF PASS, 26 checks passed (run tile-signoff-6). The top has been built
+to its final database and GDS with a detailed route held to one pass of the
+router (run top-route-2) and put through the whole of `signoff run`:
 SIGNOFF FAIL, 20 checks passed, with every function and logic group passing
 and routing, DRC, LVS, timing, clocks, slew and the early tile abstract
-failing (run top-signoff-1). The crossings, which also failed there, are now
-listed and pass. A new clock tree for the top (run top-route-3) clocks every
-memory within 10 ps of its target and every register group within 20 ps of
-the mean, and halves the hold repair.
+failing (run top-signoff-1). Since then the top's power grid has been put on
+the routing tracks, its clock chains are balanced again on global-route
+parasitics, and hold is repaired at global route: its latest build reaches
+global route with no overflow and setup -137.2 ps and hold -35.9 ps after
+repair (run top-route-4), and has not been routed in detail.
 The figures below come from the runs named in the table (RTL of commit
-5dabb5b; flow of commit 32e2112 for tile-route-2, tile-signoff-3, top-route-2
-and top-signoff-1; flow of commit b60819b for top-route-3). Figures before
-detailed routing use estimated wires, and the memories have typical-only
-timing views, so every figure on a memory path is an estimate.
+5dabb5b; flow of commit 32e2112 for top-route-2 and top-signoff-1, of commit
+54d397d for tile-route-3, of commit ceab3fa for top-route-4, and of commit
+c9ffc36 for tile-eco-4 and tile-signoff-6). Figures before detailed routing
+use estimated wires, and the memories have typical-only timing views, so
+every figure on a memory path is an estimate.
 
 RTL freeze: the RTL was frozen with the commit that added this line, at the
 RTL of commit 5dabb5b. An RTL change from now on needs a reason from a report,
@@ -37,21 +39,21 @@ a review or a failing test, named in its commit.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | flat timing of the engine on the final netlists: WNS -302.9 ps at SS (broadcast into tile 7), accumulate loops +132.9 ps; tile sign-off timing: WNS +1.3 ps at SS, TNS 0, accumulate loops +132.9 ps (flow timing); top at global route after repair: WNS -254.5 ps, TNS -7,607 ps (broadcast and scan inputs to tile 7, reset fan-out into the drain unit); routed and extracted: -227.4 ps in the top's sign-off (146 endpoints, TNS -8,298 ps) | runs/flat_timing.rst, tile-signoff-3, top-route-2, top-signoff-1 |
-| hold | met at FF, 8 ps uncertainty | flat timing -135.9 ps at SS (TNS -37.1 ns, 1,314 endpoints); tile +1.0 ps at FF, +12.7 ps at SS; top -57.9 ps after its tree (hold repair stopped at the buffer limit, 15,421 buffers), -150.7 ps at global route; -134.8 ps at FF in the top's sign-off (2,861 endpoints); with the new tree of top-route-3, +1.2 ps after its repair with 8,828 buffers (estimated wires) | tile-signoff-3, top-route-2, top-signoff-1, top-route-3 |
+| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | tile sign-off: WNS +13.9 ps at SS, TNS 0, accumulate loops +134.7 ps (flow timing); top at global route after repair: WNS -137.2 ps, TNS -2,898 ps (broadcast into tile 7, reset fan-out into the rings); routed and extracted: -227.4 ps in the top's sign-off (146 endpoints, TNS -8,298 ps); flat timing of the engine on the final netlists of tile-route-2 and top-route-2: WNS -302.9 ps (broadcast into tile 7), accumulate loops +132.9 ps | tile-signoff-6, top-route-4, top-signoff-1, runs/flat_timing.rst |
+| hold | met at FF, 8 ps uncertainty | tile +5.0 ps at FF (sign-off, both modes); top -35.9 ps at FF at global route after repair (11,437 hold buffers at the tree, 4,304 at global route); -134.8 ps at FF in the top's sign-off (2,861 endpoints); flat timing -135.9 ps at SS (TNS -37.1 ns, 1,314 endpoints) | tile-signoff-6, top-route-4, top-signoff-1, runs/flat_timing.rst |
 | fabric clock | 400 MHz, 75 ps setup uncertainty, asynchronous to clk | crossings bounded by set_max_delay in both modes; the crossings check passes at the tile, and at the top with its four entries | tile-signoff-3, runs/top_signoff.rst |
-| modes | function and scan shift at 100 MHz | both SDCs per level; the tile's sdc, constrained, exceptions and clocks checks pass; shift setup +4,802 ps at SS | tile-signoff-3, CI |
-| scan | full scan, clock gating throughout | tile 6 chains of 1,160 or 1,161 flops; top 60 chains (48 through the tiles, 11 of 1,311 or 1,312 clk flops ordered by clock gate, one of 151 hclk flops); the shift simulation passes through all 6 chains of the final tile netlist and all 60 chains of the final top with its tiles | `make scan-shift`, tile-route-2, top-route-2 |
+| modes | function and scan shift at 100 MHz | both SDCs per level; every timing check of the tile passes in both modes; shift setup +4,802 ps at SS | tile-signoff-6, CI |
+| scan | full scan, clock gating throughout | tile 6 chains of 1,160 or 1,161 flops; top 60 chains (48 through the tiles, 11 of 1,311 or 1,312 clk flops ordered by clock gate, one of 151 hclk flops); the shift simulation passes through all 6 chains of the final tile netlist (tile-eco-4) and all 60 chains of the final top with its tiles (top-route-2) | `make scan-shift`, tile-eco-4, top-route-2 |
 | stream budgets | 470 ps in, 530 ps out, AHB 1.1 ns | in the SDC against the mean clock arrival, read again after each tree | constraints/ |
-| tile outline | square, 60% starting utilization | 107.73 um square, 59.8% at the floorplan, 69.1% final | runs/outlines.rst, tile-signoff-3 |
+| tile outline | square, 60% starting utilization | 107.73 um square, 59.8% at the floorplan, 68.8% final | runs/outlines.rst, tile-signoff-6 |
 | top outline | 1.8:1, streams on the south edge, AHB and clocks west | 555.07 x 308.34 um (1.80:1); pins as the pin plan gives them; the floorplan check passes | runs/outlines.rst, `scripts/check_floorplan.py` |
 | channels between tiles | 10 um at most | 8.1 um | floorplan check |
 | routing layers | tiles M1-M5, top M1-M7, M8-M9 power | tile routes on M2-M5 with its straps on M5 (checked on the final tile); top on M2-M7 with its mesh on M8 and M9 | floorplan check, flow/ |
-| SLVT | 32% of cells at most, per level | tile 0.57%; top 8.7% (placed) | floorplan check on tile-route-2 |
-| static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.48% (3.37 mV), fed at the top's M8 landings; the top passes its 1.5%, fed over its M9 pin shapes | tile-signoff-3, top-signoff-1 |
-| power | none given | tile 10.56 mW on the sustained workload (clock 2.55 mW); top 186.3 mW with its tiles, an estimate since the memories' power is the configuration's figure | tile-signoff-3, top-signoff-1 |
+| SLVT | 32% of cells at most, per level | tile 0.61% (final); top 7.7% (final of top-route-2) | floorplan check on tile-eco-4 and top-route-2 |
+| static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.47% (3.29 mV), fed at the top's M8 landings; the top passes its 1.5%, fed over its M9 pin shapes (grid of top-route-2) | tile-signoff-6, top-signoff-1 |
+| power | none given | tile 10.56 mW on the sustained workload; top 186.3 mW with its tiles, an estimate since the memories' power is the configuration's figure | tile-signoff-6, top-signoff-1 |
 | throughput | mean block interval 2,150 cycles at most | 2,138 cycles, mean and longest | bench `+test=workload` |
-| size | 28,000-cell tiles, 18,000-cell top (estimates) | tile 54,597 cells synthesized, 57,751 final; top 56,254 cells with 3,378 buffers at synthesis | runs/tile_size.rst, tile-signoff-3 |
+| size | 28,000-cell tiles, 18,000-cell top (estimates) | tile 54,597 cells synthesized, 57,889 final; top 56,254 cells with 3,378 buffers at synthesis | runs/tile_size.rst, tile-eco-4 |
 | function | bench, coverage, mutants | 12 of 12 runs pass at both levels; coverage 100% of lines and branches at both levels, with three written exclusions at the top; mutants: tile 29 of 30 and 17 of 20 in control, top 28 of 30 (one proved equivalent) and 19 of 20 in control; every survivor traced to no output change | runs/mutants.rst, `signoff run --only bench,coverage,mutants` in CI |
 
 ## What is closed and what is open
@@ -84,40 +86,40 @@ Closed:
 - flat timing of the whole engine on both levels' final netlists with their
   SPEFs, whose accumulate-loop report shows all 16 loops positive (worst
   +132.9 ps at SS, `runs/flat_timing.rst`), in both modes at SS and FF
-- the tile from synthesis to GDS and hand-off views, its full `signoff run`
-  recorded (22 checks pass, 4 are open), and its floorplan check on
-  the final layout (no miss)
+- the tile: synthesis, placement, clock tree, a detailed route that converges
+  with no violation left, an ECO stage on the routed database that repairs
+  slew and hold on extracted wires and routes the tile again from its guides,
+  GDS and hand-off views, with SIGNOFF PASS from the whole of `signoff run`
+  (run tile-signoff-6, `runs/tile_signoff.rst`); the shift simulation passes
+  through its six chains and the floorplan check passes on its final layout
+- the top's power grid on the routing tracks, with its own M6 and V7 markers
+  cleared on 48 windows of the grid alone (run top-grid-1)
 
 Open (each is listed in `signoff/pending`):
-- the tile's routing (204 router violations), DRC (4 markers in the windows
-  the deck ran), LVS (33 shorts) and slew (41 pins at SS), all in the dQ
-  register file; the ECO stage on the routed database (`make tile-eco`) has
-  not yet run to its end (run tile-eco-1 stopped in its third router pass on
-  a pin without access, with 656 violations), so the final stage still reads
-  the router's database
 - the top's sign-off (run top-signoff-1): routing (21,892 shorts and more
   after one router pass), DRC, LVS (2,733 shorts, VDD to VSS among them),
   setup -227.4 ps at SS, hold -134.8 ps at FF, port-register skew up to 270 ps,
-  slew on 719 pins, and the early tile abstract it was routed against
+  slew on 719 pins, and the early tile abstract it was routed against; that
+  top was routed before the grid and tree changes below
+- the top's latest build (run top-route-4: new grid, clock chains balanced
+  again after global route, hold repair at global route) reaches global route
+  with no overflow in a quarter of the earlier routing time, and setup
+  -137.2 ps, TNS -2,898 ps and hold -35.9 ps after repair; its detailed route,
+  a repair stage on its routed database and its sign-off are the next steps,
+  from its floorplan again since the tile's final views changed after it began
+- the core reset's fan-out across the top (setup -134.6 ps in top-route-4)
+  needs a reset register beside each unit, an RTL change not yet made
 - the engine's flat timing: setup -302.9 ps at SS (broadcast into tile 7) and
   hold -135.9 ps at SS and -134.8 ps at FF, on the final netlists of runs
-  tile-route-2 and top-route-2
-- the top's new tree (run top-route-3) routes globally without overflow, but
-  on global-route parasitics its timing is worse than the old tree's (after
-  repair, setup -293.3 ps and hold -220.3 ps at FF, against -254.5 and -150.7), since its chains were
-  balanced on an estimate of the clock wires; the groups' arrivals on routed
-  parasitics, the power grid's pads and landing arrays that cause most of the
-  top's DRC markers (`runs/top_signoff.rst`), the detailed route against the
-  routed tile's abstract and a repair stage on the top's routed database are
-  the next steps
+  tile-route-2 and top-route-2; it has not been run with the final tile
 - `make signoff` from a clean checkout has not been run as one command: the
-  tile takes about four hours to its final database and the top about five,
+  tile takes about three hours to its final database and the top longer,
   which one working session does not hold; the stages it chains were run as
   separate make targets and scripts in the runs named above
 - the tile is about twice the planned cell count (see `runs/tile_size.rst`)
 
-Only the `signoff` command's `SIGNOFF PASS` signs a level off; neither level
-has it.
+Only the `signoff` command's `SIGNOFF PASS` signs a level off; the tile has
+it (run tile-signoff-6) and the top does not.
 
 ## Using the repository
 
