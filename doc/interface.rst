@@ -16,8 +16,10 @@ signal       description
 ``clk``      core clock, 850 MHz (period 1176.4 ps)
 ``hclk``     fabric clock for AHB-Lite, 400 MHz, asynchronous to ``clk``
 ``rst_n``    core reset, active low and asynchronous. It is synchronized
-             to ``clk`` by two flops, so it takes effect at the second
-             rising edge of ``clk`` after it falls and is released likewise.
+             to ``clk`` by two flops, and each unit of the core takes it
+             from a register of its own after them, so it takes effect at
+             the third rising edge of ``clk`` after it falls and is
+             released likewise.
 ``hresetn``  fabric reset, active low, synchronous to ``hclk`` as AHB-Lite
              defines it, and used directly as a synchronous reset
 ===========  ============================================================

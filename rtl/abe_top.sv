@@ -56,6 +56,34 @@ module abe_top #(
 
   assign rst = ~rst_sync;
 
+  // Each unit takes the core reset from a register of its own, which placement puts
+  // beside the unit, so that no reset path crosses the die within one cycle: with one
+  // synchronizer driving every unit, the reset's repeaters missed setup by up to 227 ps.
+  // Synthesis would merge the equal registers into one, so each is kept by its
+  // attribute. The copies add one cycle to the reset's entry and release.
+  localparam int RST_JOB = 0;
+  localparam int RST_IN = 1;
+  localparam int RST_SEQUENCER = 2;
+  localparam int RST_KV = 3;
+  localparam int RST_BROADCAST = 4;
+  localparam int RST_SLOTS = 5;
+  localparam int RST_TREE = 6;
+  localparam int RST_ACCUMULATOR = 7;
+  localparam int RST_DRAIN = 8;
+  localparam int RST_OUT = 9;
+  localparam int RST_TILE = 10;
+  localparam int RST_RING = 18;
+  localparam int RST_COPIES = 26;
+
+  logic [RST_COPIES-1:0] rst_unit;
+
+  for (genvar u = 0; u < RST_COPIES; u++) begin : g_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      rst_unit[u] <= rst;
+    end
+  end
+
   // registers and job control
   logic [31:0] cfg_scale;
   logic [15:0] cfg_qblocks;
@@ -99,7 +127,7 @@ module abe_top #(
   // verilator lint_off PINCONNECTEMPTY
   abe_job_control u_job (
       .clk          (clk),
-      .rst          (rst),
+      .rst          (rst_unit[RST_JOB]),
       .start_request(start_request),
       .cfg_scale    (cfg_scale),
       .cfg_qblocks  (cfg_qblocks),
@@ -126,7 +154,7 @@ module abe_top #(
 
   abe_in_stream u_in (
       .clk        (clk),
-      .rst        (rst),
+      .rst        (rst_unit[RST_IN]),
       .test_enable(test_enable),
       .in_valid   (in_valid),
       .in_data    (in_data),
@@ -173,7 +201,7 @@ module abe_top #(
       .LANES(LANES)
   ) u_sequencer (
       .clk              (clk),
-      .rst              (rst),
+      .rst              (rst_unit[RST_SEQUENCER]),
       .test_enable      (test_enable),
       .job_start        (job_start),
       .job_qblocks      (job_qblocks),
@@ -216,7 +244,7 @@ module abe_top #(
       .LANES(LANES)
   ) u_kv (
       .clk              (clk),
-      .rst              (rst),
+      .rst              (rst_unit[RST_KV]),
       .test_mode        (test_mode),
       .test_enable      (test_enable),
       .job_start        (job_start),
@@ -255,7 +283,7 @@ module abe_top #(
       .LANES(LANES)
   ) u_broadcast (
       .clk              (clk),
-      .rst              (rst),
+      .rst              (rst_unit[RST_BROADCAST]),
       .job_scale        (job_scale),
       .issue_kind       (issue_kind),
       .issue_load       (issue_load),
@@ -292,7 +320,7 @@ module abe_top #(
   for (genvar t = 0; t < 8; t++) begin : g_tile
     abe_tile u_tile (
         .clk           (clk),
-        .rst           (rst),
+        .rst           (rst_unit[RST_TILE + t]),
         .scan_en       (scan_en),
         .test_mode     (test_mode),
         .scan_in       (scan_in[TILE_CHAINS * t +: TILE_CHAINS]),
@@ -336,7 +364,7 @@ module abe_top #(
       .LANES(LANES)
   ) u_slots (
       .clk            (clk),
-      .rst            (rst),
+      .rst            (rst_unit[RST_SLOTS]),
       .test_enable    (test_enable),
       .alloc_key      (alloc_key),
       .alloc_index    (alloc_index),
@@ -389,7 +417,7 @@ module abe_top #(
         .RING (TILE)
     ) u_ring (
         .clk            (clk),
-        .rst            (rst),
+        .rst            (rst_unit[RST_RING + p]),
         .test_mode      (test_mode),
         .test_enable    (test_enable),
         .rt_valid       (rt_valid[TILE]),
@@ -427,7 +455,7 @@ module abe_top #(
       .LANES(LANES)
   ) u_tree (
       .clk          (clk),
-      .rst          (rst),
+      .rst          (rst_unit[RST_TREE]),
       .test_enable  (test_enable),
       .command_tree (command_tree),
       .command_word (command_address[3:0]),
@@ -464,7 +492,7 @@ module abe_top #(
       .LANES(LANES)
   ) u_accumulator (
       .clk          (clk),
-      .rst          (rst),
+      .rst          (rst_unit[RST_ACCUMULATOR]),
       .test_mode    (test_mode),
       .test_enable  (test_enable),
       .sum_valid    (sum_valid),
@@ -498,7 +526,7 @@ module abe_top #(
       .OUT_DEPTH(OUT_DEPTH)
   ) u_drain (
       .clk          (clk),
-      .rst          (rst),
+      .rst          (rst_unit[RST_DRAIN]),
       .test_enable  (test_enable),
       .job_start    (job_start),
       .job_qblocks  (job_qblocks),
@@ -522,7 +550,7 @@ module abe_top #(
       .OUT_DEPTH(OUT_DEPTH)
   ) u_out (
       .clk          (clk),
-      .rst          (rst),
+      .rst          (rst_unit[RST_OUT]),
       .test_enable  (test_enable),
       .west_valid   (chain_valid[3]),
       .west_data    (chain_data[3]),

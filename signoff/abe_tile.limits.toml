@@ -1,5 +1,6 @@
 kind = "block"
 kit = "asap7"
+# planned cells, from the first synthesis at LANES 2
 cells = 56000
 
 [limits]
@@ -22,3 +23,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# die outline at RTL freeze, 107.73 um square at 60% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11606

@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 36000
+# planned cells, from the first synthesis at LANES 2
+cells = 56000
 
 [limits]
 ir_drop_pct = 1.5
@@ -67,3 +68,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_block_cycles"
 max = 2150
+
+# die outline at RTL freeze, 555.066 x 308.340 um at 1.8:1
+[[goal]]
+figure = "die_area_um2"
+max = 171150

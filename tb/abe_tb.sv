@@ -417,8 +417,8 @@ module abe_tb;
     bit out_taken;
 
     edge_index = clk_edges + 1;
-    in_reset = edge_index >= rst_fall_clk + 4 && (rst_low || edge_index <= rst_rise_clk + 2);
-    turbulent = edge_index >= rst_fall_clk + 1 && (rst_low || edge_index <= rst_rise_clk + 3);
+    in_reset = edge_index >= rst_fall_clk + 5 && (rst_low || edge_index <= rst_rise_clk + 3);
+    turbulent = edge_index >= rst_fall_clk + 1 && (rst_low || edge_index <= rst_rise_clk + 4);
     if (in_reset) stream_checks = 1'b1;
     if (in_reset && dropped_at != rst_fall_clk) begin
       dropped_at = rst_fall_clk;
