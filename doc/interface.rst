@@ -318,20 +318,80 @@ What the tile guarantees
 Pin plan
 --------
 
-The stream pins occupy the middle of the south edge of ``abe_top``. From west
-to east they are:
+Every signal pin of ``abe_top`` is on the south or the west edge, and the north
+and east edges have none. Coordinates are pin centers in µm from the south-west
+corner of the die (555.066 x 308.340 µm), and every pin touches its edge.
 
-1. ``in_valid``, then ``in_ready``
-2. for each byte lane ``b`` from 0 to 31, ``in_data[8b+7:8b]`` followed by
-   ``out_data[8b+7:8b]``, bits in ascending order
-3. ``out_valid``, then ``out_ready``
+=====  =====  ====  =============  ==========  ==============  =================
+edge   layer  pins  size (µm)      pitch (µm)  order           first pin (x, y)
+=====  =====  ====  =============  ==========  ==============  =================
+south  M5     516   0.024 x 0.384  0.384       west to east    178.668, 0.192
+west   M4     239   0.384 x 0.024  0.192       south to north  0.192, 4.092
+=====  =====  ====  =============  ==========  ==============  =================
 
-This is the order of the neighboring router's interleaved byte lanes. The pin
-layers and the width of the plan are derived in the Paros-ABE specification
-(Floorplan).
+Pin ``k`` of an edge, counted from 0, lies ``k`` pitches from the first. The
+stream pins are centered on the die, so the first is placed at half the die
+width less 515 half pitches (178.653 µm). The west pins start 3 µm above the
+south edge of the core (4.080 µm). Both starts are then snapped to the nearest
+routing track (offset 0.012 µm, pitch 0.048 µm on M4 and M5). The layers and
+pitches are derived in the Paros-ABE specification (Floorplan).
 
-AHB-Lite, ``clk``, ``hclk``, the resets, ``scan_en``, ``test_mode`` and the scan
-ports enter on the west edge.
+South edge
+~~~~~~~~~~
+
+The stream pins follow the interleaved byte lanes of the neighboring router.
+Byte lane ``b`` holds byte ``b`` of ``in_data`` and then byte ``b`` of
+``out_data``, each with its bits in ascending order, and the lanes run from 0
+at the west end to 31. The valid and ready pins of the input stream take the
+west end, and those of the output stream the east end.
+
+============================  ====  =====================  =====================
+group, from the west          pins  first x (µm)           last x (µm)
+============================  ====  =====================  =====================
+``in_valid``                  1     178.668
+``in_ready``                  1     179.052
+``in_data[8b+7:8b]``          8     179.436 + 6.144 ``b``  182.124 + 6.144 ``b``
+``out_data[8b+7:8b]``         8     182.508 + 6.144 ``b``  185.196 + 6.144 ``b``
+``out_valid``                 1     376.044
+``out_ready``                 1     376.428
+============================  ====  =====================  =====================
+
+West edge
+~~~~~~~~~
+
+AHB-Lite, the clocks, the resets and the test ports enter on the west edge in
+the order below. Buses have their bits in ascending order from the south.
+
+======================  ====  ============  ===========
+group, from the south   pins  first y (µm)  last y (µm)
+======================  ====  ============  ===========
+``hclk``                1     4.092
+``hresetn``             1     4.284
+``hsel``                1     4.476
+``haddr``               32    4.668         10.620
+``htrans``              2     10.812        11.004
+``hwrite``              1     11.196
+``hsize``               3     11.388        11.772
+``hburst``              3     11.964        12.348
+``hprot``               4     12.540        13.116
+``hwdata``              32    13.308        19.260
+``hready``              1     19.452
+``hreadyout``           1     19.644
+``hrdata``              32    19.836        25.788
+``hresp``               1     25.980
+``rst_n``               1     26.172
+``clk``                 1     26.364
+``scan_en``             1     26.556
+``test_mode``           1     26.748
+``scan_in``             60    26.940        38.268
+``scan_out``            60    38.460        49.788
+======================  ====  ============  ===========
+
+The floorplan check derives both orders from these rules and the port widths,
+and fails on the first pin that is out of place on either edge.
+
+Tile pins
+~~~~~~~~~
 
 The tile's signal pins are on its south edge on M5: the broadcast in the
 middle, the return bus to one side and ``clk`` at the center.

@@ -25,6 +25,8 @@ TARGETS = {
         "channel_max_um": None,
         "slvt_max": 0.32,
         "drop_share_pct": 0.5,
+        "stream_pins": None,
+        "west_pins": None,
     },
     "top": {
         "aspect": 1.8,
@@ -41,6 +43,9 @@ TARGETS = {
         "channel_max_um": 10.0,
         "slvt_max": 0.32,
         "drop_share_pct": 1.5,
+        "stream_pins": (("in_valid", "in_ready"), ("in_data", "out_data"), ("out_valid", "out_ready")),
+        "west_pins": ("hclk", "hresetn", "hsel", "haddr", "htrans", "hwrite", "hsize", "hburst", "hprot", "hwdata",
+                      "hready", "hreadyout", "hrdata", "hresp", "rst_n", "clk", "scan_en", "test_mode", "scan_in", "scan_out"),
     },
 }
 
@@ -51,6 +56,7 @@ SLVT_SUFFIX = "_ASAP7_75t_SL"
 PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
 SCAN_FLOP = "SDFH"
 RESETS = ("rst_n", "hresetn")
+LANE_BITS = 8
 DATA_PASSES = (("BUF", "A"), ("HB", "A"), ("INV", "A"))
 CLOCK_PASSES = DATA_PASSES + (("ICG", "CLK"),)
 
@@ -168,6 +174,64 @@ def check_pins(check, block, targets):
                 if not set(edge_of(box, die)) & sides:
                     check.miss(f"port {plain(bterm.getName())} is not on the {' or '.join(sorted(sides))} edge")
     check.report("signal_pins", count)
+
+
+# the bits of a bus in ascending order, the port itself, or nothing
+def port_bits(block, name):
+    bits = []
+    for bterm in block.getBTerms():
+        port = plain(bterm.getName())
+        if port == name:
+            return [name]
+        match = re.fullmatch(rf"{re.escape(name)}\[(\d+)\]", port)
+        if match:
+            bits.append((int(match.group(1)), port))
+    return [port for _, port in sorted(bits)]
+
+
+# signal pins on one edge, from west to east or from south to north
+def edge_pins(block, edge):
+    die = block.getDieArea()
+    placed = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for pin in bterm.getBPins():
+            box = pin.getBBox()
+            if edge in edge_of(box, die):
+                placed.append((box.xMin() if edge in ("south", "north") else box.yMin(), plain(bterm.getName())))
+    return [name for _, name in sorted(placed)]
+
+
+def check_pin_order(check, block, targets):
+    if targets["stream_pins"] is None:
+        return
+    head, lanes, tail = targets["stream_pins"]
+    bits = {name: port_bits(block, name) for name in head + lanes + tail + targets["west_pins"]}
+    for name, found in bits.items():
+        if not found:
+            check.miss(f"no port {name} for the pin order")
+
+    # byte lanes of the neighboring router, a byte of each bus in turn from bit 0
+    south = [bit for name in head for bit in bits[name]]
+    for start in range(0, max(len(bits[name]) for name in lanes), LANE_BITS):
+        for name in lanes:
+            south += bits[name][start:start + LANE_BITS]
+    south += [bit for name in tail for bit in bits[name]]
+    west = [bit for name in targets["west_pins"] for bit in bits[name]]
+
+    for edge, end, planned in (("south", "west", south), ("west", "south", west)):
+        placed = edge_pins(block, edge)
+        first = next((index for index, (name, wanted) in enumerate(zip(placed, planned)) if name != wanted), None)
+        if first is not None:
+            check.miss(f"pin {placed[first]} is out of order on the {edge} edge, it is pin {first + 1} "
+                       f"from the {end} end, where the plan has {planned[first]}")
+        elif len(placed) < len(planned):
+            check.miss(f"the {edge} edge ends after {len(placed)} pins, before {planned[len(placed)]}")
+        elif len(placed) > len(planned):
+            check.miss(f"pin {placed[len(planned)]} on the {edge} edge is past the end of its order")
+        in_order = first is None and len(placed) == len(planned)
+        check.report(f"{edge}_pin_order", f"{len(placed)} pins from the {end} end, {'as planned' if in_order else 'not as planned'}")
 
 
 def check_threshold(check, block, targets):
@@ -477,6 +541,7 @@ def run_checks(block, options, quiet=False):
     check = Check(quiet)
     check_die(check, block, targets, options["record"])
     check_pins(check, block, targets)
+    check_pin_order(check, block, targets)
     check_threshold(check, block, targets)
     check_layers(check, block, targets, settings, options["final"])
     check_chains(check, block, targets, options["chains"])
@@ -523,6 +588,22 @@ def move_pin(block, pattern, side):
         y = die.yMin() + die.dy() // 2
         odb.dbBox.create(pin, layer, die.xMin(), y, die.xMin() + width, y + height)
     pin.setPlacementStatus("PLACED")
+
+
+def spoil_pin_order(block, options):
+    # the first data bit of each bus in the second byte lane trade places
+    _, lanes, _ = targets["stream_pins"]
+    first, second = (f"{name}[{LANE_BITS}]" for name in lanes)
+    places = {}
+    for name in (first, second):
+        pin = find_port(block, name).getBPins()[0]
+        box = pin.getBoxes()[0]
+        places[name] = (box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        odb.dbBPin.destroy(pin)
+    for name, other in ((first, second), (second, first)):
+        pin = odb.dbBPin.create(find_port(block, name))
+        odb.dbBox.create(pin, *places[other])
+        pin.setPlacementStatus("PLACED")
 
 
 def spoil_die(block, options):
@@ -785,6 +866,8 @@ def self_test(block):
     if targets["channel_max_um"] is not None:
         cases.append(("channel", "tile 0 moved 3 um west", spoil_channel))
         cases.append(("pin_west", "a stream port moved to the west edge", lambda block, options: move_pin(block, "in_data", "west")))
+    if targets["stream_pins"] is not None:
+        cases.append(("pin_order", "two stream pins of the second byte lane swapped", spoil_pin_order))
     cases.append(("outside_core", "a standard cell moved to the die corner", spoil_outside_core))
     if targets["macro_orientations"]:
         cases.append(("orientation", "tile 0 mirrored to MX", spoil_orientation))
