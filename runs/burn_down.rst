@@ -1,0 +1,304 @@
+Closure burn-down
+=================
+
+The tables follow each violation class of abe_tile and abe_top through the
+runs that measured it on a routed or globally routed layout, with the oldest
+run on the left. A cell gives the count and then the worst figure, and ``-``
+means that the run did not measure the class. Setup is read at SS and hold at
+FF, each the worse of the function and shift modes.
+
+abe_tile
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - limit
+     - tile-route-1
+     - tile-signoff-timing-1
+     - tile-signoff-1 and -2
+     - tile-route-2
+     - tile-signoff-3
+     - tile-eco-1
+     - tile-eco-2
+     - tile-route-3
+     - tile-signoff-4
+     - tile-eco-3
+     - tile-eco-4
+     - tile-signoff-5
+     - tile-signoff-6
+   * - routing (router violations left)
+     - 0
+     - 1,061
+     - ``-``
+     - 822
+     - 279
+     - 204
+     - 656 (stopped at 70% of the third pass)
+     - 673 (stopped after the second pass)
+     - 0
+     - 0
+     - 1,256 (stopped after six passes)
+     - 0
+     - 0
+     - 0
+   * - DRC markers (largest rules)
+     - 0
+     - ``-``
+     - ``-``
+     - 46 in 5 rules (M4 spacing 28, M4 bends 14, M5 spacing 2, V4 spacing 2)
+     - ``-``
+     - 4 in 1 rule (M4.S.2 4)
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0
+     - ``-``
+     - ``-``
+     - 0
+     - 0
+   * - LVS shorts
+     - 0
+     - ``-``
+     - ``-``
+     - 96
+     - ``-``
+     - 33
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0
+     - ``-``
+     - ``-``
+     - 0
+     - 0
+   * - setup at SS (failing endpoints, WNS)
+     - 0 ps
+     - +30.3 ps
+     - 0, WNS not recorded
+     - 0, +30.3 ps
+     - +1.3 ps
+     - 0, +1.3 ps
+     - ``-``
+     - ``-``
+     - +15.8 ps
+     - 0, +15.8 ps
+     - ``-``
+     - +13.9 ps
+     - 0, +13.9 ps
+     - 0, +13.9 ps
+   * - hold at FF (failing endpoints, WNS)
+     - 0 ps
+     - -0.4 ps
+     - 292 of 14,003, -20.5 ps (shift mode)
+     - 0, +1.7 ps
+     - +0.5 ps
+     - 0, +1.0 ps
+     - ``-``
+     - ``-``
+     - -2.0 ps
+     - 1 of 14,003, -2.8 ps
+     - ``-``
+     - +3.9 ps
+     - 0, +5.0 ps
+     - 0, +5.0 ps
+   * - port skew of clk at SS (port registers over, worst against the mean)
+     - 58.8 ps
+     - ``-``
+     - ``-``
+     - 0, 22 ps
+     - ``-``
+     - 0 of 419, 29.4 ps
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0 of 419, 29.5 ps
+     - ``-``
+     - ``-``
+     - 0 of 419, 29.6 ps
+     - 0 of 419, 29.6 ps
+   * - clock slew at TT (pins over, worst)
+     - 60 ps
+     - ``-``
+     - ``-``
+     - 0, worst not recorded
+     - ``-``
+     - 0 of 6,962, 26.8 ps
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0 of 6,962, 26.7 ps
+     - ``-``
+     - ``-``
+     - 0 of 6,962, 27.6 ps
+     - 0 of 6,962, 27.6 ps
+   * - slew and capacitance at SS (pins over, worst)
+     - 0.32 ns, 23.04 fF
+     - ``-``
+     - slew 18, 0.3471 ns, capacitance 0
+     - slew 18, 0.3471 ns, capacitance 0
+     - ``-``
+     - slew 41, 0.3667 ns, capacitance 0, 12.07 fF
+     - ``-``
+     - ``-``
+     - ``-``
+     - slew 25, 0.3516 ns, capacitance 0, 11.86 fF
+     - ``-``
+     - ``-``
+     - slew 0, 0.3189 ns, capacitance 0, 11.86 fF
+     - slew 0, 0.3189 ns, capacitance 0, 11.86 fF
+   * - static IR drop (worst)
+     - 0.5%
+     - ``-``
+     - ``-``
+     - 0.42% (2.97 mV)
+     - ``-``
+     - 0.48% (3.37 mV)
+     - ``-``
+     - ``-``
+     - ``-``
+     - 0.47% (3.28 mV)
+     - ``-``
+     - ``-``
+     - 0.47% (3.29 mV)
+     - 0.47% (3.29 mV)
+
+The route and ECO columns come from the flow's own reports, which are the
+router's count and the flow's timing of the final database on its own
+extracted parasitics, with no count of failing endpoints. Runs tile-eco-1 to
+tile-eco-3 were stopped in the router, and their cells give its count at that
+point. The sign-off columns come from the sign-off tool, read from its reports
+for tile-signoff-3 to tile-signoff-6 and from ``tile_route.rst`` and
+``tile_signoff.rst`` for tile-signoff-timing-1 (its timing groups alone) and
+tile-signoff-1 and -2, whose reports were not kept. A zero with no worst
+figure is a check that passed without its figure being recorded. The DRC deck
+ran on 36 of the tile's 121 windows and leaves out the rules that the stock
+cells break too. The rules of tile-signoff-1 and -2 are named as that record
+groups them.
+
+On the same layout the router and the flow's timing disagree with sign-off,
+in router violations (1,061 against 822 on tile-route-1, 279 against 204 on
+tile-route-2) and in hold (-0.4 against +1.7 ps, +0.5 against +1.0 ps, -2.0
+against -2.8 ps and +3.9 against +5.0 ps). The sign-off figures are the ones
+that count.
+
+abe_top
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - limit
+     - top-route-1
+     - top-route-2
+     - flat timing of top-route-2
+     - top-signoff-1
+     - top-route-3
+     - top-balance-1
+     - top-route-4
+   * - routing (router violations left)
+     - 0
+     - ``-``
+     - 81,254
+     - ``-``
+     - 64,705
+     - ``-``
+     - ``-``
+     - ``-``
+   * - DRC markers (largest rules)
+     - 0
+     - ``-``
+     - ``-``
+     - ``-``
+     - 12,915 in 27 rules (M4.AUX.3 3,810, M4.S.1 2,734, M4.S.2 2,108)
+     - ``-``
+     - ``-``
+     - ``-``
+   * - LVS shorts
+     - 0
+     - ``-``
+     - ``-``
+     - ``-``
+     - 2,733 (VDD to VSS among them)
+     - ``-``
+     - ``-``
+     - ``-``
+   * - setup at SS (failing endpoints, WNS)
+     - 0 ps
+     - -330.4 ps
+     - -227.4 ps
+     - 218, -302.9 ps
+     - 146 of 34,524, -227.4 ps
+     - -293.3 ps
+     - -265.4 ps
+     - -137.2 ps
+   * - hold at FF (failing endpoints, WNS)
+     - 0 ps
+     - -120.1 ps
+     - -132.7 ps
+     - 2,935, -134.8 ps
+     - 2,861 of 34,519, -134.8 ps
+     - -220.3 ps
+     - 3, -26.5 ps
+     - -35.9 ps
+   * - port skew of clk at SS (port registers over, worst against the mean)
+     - 58.8 ps
+     - ``-``
+     - ``-``
+     - ``-``
+     - 1,055 of 1,322, 269.5 ps
+     - ``-``
+     - ``-``
+     - ``-``
+   * - clock slew at TT (pins over, worst)
+     - 60 ps
+     - ``-``
+     - ``-``
+     - ``-``
+     - 188 of 14,577, 445.5 ps
+     - ``-``
+     - ``-``
+     - ``-``
+   * - slew and capacitance at SS (pins over, worst)
+     - 0.32 ns, 23.04 fF
+     - ``-``
+     - ``-``
+     - ``-``
+     - slew 719, 0.5725 ns, capacitance 0, 17.73 fF
+     - ``-``
+     - ``-``
+     - ``-``
+   * - static IR drop (worst)
+     - 1.5%
+     - ``-``
+     - ``-``
+     - ``-``
+     - 1.23% (8.62 mV on VSS)
+     - ``-``
+     - ``-``
+     - ``-``
+
+The route and balance columns come from the flow's own reports. Top-route-2
+gives the router's count after its one pass and the flow's timing on the final
+extracted database. Top-route-1, top-route-3, top-balance-1 and top-route-4
+ended at global route, so their slack is read on global-route parasitics after
+the repair stage and is an estimate of the routed result, with no count of
+failing endpoints. The hold of top-balance-1 is after its trial hold repair
+(-132.6 ps before it). The top-signoff-1 column comes from the sign-off tool's
+report on the layout of top-route-2, with the DRC deck run on 348 of the die's
+1,736 windows and the stock cells' rules left out as for the tile. The flat
+timing column is neither, since ``scripts/flat_timing.sh`` timed the final
+netlist and parasitics of top-route-2 in OpenSTA with the tile's netlist of
+tile-signoff-3 under every instance.
+
+Where two sources disagree, the sign-off figures are the ones that count.
+``top_signoff.rst`` gives the IR drop as passing at 1.5%, which is the limit,
+while the report gives 1.23% on VSS (1.17% on VDD). The router left 81,254
+violations on the layout in which sign-off counts 64,705, and the flow's hold
+of -132.7 ps is -134.8 ps in sign-off. No top run after top-route-2 reached
+detailed route, so routing, DRC, LVS, the clock checks, slew and IR drop have
+not been measured since top-signoff-1. Runs top-grid-1 (the grid alone, on the
+floorplan) and top-signoff-partial-1 (no group of these classes finished) are
+not in the table.
