@@ -6,7 +6,7 @@ read_db $::env(TOP_BUILD)/5_1_global_route.odb
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -15,23 +15,31 @@ set reports $::env(TOP_BUILD)/reports
 file mkdir $reports
 
 # The chains of the tree were balanced on wires estimated on M5. The global route
-# detours many of them around the crowded band between the rings and the tile array,
+# detoured many of them around the crowded band between the rings and the tile array,
 # up to five times their length, which moved the register mean from 799 to 974 ps at
 # SS and spread the chains' landings from -125 to +250 ps about it. Each chain is moved
-# here to a tap that lands it on the mean with the routed wires, and routed again.
+# here to a tap that lands it on the mean at both corners with the routed wires, and
+# routed again.
 
-# slow-corner arrivals
-proc pin_arrival {name} {
-    return [get_property [get_pins $name] arrival_max_rise]
+# arrivals at the slow corner (late) and at the fast corner (early)
+proc pin_arrival {name {property arrival_max_rise}} {
+    return [get_property [get_pins $name] $property]
 }
-proc register_mean {} {
+proc pin_arrivals {name} {
+    set pin [get_pins $name]
+    return [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+proc register_mean {{property arrival_max_rise}} {
     set total 0.0
     set count 0
     foreach pin [all_registers -clock_pins -clock clk] {
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        set total [expr {$total + [get_property $pin $property]}]
         incr count
     }
     return [expr {$total / $count}]
+}
+proc register_means {} {
+    return [list [register_mean arrival_max_rise] [register_mean arrival_min_rise]]
 }
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
@@ -85,24 +93,44 @@ foreach pin [all_registers -clock_pins -clock clk] {
         dict lappend group_pins [[$head getInst] getName] $pin
     }
 }
-proc group_arrival {head_name} {
+proc group_arrival {head_name {property arrival_max_rise}} {
     global group_pins
     set total 0.0
     set pins [dict get $group_pins $head_name]
     foreach pin $pins {
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        set total [expr {$total + [get_property $pin $property]}]
     }
     return [expr {$total / [llength $pins]}]
 }
 
-# tile insertion delay from its slow view
-set file [open $::env(TILE_LIB_SS)]
-set text [read $file]
-close $file
-if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)} $text -> tile_insertion]} {
-    error "the tile's slow view gives no insertion delay"
+# tile insertion delay from its views, and the memories' lead, as in the tree stage
+set tile_insertion {}
+foreach view [list $::env(TILE_LIB_SS) $::env(TILE_LIB_FF)] {
+    set file [open $view]
+    set text [read $file]
+    close $file
+    if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)} $text -> delay]} {
+        error "the tile's view $view gives no insertion delay"
+    }
+    lappend tile_insertion $delay
 }
-set memory_lead 30.0
+set memory_lead {45.0 35.0}
+
+# groups made mostly of the broadcast's output flops land early, as in the tree stage
+proc group_lead {head_name} {
+    global group_pins
+    set broadcast 0
+    set pins [dict get $group_pins $head_name]
+    foreach pin $pins {
+        if {[string match {u_broadcast.bc_*} [get_full_name $pin]]} {
+            incr broadcast
+        }
+    }
+    if {2 * $broadcast >= [llength $pins]} {
+        return {60.0 35.0}
+    }
+    return {0.0 0.0}
+}
 
 # chains and their landings
 # A sink buffer drives a tile's or memory's clk, a gate's CLK or a leaf buffer's input.
@@ -110,9 +138,10 @@ set chains {}
 foreach inst [$block getInsts] {
     if {![regexp {^clkbuf_sink_(.*)$} [$inst getName] -> label]} continue
     set sink_net [[$inst findITerm Y] getNet]
+    # a memory that rides on a group's sink follows the group
     set load ""
     foreach iterm [$sink_net getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {[$iterm isInputSignal] && ($load eq "" || ![string match fakeram* [[[$iterm getInst] getMaster] getName]])} {
             set load $iterm
         }
     }
@@ -125,6 +154,7 @@ foreach inst [$block getInsts] {
         dict set landing offset $memory_lead
     } elseif {[dict exists $group_pins [$load_inst getName]]} {
         dict set landing head [$load_inst getName]
+        dict set landing offset [group_lead [$load_inst getName]]
     } else {
         error "sink buffer [$inst getName] drives [$load_inst getName], which heads no register group"
     }
@@ -145,13 +175,22 @@ foreach inst [$block getInsts] {
 }
 puts "clock chains: [dict size $chains]"
 
-proc landing_error {label mean} {
+proc landing_errors {label means} {
     global chains
     set landing [dict get $chains $label]
-    if {[dict exists $landing head]} {
-        return [expr {[group_arrival [dict get $landing head]] - $mean}]
+    set errors {}
+    foreach property {arrival_max_rise arrival_min_rise} mean $means offset [dict get $landing offset] {
+        if {[dict exists $landing head]} {
+            lappend errors [expr {[group_arrival [dict get $landing head] $property] + $offset - $mean}]
+        } else {
+            lappend errors [expr {[pin_arrival [dict get $landing pin] $property] + $offset - $mean}]
+        }
     }
-    return [expr {[pin_arrival [dict get $landing pin]] + [dict get $landing offset] - $mean}]
+    return $errors
+}
+proc worst_error {errors} {
+    lassign $errors slow fast
+    return [expr {abs($slow) > abs($fast) ? $slow : $fast}]
 }
 
 # Taps are the nets of the ungated tree above the chains: the clk port's net and every
@@ -185,9 +224,9 @@ proc time_taps {} {
         if {![llength [driver_point $net]]} continue
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} {
-                set time [pin_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-                if {$time ne ""} {
-                    dict set tap_times $net $time
+                set times [pin_arrivals [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                if {[lindex $times 0] ne ""} {
+                    dict set tap_times $net $times
                 }
                 break
             }
@@ -202,7 +241,8 @@ proc chain_estimate {length} {
     global repeater_spacing
     set stages [expr {int($length / $repeater_spacing) + 1}]
     set segment [expr {$length / $stages}]
-    return [expr {45.0 + $stages * (22.0 + 0.04 * $segment + 0.0037 * $segment * $segment)}]
+    return [list [expr {45.0 + $stages * (22.0 + 0.04 * $segment + 0.0037 * $segment * $segment)}] \
+                [expr {27.0 + $stages * (13.0 + 0.024 * $segment + 0.0037 * $segment * $segment)}]]
 }
 proc chain_length {label} {
     global chains
@@ -210,15 +250,19 @@ proc chain_length {label} {
     lassign [[[dict get $chains $label sink] findITerm A] getAvgXY] found to_x to_y
     return [expr {abs([microns $to_x] - $from_x) + abs([microns $to_y] - $from_y)}]
 }
-proc nearest_tap {target x y bias exclude} {
+proc nearest_tap {targets x y biases exclude} {
     global tap_times
     set best ""
     set best_error 1e12
-    dict for {net time} $tap_times {
+    dict for {net times} $tap_times {
         if {$net in $exclude} continue
         lassign [driver_point $net] tap_x tap_y
         set length [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-        set error [expr {abs($time + [chain_estimate $length] + $bias - $target) + 0.02 * $length}]
+        set error 0.0
+        foreach time $times estimate [chain_estimate $length] bias $biases target $targets {
+            set error [expr {max($error, abs($time + $estimate + $bias - $target))}]
+        }
+        set error [expr {$error + 0.02 * $length}]
         if {$error < $best_error} {
             set best $net
             set best_error $error
@@ -274,20 +318,22 @@ proc build_chain {label tap round} {
 
 proc report_landings {tag} {
     global chains
-    set mean [register_mean]
-    set errors {}
-    dict for {label landing} $chains {
-        lappend errors [landing_error $label $mean]
-    }
-    set errors [lsort -real $errors]
-    set beyond 0
-    foreach error $errors {
-        if {abs($error) > 20.0} {
-            incr beyond
+    set means [register_means]
+    foreach corner {slow fast} mean $means index {0 1} {
+        set errors {}
+        dict for {label landing} $chains {
+            lappend errors [lindex [landing_errors $label $means] $index]
         }
+        set errors [lsort -real $errors]
+        set beyond 0
+        foreach error $errors {
+            if {abs($error) > 20.0} {
+                incr beyond
+            }
+        }
+        puts [format "%s, %s corner: register mean %.1f ps, chain landings %+.1f to %+.1f ps, %d of %d beyond 20 ps" \
+            $tag $corner $mean [lindex $errors 0] [lindex $errors end] $beyond [llength $errors]]
     }
-    puts [format "%s: register mean %.1f ps, chain landings %+.1f to %+.1f ps, %d of %d beyond 20 ps" \
-        $tag $mean [lindex $errors 0] [lindex $errors end] $beyond [llength $errors]]
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
 }
@@ -303,22 +349,29 @@ report_landings "global route"
 set tried {}
 foreach round {1 2 3 4 5 6 7 8} {
     set window [expr {$round <= 4 ? 10.0 : 20.0}]
-    set mean [register_mean]
+    set means [register_means]
     time_taps
     set moves {}
     dict for {label landing} $chains {
-        set error [landing_error $label $mean]
+        set errors [landing_errors $label $means]
+        set error [worst_error $errors]
         dict set tried $label [dict get $landing tap] $error
         if {abs($error) < $window} continue
         set tap [dict get $landing tap]
         set sink [dict get $landing sink]
-        set arrival [pin_arrival [$sink getName]/A]
-        set bias 0.0
-        if {[dict exists $tap_times $tap]} {
-            set bias [expr {$arrival - [dict get $tap_times $tap] - [chain_estimate [chain_length $label]]}]
+        set arrivals [pin_arrivals [$sink getName]/A]
+        set targets {}
+        set biases {}
+        foreach arrival $arrivals corner_error $errors estimate [chain_estimate [chain_length $label]] index {0 1} {
+            lappend targets [expr {$arrival - $corner_error}]
+            if {[dict exists $tap_times $tap]} {
+                lappend biases [expr {$arrival - [lindex [dict get $tap_times $tap] $index] - $estimate}]
+            } else {
+                lappend biases 0.0
+            }
         }
         lassign [[$sink findITerm A] getAvgXY] found x y
-        set better [nearest_tap [expr {$arrival - $error}] [microns $x] [microns $y] $bias \
+        set better [nearest_tap $targets [microns $x] [microns $y] $biases \
             [dict keys [dict get $tried $label]]]
         if {$better ne ""} {
             lappend moves $label $better
@@ -336,26 +389,10 @@ foreach round {1 2 3 4 5 6 7 8} {
     report_landings "balance round $round"
 }
 
-# back to the best tap measured
-set mean [register_mean]
-set moves {}
-dict for {label landing} $chains {
-    dict set tried $label [dict get $landing tap] [landing_error $label $mean]
-    set best ""
-    dict for {tap error} [dict get $tried $label] {
-        if {$best eq "" || abs($error) < abs([dict get $tried $label $best])} {
-            set best $tap
-        }
-    }
-    if {$best ne [dict get $landing tap]} {
-        lappend moves $label $best
-    }
-}
-puts "chains returned to their best tap: [expr {[llength $moves] / 2}]"
+# Returning each chain to the best tap it had tried left more chains beyond 20 ps in
+# top-route-4 (7 against 2), since each tap was measured among other routes, so the
+# last round stands.
 global_route -start_incremental
-foreach {label tap} $moves {
-    build_chain $label $tap 9
-}
 
 # tree buffers left without loads, from the leaves up
 set removed 0
@@ -389,10 +426,11 @@ estimate_parasitics -global_routing
 
 check_placement -verbose
 report_landings "balanced"
-set mean [register_mean]
+set means [register_means]
 set out [open $reports/clock_balance.txt w]
 dict for {label landing} $chains {
-    puts $out [format "%s %+.1f %s" $label [landing_error $label $mean] [[dict get $landing tap] getName]]
+    lassign [landing_errors $label $means] slow fast
+    puts $out [format "%s %+.1f %+.1f %s" $label $slow $fast [[dict get $landing tap] getName]]
 }
 close $out
 report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/clock_balance_hold.rpt

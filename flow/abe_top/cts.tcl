@@ -5,7 +5,7 @@ set_thread_count $::env(TOP_THREADS)
 read_db $::env(TOP_BUILD)/3_place.odb
 read_flow_constraints
 set_wire_rc -clock -layer $clock_layer
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
 
 # The tiles and memories leave the tree while it is built. The tree builder puts them on
@@ -45,22 +45,27 @@ if {[llength $taps] < 2} {
 }
 
 # slow-corner arrival at the registers of clk and at each tap
-proc tap_arrival {net} {
+# Arrivals are taken at both corners: the late arrival is the slow corner's, the early
+# one the fast corner's.
+proc tap_arrival {net {property arrival_max_rise}} {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
-            return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+            return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $property]
         }
     }
     return ""
 }
-proc register_mean {} {
+proc register_mean {{property arrival_max_rise}} {
     set total 0.0
     set count 0
     foreach pin [all_registers -clock_pins -clock clk] {
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        set total [expr {$total + [get_property $pin $property]}]
         incr count
     }
     return [expr {$total / $count}]
+}
+proc register_means {} {
+    return [list [register_mean arrival_max_rise] [register_mean arrival_min_rise]]
 }
 
 # register groups
@@ -117,12 +122,39 @@ dict for {head pins} $group_pins {
 }
 puts "clock groups: [dict size $group_pins]"
 
-proc group_arrival {head} {
+# broadcast lead
+# The broadcast's output flops drive 256 bits into all eight tiles, whose slow views ask
+# up to 186 ps of setup at bc_data, and missed by 137 ps into tile 7 in top-route-4. Groups
+# made mostly of them land early by the lead, at the cost of setup into them from the
+# K/V buffer.
+set broadcast_lead {60.0 35.0}
+set group_leads {}
+dict for {head pins} $group_pins {
+    set broadcast 0
+    foreach pin $pins {
+        if {[string match {u_broadcast.bc_*} [get_full_name $pin]]} {
+            incr broadcast
+        }
+    }
+    if {2 * $broadcast >= [llength $pins]} {
+        dict set group_leads $head $broadcast_lead
+        puts "clock group [[$head getInst] getName] leads by $broadcast_lead ps, $broadcast of [llength $pins] registers in the broadcast"
+    }
+}
+proc group_lead {head} {
+    global group_leads
+    if {[dict exists $group_leads $head]} {
+        return [dict get $group_leads $head]
+    }
+    return {0.0 0.0}
+}
+
+proc group_arrival {head {property arrival_max_rise}} {
     global group_pins
     set total 0.0
     set pins [dict get $group_pins $head]
     foreach pin $pins {
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        set total [expr {$total + [get_property $pin $property]}]
     }
     return [expr {$total / [llength $pins]}]
 }
@@ -131,16 +163,27 @@ proc group_arrival {head} {
 # tap's driver, a repeater every 100 um, and a sink buffer beside the pin. The tap then
 # carries one buffer input however far away the sink is, so any ungated tap can be used.
 # A tile's registers arrive at the mean of the top's, allowing for the tile's insertion
-# delay from its slow view. A memory is clocked 30 ps ahead of the registers, in the
-# middle of the 20 to 40 ps that DR-8 allows.
+# delay from its view at each corner. A memory is clocked 45 ps ahead of the registers
+# at the slow corner and 35 ps at the fast. Its view asks 50 ps of hold at every corner,
+# and the 5% derate at the fast corner takes about 45 ps more between a memory's chain
+# and its write-data flops, which branch apart near the root; with a lead of 20 ps at
+# the fast corner, write data missed hold by up to 33 ps on 1,791 memory pins.
 set file [open $::env(TILE_LIB_SS)]
 set text [read $file]
 close $file
 if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)} $text -> tile_insertion]} {
     error "the tile's slow view gives no insertion delay"
 }
+set file [open $::env(TILE_LIB_FF)]
+set text [read $file]
+close $file
+if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)} $text -> tile_insertion_fast]} {
+    error "the tile's fast view gives no insertion delay"
+}
+puts "tile insertion delay at the fast corner $tile_insertion_fast ps"
 puts "tile insertion delay $tile_insertion ps"
-set memory_lead 30.0
+set memory_lead 45.0
+set memory_lead_fast 35.0
 set sink_buffer BUFx12_ASAP7_75t_L
 set chain_buffer BUFx12_ASAP7_75t_L
 set repeater_spacing 100.0
@@ -166,18 +209,31 @@ proc chain_estimate {length} {
     return [expr {45.0 + $stages * (22.0 + 0.04 * $segment + 0.0037 * $segment * $segment)}]
 }
 
+# The buffers' part of a chain's delay is 0.6 times as long at the fast corner, and the
+# wire's part the same.
+proc chain_estimate_fast {length} {
+    global repeater_spacing
+    set stages [expr {int($length / $repeater_spacing) + 1}]
+    set segment [expr {$length / $stages}]
+    return [expr {27.0 + $stages * (13.0 + 0.024 * $segment + 0.0037 * $segment * $segment)}]
+}
+
 # The tap that puts a pin nearest its target, with bias the chain's measured excess over
 # its estimate. Each 100 um of chain counts as 2 ps of error, so that near taps are preferred:
 # wire delay does not scale with the corner, and a long chain lands later at FF than at SS.
-proc nearest_tap {target x y bias {exclude {}}} {
-    global tap_times
+proc nearest_tap {targets x y biases {exclude {}}} {
+    global tap_times tap_times_fast
+    lassign $targets target target_fast
+    lassign $biases bias bias_fast
     set best ""
     set best_error 1e12
     dict for {net time} $tap_times {
         if {$net in $exclude} continue
         lassign [driver_point $net] tap_x tap_y
         set length [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-        set error [expr {abs($time + [chain_estimate $length] + $bias - $target) + 0.02 * $length}]
+        set time_fast [dict get $tap_times_fast $net]
+        set error [expr {max(abs($time + [chain_estimate $length] + $bias - $target),
+                             abs($time_fast + [chain_estimate_fast $length] + $bias_fast - $target_fast)) + 0.02 * $length}]
         if {$error < $best_error} {
             set best $net
             set best_error $error
@@ -233,13 +289,15 @@ proc build_chain {label sink tap} {
 # The clk port's own net has no driver to put a launch buffer beside, and is too early anyway.
 # A tap left without loads by the groups is skipped.
 proc time_taps {} {
-    global taps tap_times
+    global taps tap_times tap_times_fast
     set tap_times {}
+    set tap_times_fast {}
     foreach net $taps {
         if {[llength [driver_point $net]]} {
             set time [tap_arrival $net]
             if {$time ne ""} {
                 dict set tap_times $net $time
+                dict set tap_times_fast $net [tap_arrival $net arrival_min_rise]
             }
         }
     }
@@ -247,17 +305,27 @@ proc time_taps {} {
 
 # Every sink lands at a pin: a tile's or memory's clk, a gate's CLK or a leaf buffer's A.
 # A macro is off by its pin's arrival against its target, a group by its registers' mean.
-proc landing_error {label mean} {
+proc landing_errors {label means} {
     global landings
     set landing [dict get $landings $label]
+    lassign $means mean mean_fast
     if {[dict exists $landing head]} {
-        return [expr {[group_arrival [dict get $landing head]] - $mean}]
+        set head [dict get $landing head]
+        lassign [group_lead $head] lead lead_fast
+        return [list [expr {[group_arrival $head] + $lead - $mean}] [expr {[group_arrival $head arrival_min_rise] + $lead_fast - $mean_fast}]]
     }
-    return [expr {[get_property [get_pins [dict get $landing pin]] arrival_max_rise] + [dict get $landing offset] - $mean}]
+    set pin [get_pins [dict get $landing pin]]
+    return [list [expr {[get_property $pin arrival_max_rise] + [dict get $landing offset] - $mean}] \
+                [expr {[get_property $pin arrival_min_rise] + [dict get $landing offset_fast] - $mean_fast}]]
 }
-proc landing_arrival {label} {
+proc worst_error {errors} {
+    lassign $errors slow fast
+    return [expr {abs($slow) > abs($fast) ? $slow : $fast}]
+}
+proc landing_arrivals {label} {
     global landings
-    return [get_property [get_pins [dict get $landings $label pin]] arrival_max_rise]
+    set pin [get_pins [dict get $landings $label pin]]
+    return [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
 }
 proc excluded_taps {label} {
     global landings leaf_nets
@@ -284,32 +352,45 @@ proc add_sink {label iterm x y} {
 }
 
 # group onto a chain, with its target at its gate's or leaf's input
-proc add_group {head target} {
+proc add_group {head targets} {
     global landings leaf_nets
     set pin_name [[$head getInst] getName]/[[$head getMTerm] getName]
     set label [label_of [[$head getInst] getName]]
     dict set landings $label [dict create pin $pin_name head $head]
     lassign [$head getAvgXY] found x y
     set buffer [add_sink $label $head $x $y]
-    build_chain $label $buffer [nearest_tap $target [microns $x] [microns $y] 0.0 $leaf_nets]
+    build_chain $label $buffer [nearest_tap $targets [microns $x] [microns $y] {0.0 0.0} $leaf_nets]
 }
-proc group_target {head mean} {
+proc group_targets {head means} {
+    lassign $means mean mean_fast
+    lassign [group_lead $head] lead lead_fast
     set pin [get_pins [[$head getInst] getName]/[[$head getMTerm] getName]]
-    return [expr {[get_property $pin arrival_max_rise] - [group_arrival $head] + $mean}]
+    return [list [expr {[get_property $pin arrival_max_rise] - [group_arrival $head] + $mean - $lead}] \
+                [expr {[get_property $pin arrival_min_rise] - [group_arrival $head arrival_min_rise] + $mean_fast - $lead_fast}]]
+}
+proc group_off {head means} {
+    global group_window
+    lassign $means mean mean_fast
+    lassign [group_lead $head] lead lead_fast
+    return [expr {abs([group_arrival $head] + $lead - $mean) > $group_window
+                  || abs([group_arrival $head arrival_min_rise] + $lead_fast - $mean_fast) > $group_window}]
 }
 
 # sink buffers, then chains from the estimate
 set sinks {}
 set chains {}
 set landings {}
-set mean [register_mean]
+set means [register_means]
+lassign $means mean mean_fast
 time_taps
-# Groups beyond the window are moved onto chains, with targets taken on the tree as
-# the builder left it.
+# Groups beyond the window at either corner are moved onto chains, with targets taken on
+# the tree as the builder left it. Balanced at the slow corner alone, branches of delay
+# buffers and branches of long wires landed up to 220 ps apart at the fast corner, since
+# a wire's delay does not shrink with the corner, and hold repair then took 11,437 buffers.
 set moving {}
 dict for {head pins} $group_pins {
-    if {abs([group_arrival $head] - $mean) > $group_window} {
-        lappend moving $head [group_target $head $mean]
+    if {[group_off $head $means]} {
+        lappend moving $head [group_targets $head $means]
     }
 }
 foreach inst [concat $tiles $memories] {
@@ -319,18 +400,21 @@ foreach inst [concat $tiles $memories] {
     if {$inst in $tiles} {
         set y [dbu [expr {$array_bottom - 3.0}]]
         set offset $tile_insertion
+        set offset_fast $tile_insertion_fast
     } else {
         set offset $memory_lead
+        set offset_fast $memory_lead_fast
     }
     set label [label_of [$inst getName]]
-    dict set landings $label [dict create pin [$inst getName]/clk offset $offset]
+    dict set landings $label [dict create pin [$inst getName]/clk offset $offset offset_fast $offset_fast]
     set buffer [add_sink $label $pin $x $y]
-    build_chain $label $buffer [nearest_tap [expr {$mean - $offset}] [microns $x] [microns $y] 0.0]
+    build_chain $label $buffer [nearest_tap [list [expr {$mean - $offset}] [expr {$mean_fast - $offset_fast}]] \
+        [microns $x] [microns $y] {0.0 0.0}]
 }
 
 # groups
-foreach {head target} $moving {
-    add_group $head $target
+foreach {head targets} $moving {
+    add_group $head $targets
 }
 puts "clock groups moved onto chains: [expr {[llength $moving] / 2}]"
 detailed_placement
@@ -341,8 +425,10 @@ estimate_parasitics -placement
 # sink, and each sink goes back to the best tap measured. Groups that the moves push
 # beyond the window join in the first four rounds.
 set tried {}
-foreach round {1 2 3 4 5 6} {
-    set mean [register_mean]
+set last_round 8
+foreach round [lrange {1 2 3 4 5 6 7 8} 0 [expr {$last_round - 1}]] {
+    set means [register_means]
+    lassign $means mean mean_fast
     time_taps
     set moves {}
     set missed 0
@@ -350,38 +436,45 @@ foreach round {1 2 3 4 5 6} {
     if {$round <= 4} {
         dict for {head pins} $group_pins {
             if {[dict exists $landings [label_of [[$head getInst] getName]]]} continue
-            if {abs([group_arrival $head] - $mean) > $group_window} {
-                lappend joining $head [group_target $head $mean]
+            if {[group_off $head $means]} {
+                lappend joining $head [group_targets $head $means]
             }
         }
     }
     foreach sink $sinks {
         lassign $sink label buffer
         set tap [dict get $chains $label tap]
-        set error [landing_error $label $mean]
+        set errors [landing_errors $label $means]
+        set error [worst_error $errors]
         dict set tried $label $tap $error
-        if {abs($error) < 5.0 || $round == 6} {
+        if {abs($error) < 5.0 || $round == $last_round} {
             continue
         }
         incr missed
-        set arrival [landing_arrival $label]
-        set chain [expr {$arrival - [dict get $tap_times $tap]}]
-        set bias [expr {$chain - [chain_estimate [dict get $chains $label length]]}]
+        set length [dict get $chains $label length]
+        set targets {}
+        set biases {}
+        foreach arrival [landing_arrivals $label] corner_error $errors \
+                time [list [dict get $tap_times $tap] [dict get $tap_times_fast $tap]] \
+                estimate [list [chain_estimate $length] [chain_estimate_fast $length]] {
+            lappend targets [expr {$arrival - $corner_error}]
+            lappend biases [expr {$arrival - $time - $estimate}]
+        }
         lassign [[$buffer findITerm A] getAvgXY] found x y
-        set better [nearest_tap [expr {$arrival - $error}] [microns $x] [microns $y] $bias \
+        set better [nearest_tap $targets [microns $x] [microns $y] $biases \
             [concat [dict keys [dict get $tried $label]] [excluded_taps $label]]]
         lappend moves $label $buffer $better
     }
-    puts [format "chain round %d: %d of %d sinks 5 ps or more from their targets, %d groups joining, register mean %.1f ps" \
-        $round $missed [llength $sinks] [expr {[llength $joining] / 2}] $mean]
+    puts [format "chain round %d: %d of %d sinks 5 ps or more from their targets, %d groups joining, register mean %.1f ps, %.1f ps at the fast corner" \
+        $round $missed [llength $sinks] [expr {[llength $joining] / 2}] $mean $mean_fast]
     if {![llength $moves] && ![llength $joining]} {
         break
     }
     foreach {label buffer tap} $moves {
         build_chain $label $buffer $tap
     }
-    foreach {head target} $joining {
-        add_group $head $target
+    foreach {head targets} $joining {
+        add_group $head $targets
     }
     detailed_placement
     estimate_parasitics -placement
@@ -449,18 +542,18 @@ foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {
         lappend trims BUFx${size}_ASAP7_75t_$flavour
     }
 }
-set mean [register_mean]
+set means [register_means]
 foreach sink $sinks {
     lassign $sink label buffer
     set launch [lindex [dict get $chains $label buffers] 0]
     set best [[$launch getMaster] getName]
-    set best_error [landing_error $label $mean]
+    set best_error [worst_error [landing_errors $label $means]]
     foreach master $trims {
         if {abs($best_error) < 2.0} {
             break
         }
         swap_launch $launch $master
-        set error [landing_error $label $mean]
+        set error [worst_error [landing_errors $label $means]]
         if {abs($error) < abs($best_error)} {
             set best $master
             set best_error $error
@@ -482,38 +575,46 @@ read_flow_constraints
 set_wire_rc -clock -layer $clock_layer
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set mean [register_mean]
+set means [register_means]
+lassign $means mean mean_fast
 dict for {label landing} $landings {
     if {[dict exists $landing head]} continue
-    set arrival [get_property [get_pins [dict get $landing pin]] arrival_max_rise]
-    puts [format "sink clock %s %.1f ps, lands %.1f ps from its target against the register mean %.1f ps" \
-        [dict get $landing pin] $arrival [expr {$arrival + [dict get $landing offset] - $mean}] $mean]
+    lassign [landing_errors $label $means] error error_fast
+    puts [format "sink clock %s lands %+.1f ps from its target at the slow corner and %+.1f ps at the fast" \
+        [dict get $landing pin] $error $error_fast]
 }
-set spread {}
-set beyond 0
-dict for {head pins} $group_pins {
-    set error [expr {[group_arrival $head] - $mean}]
-    lappend spread $error
-    if {abs($error) > 20.0} {
-        incr beyond
-        puts [format "clock group %s, %d registers, %+.1f ps from the register mean" \
-            [[$head getInst] getName] [llength $pins] $error]
+foreach property {arrival_max_rise arrival_min_rise} corner {slow fast} corner_mean $means {
+    set spread {}
+    set beyond 0
+    dict for {head pins} $group_pins {
+        set error [expr {[group_arrival $head $property] + [lindex [group_lead $head] [expr {$property eq "arrival_min_rise"}]] - $corner_mean}]
+        lappend spread $error
+        if {abs($error) > 20.0} {
+            incr beyond
+            puts [format "clock group %s, %d registers, %+.1f ps from the register mean at the %s corner" \
+                [[$head getInst] getName] [llength $pins] $error $corner]
+        }
     }
+    set spread [lsort -real $spread]
+    puts [format "clock groups at the %s corner: %d from %+.1f to %+.1f ps against the register mean %.1f ps, %d beyond 20 ps" \
+        $corner [llength $spread] [lindex $spread 0] [lindex $spread end] $corner_mean $beyond]
 }
-set spread [lsort -real $spread]
-puts [format "clock groups: %d from %+.1f to %+.1f ps against the register mean, %d beyond 20 ps" \
-    [llength $spread] [lindex $spread 0] [lindex $spread end] $beyond]
 report_clock_latency -include_internal_latency
 
 write_db $::env(TOP_BUILD)/4_1_tree.odb
+hold_classes "before repair"
 
 # setup, then hold at the fast corner
 # Hold repair stops at the resizer's buffer limit (RSZ-0060) with scan-input misses
 # left, so the stage goes on with what it inserted and the rest is reported.
+set count [llength [$block getInsts]]
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
+set repaired [llength [$block getInsts]]
 if {[catch {repair_timing -hold -hold_margin $hold_margin -allow_setup_violations} message]} {
     puts "hold repair stopped: $message"
 }
+puts [format "cells added by setup repair %d, by hold repair %d" \
+    [expr {$repaired - $count}] [expr {[llength [$block getInsts]] - $repaired}]]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -22,12 +22,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # detailed route
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-# The first full pass holds the router to one pass of its search and keeps the
-# violations that are left, so that the top reaches GDS and its sign-off within a working
-# session: a first pass took 113 minutes on eight threads and left 120,408 violations,
-# and the second had fallen only to 97,485 at 30% after another 32 minutes.
-set route_passes 0
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+# The router's passes: top-route-2 held it to one (81,254 violations left after 98
+# minutes) so that the top reached its sign-off at all; with the band cleared it runs to
+# convergence, and TOP_ROUTE_PASSES caps it.
+set route_passes 24
+if {[info exists ::env(TOP_ROUTE_PASSES)]} {
+    set route_passes $::env(TOP_ROUTE_PASSES)
+}
 detailed_route -output_drc $reports/route_drc.rpt \
     -droute_end_iter $route_passes -verbose 1
 # Fillers go in after the router, as the platform's own flow does. Placed before it, with

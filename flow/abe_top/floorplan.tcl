@@ -117,6 +117,15 @@ if {[lindex $array_box 3] > $die_height - $margin} {
 set halo 1.08
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
 remove_rows_in {*}$array_box $halo
+
+# pin strip
+# Row 0's 431 M5 pins per tile face the band. Their wires come down through M2 to M4
+# right under the tile edge, where top-route-2 had its densest router violations (2,338
+# in one 20 um window), so the eight rows under the tiles are removed.
+set pin_strip [expr {8 * $row_height}]
+lassign $array_box array_x1 array_y1 array_x2
+set strip_top [expr {$array_y1 - $halo}]
+remove_rows_in [expr {$array_x1 - $halo}] [expr {$strip_top - $pin_strip}] [expr {$array_x2 + $halo}] $strip_top 0.0
 odb::dbBlockage_create $block {*}[lmap value $array_box {dbu $value}]
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 

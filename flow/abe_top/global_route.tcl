@@ -6,7 +6,7 @@ read_db $::env(TOP_BUILD)/4_cts.odb
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set reports $::env(TOP_BUILD)/reports
 file mkdir $reports
 

@@ -170,3 +170,64 @@ proc check_pin_order {names edge} {
         set last $position
     }
 }
+
+# whether a clock pin's tree passes a clock gate
+proc clock_gated {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return 1
+        }
+        if {![regexp {^(BUF|INV)} $master]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+# hold endpoints at the fast corner by class: memory and tile inputs, registers whose
+# clock passes a gate, and the other registers
+proc hold_classes {label} {
+    set counts [dict create memory 0 tile 0 gated 0 register 0 port 0]
+    set worst [dict create memory 0.0 tile 0.0 gated 0.0 register 0.0 port 0.0]
+    set ends [find_timing_paths -path_delay min -corner ff -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]
+    foreach end $ends {
+        set pin [get_property $end endpoint]
+        set slack [get_property $end slack]
+        if {[get_property $pin is_port]} {
+            set class port
+        } else {
+            set inst [get_cells -of_objects $pin]
+            set master [get_property $inst ref_name]
+            if {[string match fakeram* $master]} {
+                set class memory
+            } elseif {$master eq "abe_tile"} {
+                set class tile
+            } else {
+                set class register
+                set iterm [[ord::get_db_block] findITerm [get_property $inst full_name]/CLK]
+                if {$iterm ne "NULL" && [clock_gated $iterm]} {
+                    set class gated
+                }
+            }
+        }
+        dict incr counts $class
+        if {$slack < [dict get $worst $class]} {
+            dict set worst $class $slack
+        }
+    }
+    foreach class {memory tile gated register port} {
+        puts [format "%s hold endpoints, %s: %d, worst %.1f ps" $label $class [dict get $counts $class] [dict get $worst $class]]
+    }
+}

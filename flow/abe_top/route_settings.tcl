@@ -18,6 +18,10 @@ set hold_margin 4
 # routing
 set min_routing_layer M2
 set max_routing_layer M7
+# Clock nets route on M5 to M7, the layer the tree was timed on. Free to use M2 to M4,
+# the global router detoured chains through the band under the tile array (62 um of
+# placement as 350 um of wire), which moved their arrivals by up to 255 ps.
+set min_clock_layer M5
 # Capacity held back by layer. The placement's trial at 0.25 everywhere overflowed 1,592
 # edges, nearly all east-west on M6 (1,062) and M4 (340) over the rings under the tree
 # adder, with at most 5 wires too many on an edge, so the upper layers give more.
