@@ -78,12 +78,23 @@ check-targets:
 	openroad -python scripts/tile_power_sources.py $(TOP_BUILD)/reports/tile_landings.txt $(TILE_BUILD)/6_final.odb $(BUILD)/targets/abe_tile.sources.toml
 	cmp signoff/abe_tile.sources.toml $(BUILD)/targets/abe_tile.sources.toml
 
-# hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
+# hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC, with a note
+# of the run and commit that made them
+VIEWS_RUN ?= unnamed
 views: tile-gds tile-abstract top-gds top-views
+	rm -rf $(BUILD)/views
 	mkdir -p $(BUILD)/views
-	cp $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/6_final.v $(TILE_BUILD)/6_final.spef $(TILE_BUILD)/abstract/* $(BUILD)/views/
-	cp $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/views/* $(BUILD)/views/
+	$(foreach ext,gds v spef,cp $(TILE_BUILD)/6_final.$(ext) $(BUILD)/views/abe_tile.$(ext);)
+	cp $(TILE_BUILD)/abstract/* $(BUILD)/views/
+	$(foreach ext,gds v spef,cp $(TOP_BUILD)/6_final.$(ext) $(BUILD)/views/abe_top.$(ext);)
+	cp $(TOP_BUILD)/views/* $(BUILD)/views/
 	cp constraints/*.sdc $(BUILD)/views/
+	{ echo "Paros-ABE hand-off views, written by make views"; \
+	  echo "run $(VIEWS_RUN), commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl flow constraints || echo ', with uncommitted changes')"; \
+	  echo "abe_tile: 6_final.odb of its build, Liberty at SS, TT and FF each written in a session of its own"; \
+	  echo "abe_top: 6_final.odb of its build, its GDS with the tiles' GDS merged in, Liberty at SS and FF each written in a session of its own"; \
+	  echo "the memories are the platform's abstracts, without layout, and their timing views are typical only,"; \
+	  echo "so every timing figure on a memory path is an estimate"; } > $(BUILD)/views/NOTE.txt
 
 # Every level from a clean checkout to GDS, then the sign-off of each level and the
 # project's own scripts. Each part runs to its end, and the target fails if any failed.

@@ -1,161 +1,320 @@
 Paros-ABE integration notes
 ===========================
 
-Paros-ABE is delivered as one hard macro, ``abe_top``, with its eight
-``abe_tile`` partitions inside, and the accelerator places one in each compute
-cluster. At the planned size the macro is about 456 x 253.5 µm, a planning
-estimate derived in the Paros-ABE specification (Floorplan). It needs two
-clocks, two resets, an input and an output stream partner, an AHB-Lite master,
-a scan connection and one supply.
+Paros-ABE is delivered as one hard macro, ``abe_top``, in ASAP7. The macro
+contains the eight ``abe_tile`` partitions and twelve memories, which are two
+fakeram_256x128 for the key and value buffer, eight fakeram7_64x256 for the
+spill rings and two fakeram7_256x256 for the dK and dV accumulators. It runs on
+two asynchronous clocks, ``clk`` at 850 MHz for the core and ``hclk`` at
+400 MHz for the registers, and has one supply. Its ports are an input and an
+output stream of 256 bits on ``clk``, an AHB-Lite slave on ``hclk``, two resets
+and 60 scan chains. The protocol of every port is given in the Paros-ABE
+interface specification.
+
+The tile is signed off (run tile-signoff-6). The top is not, and every figure
+below names the run that made it.
+
+Placement
+---------
+
+The outline is 555.066 x 308.340 µm (171,149 µm²), with its origin at the
+south-west corner. The macro is placed in R0. Every signal pin lies on the
+south or the west edge, and the north and east edges have no pins. The stream
+pins in the middle of the south edge follow the byte-lane order of the
+neighboring router from west to east. A mirrored or rotated macro would reverse
+that order or turn the pins away from the router.
+
+The macro routes signals on M1 to M7 and carries its power mesh on M8 and M9
+over its whole area. Chip signals must be routed around the macro, and its
+abstract blocks every layer that it uses over the whole outline.
+
+Pins
+----
+
+The 516 stream pins are on M5 along the south edge, and the 239 pins of
+AHB-Lite, the clocks, the resets and the test ports are on M4 along the west
+edge. Every pin touches its edge. The order, size, pitch and position of every
+pin are given in the Paros-ABE interface specification (Pin plan), and the
+ports themselves in its section Top ports.
 
 Clocks
 ------
 
-``clk`` (850 MHz) and ``hclk`` (400 MHz) are asynchronous to each other, and no
-phase relation between them is needed. Both enter on the west edge.
+=========  =========  ===========  ============================================
+clock      frequency  period (ps)  drives
+=========  =========  ===========  ============================================
+``clk``    850 MHz    1,176.4      the core, the twelve memories and the eight
+                                   tiles
+``hclk``   400 MHz    2,500        the AHB-Lite registers and the ``hclk`` side
+                                   of the crossings
+=========  =========  ===========  ============================================
+
+Both clocks enter on the west edge. They are asynchronous, and the macro needs
+no phase or frequency relation between them, because every signal that crosses
+is synchronized or qualified inside it (Paros-ABE specification, Clock-domain
+crossings).
+
+The clock trees are inside the macro, and their insertion delay is part of its
+timing. The SDCs count every port budget from the mean arrival of the port's
+clock at the macro's registers, not from the clock pin, by taking as reference
+the register nearest that mean at every corner. For the budgets to hold, the
+chip must clock each port's partner together with the macro's registers, which
+means that the edge must reach the macro's clock pin earlier by the macro's
+insertion delay. The Liberty views give that delay on the clock pins as
+min_clock_tree_path and max_clock_tree_path arcs. Inside the macro the port
+registers must lie within 58.8 ps (5% of the ``clk`` period) of the mean
+(Paros-ABE specification, Clocks and timing). Neither the insertion delay nor
+this spread has been measured on the final top.
+
+The macro is timed with a setup uncertainty of 35 ps on ``clk`` and 75 ps on
+``hclk``, and a hold uncertainty of 8 ps on both.
 
 ``hclk`` must run whenever the registers are accessed. ``clk`` may be stopped
-while ``rst_n`` is low, because STATUS.CORE_IN_RESET stays correct without it.
-While ``rst_n`` is high, ``clk`` must run whenever a START can be written,
-because the START data phase holds HREADYOUT low until the core answers, and a
-stopped core never answers.
-
-In shift mode both clocks run at 100 MHz. Chain 55 shifts on ``hclk`` and every
-other chain on ``clk``.
+once the core is held in reset, because STATUS.CORE_IN_RESET is kept in the
+``hclk`` domain. While ``rst_n`` is high, ``clk`` must run whenever a START can
+be written, because the START data phase holds HREADYOUT low until the core
+answers, and a stopped core never answers.
 
 Resets
 ------
 
-``rst_n`` acts through a two-flop synchronizer on ``clk`` (interface
-specification, Clocks and resets), and a core reset takes effect only while
-``clk`` runs. ``hresetn`` follows AHB-Lite and is used directly as a synchronous
-reset. The first transfer after its release is accepted.
+===========  =====  ==========================================================
+reset        clock  path inside the macro
+===========  =====  ==========================================================
+``rst_n``    clk    a two-flop synchronizer, then a register of its own for
+                    each unit of the core and each tile
+``rst_n``    hclk   a two-flop synchronizer of its own, which drives
+                    STATUS.CORE_IN_RESET
+``hresetn``  hclk   used directly as a synchronous reset
+===========  =====  ==========================================================
 
-Either reset may be applied alone. A core reset alone ends the running job,
-drops ``in_ready`` and ``out_valid`` and leaves the registers alone. A fabric
-reset alone returns the registers to their reset values and leaves a running
-job alone.
+``rst_n`` is active low and asynchronous to both clocks. Through the
+synchronizer and the unit registers, the core enters reset at the third rising
+edge of ``clk`` after ``rst_n`` falls and leaves it at the third rising edge
+after it rises. No flop of the macro has an asynchronous reset, and ``rst_n``
+acts only while ``clk`` runs. It must stay low for at least three periods of
+each clock with ``clk`` running. STATUS.CORE_IN_RESET reads 1 from the second
+``hclk`` edge after ``rst_n`` falls until the second after it rises.
 
-Streams
--------
+``hresetn`` is active low and is timed like the other AHB-Lite inputs. The
+chip must assert and release it synchronously to ``hclk``. The first transfer
+after its release is accepted.
 
-Both streams use valid and ready and move one beat a cycle. The upstream
-partner must send exactly the beats of each job, in the input framing of the
-interface specification, and the downstream partner finds the end of a job by
-counting the output framing. Back-pressure on either stream stalls the engine
-and never loses data. The throughput goal is stated for an input that is
-always valid and an output that is always ready.
+The two resets are independent and may be released in either order, and both
+together act as each alone. Software must read CORE_IN_RESET as 0 before it
+writes START, because a START gets an ERROR response while the core is seen in
+reset.
+
+=====================  =============================  =========================
+reset applied alone    core and streams               AHB-Lite registers
+=====================  =============================  =========================
+``rst_n``              the running job ends, BUSY     keep their values
+                       and DONE clear, ``in_ready``
+                       and ``out_valid`` drop
+``hresetn``            a running job goes on with     return to their reset
+                       its copied configuration       values, and STATUS keeps
+                                                      showing the running job
+=====================  =============================  =========================
 
 After a core reset the upstream partner must drop the rest of the job that it
-was sending, and both partners restart their framing with the next job. The
-output already given for the ended job is incomplete. The partners must learn
-of a core reset from the chip's reset control, because the macro shows it only
-through ``in_ready``, ``out_valid`` and STATUS.
+was sending, and both stream partners restart their framing with the next job.
+The partners must learn of a core reset from the chip's reset control,
+because the macro shows it only through ``in_ready``, ``out_valid`` and
+STATUS.
 
-dQ leaves after each block as an FP32 partial over the chunk's 32 keys, and the
-chip sums these partials across chunks. Neither dQ nor dK is multiplied by the
-softmax scale, which the chip applies.
-
-Port timing
------------
+Port budgets
+------------
 
 An input budget is the delay after the clock edge at which the chip delivers a
 signal to the pin. An output budget is the part of the period that the chip
-keeps for itself after the pin. The driver and load of every port are given in
-the interface specification (Top ports).
+keeps for itself after the pin. Both count from the mean clock arrival
+described under Clocks. Every minimum is 0, which means that the chip must
+hold each input until the edge and that the macro holds each output until it.
 
-=================================================  ======  ==================
-ports                                              clock   budget (func)
-=================================================  ======  ==================
-``in_valid``, ``in_data``, ``out_ready``           clk     470 ps input
-``in_ready``, ``out_valid``, ``out_data``          clk     530 ps output
-``hresetn`` and the AHB-Lite inputs                hclk    1.1 ns input
-``hreadyout``, ``hrdata``, ``hresp``               hclk    1.1 ns output
-``rst_n``, ``scan_en``, ``test_mode``, scan ports          half the period
-=================================================  ======  ==================
+======================================  =======  ===============  ============
+ports                                   clock    function (ps)    shift (ps)
+======================================  =======  ===============  ============
+``in_valid``, ``in_data``,              clk      470 input        5,000 input
+``out_ready``
+``in_ready``, ``out_valid``,            clk      530 output       5,000 output
+``out_data``
+``hresetn``, ``hsel``, ``haddr``,       hclk     1,100 input      5,000 input
+``htrans``, ``hwrite``, ``hsize``,
+``hburst``, ``hprot``, ``hwdata``,
+``hready``
+``hreadyout``, ``hrdata``, ``hresp``    hclk     1,100 output     5,000 output
+``scan_in[58:0]``                       clk      588.2 input      5,000 input
+``scan_out[58:0]``                      clk      588.2 output     5,000 output
+``scan_in[59]``                         hclk     1,250 input      5,000 input
+``scan_out[59]``                        hclk     1,250 output     5,000 output
+``scan_en``, ``test_mode``              clk and  588.2 and 1,250  5,000 input
+                                        hclk     input            on both
+``rst_n``                               none     no budget        no budget
+======================================  =======  ===============  ============
 
-In shift mode every port has half the 10 ns period.
+==========================  ======================  ======================
+setting                     function                shift
+==========================  ======================  ======================
+``clk`` period              1,176.4 ps (850 MHz)    10,000 ps (100 MHz)
+``hclk`` period             2,500 ps (400 MHz)      10,000 ps (100 MHz)
+setup uncertainty           35 ps on ``clk``,       35 ps on both
+                            75 ps on ``hclk``
+hold uncertainty            8 ps on both            8 ps on both
+``scan_en``, ``test_mode``  held at 0               held at 1
+driving cell of inputs      BUFx2_ASAP7_75t_R       BUFx2_ASAP7_75t_R
+load on outputs             4 fF                    4 fF
+==========================  ======================  ======================
 
-Register access
----------------
-
-The engine decodes a window of 32 bytes (``haddr[4:0]``) and takes word
-accesses only. ``hburst`` and ``hprot`` are ignored. A job is configured by
-writing SCALE, QBLOCKS and CHUNKS, and started by a write of CTRL with START
-set. The START data phase has wait states for the round trip through the
-clock-domain crossings, and the master must allow HREADYOUT to stay low for
-several ``hclk`` cycles. BUSY then reads 1 until the job's last output beat has
-been taken, when DONE rises. A START or a configuration write while BUSY is set
-gets ERROR and changes nothing. The registers and every ERROR case are given in
-the interface specification (Registers).
-
-Scan and test
--------------
-
-The macro has 60 scan chains on ``scan_in[59:0]`` and ``scan_out[59:0]``, which
-the interface specification maps to the tiles and the top. No chain is longer
-than 1,600 flops, which is the shift length that the tester must allow. In shift
-mode, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns. In
-function both must be 0.
-
-Every scan flop (SDFH) drives the next scan input from its inverting output, and
-the chains contain no other inverters, so a chain with an odd number of flops
-returns its input inverted. The chain lengths and their order are written by the
-flow for each build, and the tester's patterns must take them from there.
-
-``test_mode`` holds every memory disabled and every clock gate open, and must
-stay at 1 for the whole scan test. The memories are not covered by scan, and
-the macro contains no memory built-in self-test. Only the functional and shift
-modes are constrained.
+``rst_n`` has no budget against a clock. In both modes its path from the pin to
+both synchronizers is bounded to one core period (1,176.4 ps), without clock
+latency and without a hold check. Sign-off holds ``scan_en`` and ``test_mode``
+constant in both modes, and their budgets apply only in the implementation
+flow, which leaves them free.
 
 Power
 -----
 
-The macro has one supply, VDD and VSS. Its power pins are the straps of its M8
-and M9 mesh, and the chip grid connects to them. The macro routes signals on M1
-to M7 and power on M8 and M9 over its whole area, and chip signals must go
-around it.
+The macro has one supply, VDD and VSS, in one voltage domain. Its power pins
+are the vertical M9 straps of its mesh. The mesh has straps 1.6 µm wide on M8
+(horizontal) and M9 (vertical), with each net repeating every 10.8 µm and VDD
+and VSS 5.4 µm apart. It lands through stacked vias on the M5 straps of the
+tiles, the memories and the top's own rows.
 
-The static IR drop limit of 2% per rail applies inside the macro, measured from
-its power pins. It is split as 0.5% in the tile and 1.5% in the top. The drop
-in the chip grid up to the macro's pins is not part of it and must be budgeted
-by the chip. The memory powers used for IR analysis are listed in the
-specification (Power grid and IR drop).
+The static IR drop limit is 2% per rail, measured from the macro's power pins
+and split between the levels because their drops add.
 
-Pin plan
---------
+=========  =====  ===========================================================
+level      share  measured
+=========  =====  ===========================================================
+abe_tile   0.5%   0.47%, fed at the top's M8 landings (run tile-signoff-6)
+abe_top    1.5%   not measured on the final top. Run top-signoff-1 read 1.23%
+                  on VSS and 1.17% on VDD on the grid of run top-route-2,
+                  which has changed since.
+total      2.0%
+=========  =====  ===========================================================
 
-The stream pins occupy the middle of the south edge, interleaved by byte lane
-in the neighboring router's order for abutment with the router. AHB-Lite,
-the clocks, the resets, ``scan_en``, ``test_mode`` and the scan ports enter on
-the west edge. The north and east edges have no pins. The order is given in the
-interface specification (Pin plan), and the layers and widths in the
-specification (Floorplan).
+The macro takes the whole 2%. The top's analysis feeds every M9 pin shape as an
+ideal supply, and the chip grid must therefore connect to every M9 strap of
+both nets and hold the supply at the pins. The drop in the chip grid up to the
+pins is not part of the 2% and must be budgeted by the chip. The memory powers
+that the analysis uses are listed in the Paros-ABE specification (Power grid
+and IR drop).
+
+The power of the engine on the sustained workload was 186.3 mW, tiles
+included, in run top-signoff-1 on the layout of run top-route-2. It is an
+estimate, because the memories' power is the configured figure, and it has not
+been measured on the final top.
 
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views into ``build/views/``. None of them
-has been built yet.
+``make views`` builds the views of both levels and copies them into
+``build/views/``.
 
-=========  ========================================  ==========================
-view       files                                     contents
-=========  ========================================  ==========================
-GDS        ``abe_top.gds``                           the whole macro, tiles
-                                                     included
-LEF        ``abe_top.lef``, ``abe_tile.lef``         abstracts with pins,
-                                                     obstructions and power
-                                                     pins
-Liberty    ``abe_top_ss.lib``, ``abe_top_ff.lib``    timing models at SS
-                                                     (0.63 V, 100 C) and FF
-netlist    ``abe_top.v``, ``abe_tile.v``             final netlists of both
-                                                     levels
-SPEF       ``abe_top.spef``, ``abe_tile.spef``       parasitics of both levels,
-                                                     the tile's for each of its
-                                                     eight instances
-SDC        ``abe_top_func.sdc``,                     constraints of the two
-           ``abe_top_shift.sdc``                     modes
-=========  ========================================  ==========================
+=========  ==============================  ====================================
+view       files                           contents
+=========  ==============================  ====================================
+GDS        ``6_final.gds``                 the top, with the standard cells and
+                                           the tiles' GDS merged in. The
+                                           memories have no layout in the
+                                           platform and stay empty cells,
+                                           which the chip's stream-out must
+                                           fill.
+LEF        ``abe_top.lef``                 abstract with the signal pins, the
+                                           M9 power pins and an obstruction on
+                                           every layer used
+Liberty    ``abe_top_ss.lib``,             timing models at SS (0.63 V, 100 C)
+           ``abe_top_ff.lib``              and FF (0.77 V, 0 C), function mode
+netlist    ``6_final.v``                   the top's final netlist, with the
+                                           tiles and memories as instances
+SPEF       ``6_final.spef``                the top's parasitics, one extraction
+                                           with the platform's rules for both
+                                           corners
+SDC        ``abe_top.func.sdc``,           the constraints of the two modes
+           ``abe_top.shift.sdc``
+tile       ``abe_tile.lef``,               the tile's abstract, its models at
+           ``abe_tile_ss.lib``,            SS, TT and FF, and its SDCs
+           ``abe_tile_tt.lib``,
+           ``abe_tile_ff.lib``,
+           ``abe_tile.func.sdc``,
+           ``abe_tile.shift.sdc``
+note       ``NOTE.txt``                    the run and commit that made the
+                                           views, and whether the RTL, flow or
+                                           constraints had uncommitted changes
+=========  ==============================  ====================================
 
-The memories' Liberty models are typical only, so every arc of the macro's
-Liberty models that passes through a memory is an estimate at SS and FF.
+Each Liberty model is written in a session of its own, one corner at a time,
+from the routed database and its SPEF with propagated clocks. The session reads
+the function SDC without its driving cells and port delays, because
+``write_timing_model`` would fold them into every arc. The chip's own
+constraints must supply drivers, loads and budgets. ``scan_en`` and
+``test_mode`` are held at 0 there, and there is no model of the shift mode.
+The memories are read with their typical views at both corners.
+
+The tile's GDS, netlist and SPEF are copied under the same names as the top's
+and are overwritten by them, which leaves only the top's three files. The SDCs
+source the sign-off tool's clock-arrival procedures to find their reference
+registers. No views of the top have been written from any run yet.
+
+Scan and test
+-------------
+
+The macro is full scan. No chain is longer than 1,600 flops, which is the shift
+length that the tester must allow.
+
+===========  ==========================================  =======
+chains       flops                                       clock
+===========  ==========================================  =======
+0 to 47      tile ``t`` on chains ``6t`` to ``6t + 5``   clk
+48 to 58     the top's ``clk`` flops                     clk
+59           the top's ``hclk`` flops                    hclk
+===========  ==========================================  =======
+
+In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
+100 MHz. In function both must be 0. ``test_mode`` holds every memory disabled,
+so that shifting never writes one, and holds every clock gate open. It must
+stay at 1 for the whole scan test.
+
+The flow writes the order and length of every chain for each build in its scan
+chain list, which is not among the hand-off views, and the patterns must take
+them from there. Each scan flop (SDFH) feeds the next scan input from its
+inverting output, which inverts the shifted data once per flop.
+
+The memories are not covered by scan, and the macro has no memory built-in
+self-test. Only the function and shift modes are constrained, and capture
+with ``test_mode`` at 1 is not timed.
+
+Estimates and open figures
+--------------------------
+
+The memories' Liberty views are typical only (0.7 V, 25 C, with a fixed 218 ps
+from clock to read data) and serve at SS and FF alike. Every timing figure on a
+path to or from a memory is therefore an estimate, and so is every arc of the
+macro's Liberty models that passes through a memory. The SDCs derate the
+memories' own arcs by 10% each way for that reason.
+
+The top is not signed off. Until it is, its views are written from its best
+routed database, and the note with the views names the run. At present that is
+the layout of run top-route-2, routed with one pass of the router against the
+tile's early abstract. Its sign-off (run top-signoff-1) failed on routing, DRC,
+LVS, timing, clocks, slew and the early tile abstract, and it predates the
+top's present power grid, clock tree and per-unit reset registers. No later
+build of the top has completed a detailed route.
+
+None of the figures below has been measured on the final top. The last
+measurement of each is given with its run, and figures at global route rest on
+estimated wires.
+
+=============================  ============  ==================================
+figure                         limit         last measured
+=============================  ============  ==================================
+setup at SS                    0 ps or more  -227.4 ps (top-signoff-1),
+                                             -137.2 ps at global route
+                                             (top-route-4)
+hold at FF                     0 ps or more  -134.8 ps (top-signoff-1),
+                                             -35.9 ps at global route
+                                             (top-route-4)
+port registers from the mean   58.8 ps       269.5 ps at SS (top-signoff-1)
+static IR drop of the top      1.5%          1.23% on VSS (top-signoff-1)
+LVS                            clean         2,733 shorts (top-signoff-1)
+=============================  ============  ==================================

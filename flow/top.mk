@@ -38,7 +38,7 @@ top_step = $(1) > $(TOP_LOGS)/$(2).log 2>&1 || { tail -20 $(TOP_LOGS)/$(2).log; 
 # DFFHQx4 is barred because it has no scan twin.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-final top-gds top-views
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-final top-gds top-views
 
 top-synth: $(TOP_BUILD)/synth/abe_top.v
 top-floorplan: $(TOP_BUILD)/2_scan.odb
@@ -46,6 +46,7 @@ top-place: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/reports/place.png
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-global-route: $(TOP_BUILD)/5_2_global_repair.odb
 top-route: $(TOP_BUILD)/5_route.odb
+top-eco: $(TOP_BUILD)/5_3_eco.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 top-views: $(TOP_BUILD)/views/abe_top.lef $(TOP_BUILD)/views/abe_top_ss.lib $(TOP_BUILD)/views/abe_top_ff.lib
@@ -110,7 +111,13 @@ $(TOP_BUILD)/5_2_global_repair.odb: $(TOP_BUILD)/5_1_clock_balance.odb $(call co
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_2_global_repair.odb $(call content,top-detail-route,$(TOP_FLOW)/detail_route.tcl $(TOP_ROUTE_SETTINGS)) $(TOP_TILE_ROUTE_LEF_STAMP)
 	$(call top_step,TILE_ROUTE_LEF=$(abspath $(TOP_TILE_ROUTE_LEF)) $(TOP_OPENROAD_BACK) $(TOP_FLOW)/detail_route.tcl,5_3_detail_route)
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_route.odb $(call content,top-final,$(TOP_FLOW)/final.tcl $(TOP_ROUTE_SETTINGS))
+# repair on the extracted wires of the routed top, and routing of what it changed
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_route.odb $(call content,top-eco,$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/extract.tcl $(TOP_ROUTE_SETTINGS))
+	mkdir -p $(TOP_BUILD)/eco
+	$(call top_step,TOP_EXTRACT_DB=$(abspath $<) TOP_EXTRACT_SPEF=$(abspath $(TOP_BUILD))/eco/routed.spef $(TOP_OPENROAD_BACK) $(TOP_FLOW)/extract.tcl,5_4_extract)
+	$(call top_step,$(TOP_OPENROAD_BACK) $(TOP_FLOW)/eco.tcl,5_4_eco)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_eco.odb $(call content,top-final,$(TOP_FLOW)/final.tcl $(TOP_ROUTE_SETTINGS))
 	$(call top_step,$(TOP_OPENROAD_BACK) $(TOP_FLOW)/final.tcl,6_final)
 	$(call top_step,$(PYTHON_EXE) flow/common/picture.py $(TOP_BUILD)/6_final.def $(TOP_BUILD)/reports/final.png --size 1600 $(TOP_PICTURE_LEFS),6_picture)
 

@@ -505,3 +505,25 @@ the accumulator (-134.6 ps to ``g_ring[7]``). The worst hold paths run from
 the tree adder's sums into the accumulator (-26.1 ps). The detailed route of
 this build was not started: the tile's final views changed after it began
 (run tile-eco-4), so the top's next build starts again from its floorplan.
+
+Detailed route of the fourth build against the final tile (top-detail-1)
+------------------------------------------------------------------------
+
+The global-route database of top-route-4 was routed in detail against the
+routed abstract of the final tile (tile-eco-4), on eight threads, with the
+router allowed to run to convergence, to see how far the band and channel
+congestion of top-route-2 had moved. The first pass took 103 minutes and left
+more violations than top-route-2's single pass (81,254)::
+
+    [INFO DRT-0199]   Number of violations = 97945.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    Short                0      2  17709    791   4240    135   9698    109    756     24   2302
+    eolKeepOut           0      0  13783      0   5963      0   9399      0   1632      0    623
+    Recheck             24      0   5365      0   3741      0   1104      0    277      0    151
+    Metal Spacing       73      0   4103      0   2718      0    805      0    283      0    839
+
+The second pass had brought the count only to 88,733 at 20% after 16
+minutes, so the run was stopped. Most of the violations are on M2 to M4, as
+in top-route-2. The global route that fed it reported no overflow, so its
+capacity model, with 25% of M2 and M3 and 15% of M4 held back, does not
+predict what the detailed router can realize in the south half of the die.

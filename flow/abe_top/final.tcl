@@ -2,7 +2,7 @@ source $::env(TOP_FLOW)/libraries.tcl
 source $::env(TOP_FLOW)/query.tcl
 source $::env(TOP_FLOW)/route_settings.tcl
 set_thread_count $::env(TOP_THREADS)
-read_db $::env(TOP_BUILD)/5_route.odb
+read_db $::env(TOP_BUILD)/5_3_eco.odb
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
