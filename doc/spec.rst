@@ -515,18 +515,31 @@ so that the registers on the two sides of a tile boundary are clocked
 together. At the top, the clock reaches every port register within 58.8 ps (5%
 of the period) of their mean arrival.
 
-The memories' clock pins are clocked 20 to 40 ps early. This moves that much
-margin from setup to hold at the memory inputs, to avoid hold buffers on their
-address and data pins, and gives the read paths, which have about 800 ps of
-setup slack, the same amount more.
+The memories' clock pins are clocked ahead of the top's registers: 45 ps at SS
+and 35 ps at FF. The lead follows from the memory view and the tree. The
+memory view asks 50 ps of hold on its address, enable and data pins at every
+corner, and a memory's chain and the flops that write it share only the first
+stages of the tree, so the 5% derate of the hold check takes about 45 ps more
+at FF between them. With a lead of 20 ps at FF, write data missed hold by up
+to 32.9 ps on 1,791 memory pins (a trial tree on the placement of run
+top-route-4); a larger lead would turn each picosecond of hold won at the
+memory into setup lost on the write paths and on other flops' hold, so the
+remaining misses are left to hold repair. The lead is paid from the setup of
+the write paths into the memories, which are one register stage from their
+flops, and it gives the read paths out of the memories the same amount more.
+
+The broadcast's output registers, which drive its 256 bits into all eight
+tiles, are clocked ahead by 60 ps at SS and 35 ps at FF, because the tile's
+slow view asks up to 186 ps of setup at ``bc_data``; the lead is paid from the
+setup of the K/V buffer's read into the broadcast.
 
 The tree builder builds the tree for the registers and clock gates only. Each
 tile and each memory then gets a buffer of its own beside its clock pin, driven
 from the point of the register tree (the clock port's net or a net of the
-tree's buffers, never behind a clock gate) whose arrival at SS puts the tile's
-registers on the mean of the top's, or the memory 30 ps ahead of it. The
-tile's insertion delay is taken from the ``max_clock_tree_path`` arc of its
-slow view.
+tree's buffers, never behind a clock gate) whose arrival puts the tile's
+registers on the mean of the top's, or the memory its lead ahead of it, at
+both corners. The tile's insertion delay is taken from the
+``max_clock_tree_path`` arc of its slow and its fast view.
 
 ``hclk`` also enters on the west edge and drives a small tree of its own for the
 AHB-Lite registers and the ``hclk`` side of the crossings. In shift mode both

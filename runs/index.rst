@@ -286,3 +286,25 @@ the stage did not produce the figure.
      - ``-``
      - 11,437 and 4,304 hold buffers
      - top_route.rst
+   * - top-detail-1
+     - abe_top
+     - 5dabb5b
+     - detailed route of top-route-4's global route against the routed abstract of tile-eco-4, stopped in the second pass
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 97,945 router violations after the first pass (88,733 at 20% of the second)
+     - ``-``
+     - top_route.rst
+   * - top-route-5
+     - abe_top
+     - 8f9a684
+     - floorplan with the pin strip, tree balanced at SS and FF with memory and broadcast leads; global route not finished when the machine it ran on was replaced, and its databases were lost
+     - -44.4 after the tree's repair
+     - -207.9
+     - +1.4 after the tree's repair
+     - ``-``
+     - ``-``
+     - 5,308 hold buffers at the tree (11,437 in top-route-4)
+     - top_route.rst

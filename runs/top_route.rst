@@ -527,3 +527,40 @@ minutes, so the run was stopped. Most of the violations are on M2 to M4, as
 in top-route-2. The global route that fed it reported no overflow, so its
 capacity model, with 25% of M2 and M3 and 15% of M4 held back, does not
 predict what the detailed router can realize in the south half of the die.
+
+Fifth build: pin strip, two-corner tree and leads (top-route-5)
+----------------------------------------------------------------
+
+The fifth build started again from the floorplan, with the RTL of commit
+8f9a684 (a reset register per unit) and the flow of commit 7602bfb: eight rows
+under tile row 0 removed as a pin strip, clock chains balanced against the
+worse of the SS and FF errors, memories clocked 45 ps ahead at SS and 35 ps at
+FF, the broadcast's register groups 60 and 35 ps ahead, and clock nets routed
+on M5 to M7. It ran on seven threads against the views of tile-eco-4.
+
+The placement's global-route trial found 238 congested tiles, 117 of them in
+the south band, and 3,699 cells were moved out of the tile array before
+legalisation. The tree put its groups at -18.5 to +63.6 ps of the register mean
+at SS (23 beyond 20 ps) and -6.5 to +31.7 ps at FF (15 beyond), and the tiles'
+registers at -7 to -29 ps at SS and +10 to +37 ps at FF. Hold endpoints before
+repair, by class:
+
+============================  ===========================  ===========================
+class                         trial tree on top-route-4    top-route-5
+                              (lead 30 ps SS, 20 ps FF)    (lead 45 ps SS, 35 ps FF)
+============================  ===========================  ===========================
+memory inputs                 1,791 (worst -32.9 ps)       1,027 (worst -24.7 ps)
+register to register          1,875 (worst -60.9 ps)       1,456 (worst -78.7 ps)
+under clock gates             ``-``                        3
+hold buffers of the tree      8,054                        5,308
+============================  ===========================  ===========================
+
+top-route-4 had inserted 11,437 hold buffers at the tree. After the tree's
+repair setup was -44.4 ps (TNS -207.9 ps) and hold +1.4 ps; the stage took
+1,643 s. The global route had reached its 17th extra iteration of 50 (against
+12 to convergence in top-route-4) when the machine it ran on was replaced, and
+its databases were lost, so neither its overflow nor its timing on routed
+estimates was read. A rejected trial before it hung the memories' chains on
+the gated nets of their write flops: the K/V memory's clock then arrived with
+344 ps of wire behind it, memory hold missed by 209 ps and repair inserted
+14,381 buffers, with setup at -203.9 ps.
