@@ -15,6 +15,7 @@ import odb
 parser = argparse.ArgumentParser()
 parser.add_argument("db")
 parser.add_argument("--bin", type=float, default=10.0, help="bin side in um")
+parser.add_argument("--list", type=int, default=10, help="densest bins to list")
 args = parser.parse_args()
 
 db = odb.dbDatabase.create()
@@ -73,3 +74,7 @@ for i, share in enumerate(shares):
     high = "up" if edges[i + 1] > 1.5 else f"{100 * edges[i + 1]:.0f}%"
     print(f"  {100 * edges[i]:3.0f}% to {high:>4}: {100.0 * share / cell_area:5.1f}% of cell area")
 print(f"densest bin with rows: {100.0 * densest:.0f}%")
+ranked = sorted((area / rows[key], key) for key, area in cells.items() if rows.get(key, 0) > 0.25 * side * side)
+print(f"densest bins with at least a quarter of rows (x, y of the lower left corner in um):")
+for density, (bx, by) in reversed(ranked[-args.list:]):
+    print(f"  {bx * args.bin:7.1f} {by * args.bin:7.1f}: {100.0 * density:.0f}%")

@@ -47,10 +47,13 @@ foreach net {VDD VSS} {
     analyze_power_grid -net $net -corner ss -error_file $reports/ir_$net.txt
 }
 
-# global-route trial
+# global-route trial, with the capacity that the flow's global route holds back
 # Overflow is counted again inside the south band (rings and their channels), where
 # every ring's pins leave on M4.
-set_global_routing_layer_adjustment M2-M7 0.25
+source $::env(TOP_FLOW)/route_settings.tcl
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations 10 -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt
 set rings [instances_box [instances_of fakeram7_64x256]]
 lassign $rings band_x1 band_y1 band_x2 band_y2

@@ -18,14 +18,18 @@ set hold_margin 4
 # routing
 set min_routing_layer M2
 set max_routing_layer M7
-# Clock nets route on M5 to M7, the layer the tree was timed on. Free to use M2 to M4,
-# the global router detoured chains through the band under the tile array (62 um of
-# placement as 350 um of wire), which moved their arrivals by up to 255 ps.
-set min_clock_layer M5
-# Capacity held back by layer. The placement's trial at 0.25 everywhere overflowed 1,592
-# edges, nearly all east-west on M6 (1,062) and M4 (340) over the rings under the tree
-# adder, with at most 5 wires too many on an edge, so the upper layers give more.
-set layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.10}
+# Clock nets route on M4 to M7. Free to use M2 to M4, the global router detoured chains
+# through the band under the tile array (62 um of placement as 350 um of wire), which
+# moved their arrivals by up to 255 ps. On M5 to M7 alone, the global route of
+# top-route-5 had not converged after 17 extra iterations (12 in top-route-4), so M4,
+# the lowest layer that runs east-west above the cells' pins, is given back.
+set min_clock_layer M4
+# Capacity held back by layer. With 25% of M2 and M3 and 15% of M4 held back, the global
+# route of top-route-4 had no overflow, yet its detailed route left 97,945 violations
+# after the first pass, nearly all on M2 to M4 wherever there are cells (top-detail-1):
+# the router cannot realize three quarters of those tracks beside the cells' pins and
+# the rails' stacks. M2 and M3 now keep the platform's default of half, and M4 70%.
+set layer_adjustments {M2 0.5 M3 0.5 M4 0.3 M5 0.2 M6 0.15 M7 0.15}
 # Each threshold flavour has its own implant, so every flavour needs its own fillers.
 set fill_cells {}
 foreach flavour {L R SL} {
