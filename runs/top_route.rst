@@ -564,3 +564,51 @@ estimates was read. A rejected trial before it hung the memories' chains on
 the gated nets of their write flops: the K/V memory's clock then arrived with
 344 ps of wire behind it, memory hold missed by 209 ps and repair inserted
 14,381 buffers, with setup at -203.9 ps.
+
+Sixth build: band cleared, realistic capacity (top-route-6)
+------------------------------------------------------------
+
+The sixth build runs from synthesis on a new machine, with the RTL of commit
+8f9a684 and the flow of commit 00df600, against the views of the tile rebuilt
+in the same session (its rebuild reproduced tile-eco-4 pass for pass, see
+``runs/tile_signoff.rst``). Synthesis gave 56,324 cells. It ran on seven
+threads from the tree on.
+
+Cell density (finding 1). The earlier records' 74% is the design utilization
+that the flow prints, which counts the tiles and memories with the cells.
+``scripts/local_density.py`` divides cell area by row area instead:
+
+=====================================  ===============  ===============  ===============
+figure                                 global place     placed           after the tree
+=====================================  ===============  ===============  ===============
+cells                                  65,137           73,129           83,290
+cell area / row area                   9,403 / 40,504   11,233 / 40,504  12,448 / 40,504
+                                       um2 (23.2%)      um2 (27.7%)      um2 (30.7%)
+share of cell area in 10 um bins       0.1%             3.7%             8.3%
+over 70% of their rows
+densest bin with a quarter of rows     ``-``            94% (ring 1's    96% (ring 1's
+                                                        channel)         channel)
+=====================================  ===============  ===============  ===============
+
+The top is not dense on average; its cells crowd where the placer put them.
+On the first placement of this session, 3,611 cells left over the tiles by
+global placement were moved straight down into the 6 um of rows between the
+rings and the pin strip, whose bins then held 80% to 101% of their rows in
+cells, and 9.6% of all cell area sat in bins over 70%. The placement stage now
+spreads those cells in x order over 103 levels, two rows apart, from the band
+to the foot of the ring row (``flow/abe_top/place_detail.tcl``); 3,699 were
+moved in this build, the band's densest bin fell to 73%, and the share over
+70% to 3.7%. The hot spot left is the channel of ring 1, beside tile 0's
+column, which took most of the cells evicted from over tile 0.
+
+Capacity. The placement's global-route trial with the flow's new hold-back
+(M2 and M3 50%, M4 30%, M5 20%, M6 and M7 15%) used M2 to M4 at 33 to 39%
+and left 528 edges over after ten iterations, 375 of them east-west on M6
+over the rings (at most 3 wires too many on an edge).
+
+Tree. The groups landed at -12.5 to +24.0 ps of the register mean at SS (5
+beyond 20 ps) and -8.7 to +12.1 ps at FF (none beyond), against 23 and 15
+beyond in top-route-5. Hold endpoints before repair: memory inputs 975 (worst
+-21.9 ps), registers 1,895 (worst -58.8 ps). Repair inserted 5,805 hold
+buffers and left setup -99.4 ps (TNS -967.7 ps) and hold +1.6 ps; the stage
+took 602 s.
