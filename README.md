@@ -11,36 +11,46 @@ AHB-Lite registers, 12 SRAMs in all.
 ![abe_top placed, with the tiles as blocks](runs/abe_top_place_small.png)
 
 The design is **not signed off**: the tile is, the top is not. The RTL, the
-bit-exact model and the testbench are complete at full size and the RTL is
-frozen. The tile has been built from synthesis through an ECO on its routed
-database to GDS and hand-off views, and passes the whole of `signoff run`:
-SIGNOFF PASS, 26 checks passed (run tile-signoff-6). The top has been built
-to its final database and GDS with a detailed route held to one pass of the
-router (run top-route-2) and put through the whole of `signoff run`:
-SIGNOFF FAIL, 20 checks passed, with every function and logic group passing
-and routing, DRC, LVS, timing, clocks, slew and the early tile abstract
-failing (run top-signoff-1). Since then the top's power grid has been put on
-the routing tracks, its clock chains are balanced again on global-route
-parasitics, and hold is repaired at global route: its latest build reaches
-global route with no overflow and setup -137.2 ps and hold -35.9 ps after
-repair (run top-route-4), and has not been routed in detail.
-The figures below come from the runs named in the table (RTL of commit
-5dabb5b; flow of commit 32e2112 for top-route-2 and top-signoff-1, of commit
-54d397d for tile-route-3, of commit ceab3fa for top-route-4, and of commit
-c9ffc36 for tile-eco-4 and tile-signoff-6). Figures before detailed routing
-use estimated wires, and the memories have typical-only timing views, so
-every figure on a memory path is an estimate.
+bit-exact model and the testbench are complete at full size. The tile has been
+built from synthesis through an ECO on its routed database to GDS and hand-off
+views, and passes the whole of `signoff run`: SIGNOFF PASS, 26 checks passed
+(run tile-signoff-6). On a new machine the tile was rebuilt from the committed
+files and reproduced that build pass for pass (the same router counts, slack
++13.9 ps and hold +5.0 ps) in 95 minutes to its final database (run
+tile-rebuild-1, `runs/tile_signoff.rst`).
 
-RTL freeze: the RTL was frozen with the commit that added this line, at the
-RTL of commit 5dabb5b. An RTL change from now on needs a reason from a report,
-a review or a failing test, named in its commit.
+The top has been built to its final database and GDS once, with a detailed
+route held to one pass of the router (run top-route-2), and put through the
+whole of `signoff run`: SIGNOFF FAIL on routing, DRC, LVS, timing, clocks and
+slew (run top-signoff-1). No later top has been routed in detail to the end:
+its router left 81,254 and 97,945 violations after a first pass of about 100
+minutes (top-route-2, top-detail-1). The latest build (run top-route-6, this
+session) clears the band under the tile array of the cells that global
+placement leaves over the tiles, gives the global router the platform's own
+hold-back of M2 and M3, and balances the tree at SS and FF to within 24 ps
+with 5,805 hold buffers (11,437 in top-route-4); its global route was still
+iterating when this session's work was landed, so it has no routed figure.
+The figures below come from the runs named in the table (RTL of commit
+5dabb5b for runs before top-route-5 and of commit 8f9a684 after; flow of
+commit 32e2112 for top-route-2 and top-signoff-1, of commit c9ffc36 for
+tile-eco-4 and tile-signoff-6, of commit 00df600 for tile-rebuild-1 and
+top-route-6). Figures before detailed routing use estimated wires, and the
+memories have typical-only timing views, so every figure on a memory path is
+an estimate.
+
+RTL freeze: the RTL was frozen at commit 5dabb5b. It changed once after
+freeze, in commit 8f9a684 (a reset register beside each unit of the top, with
+the reset fan-out of runs top-route-4 and top-signoff-1 as its reason; bench,
+coverage and mutants were run on it, equivalence and gate-level simulation
+wait for a final netlist), and is frozen again at that commit. An RTL change
+needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | tile sign-off: WNS +13.9 ps at SS, TNS 0, accumulate loops +134.7 ps (flow timing); top at global route after repair: WNS -137.2 ps, TNS -2,898 ps (broadcast into tile 7, reset fan-out into the rings); routed and extracted: -227.4 ps in the top's sign-off (146 endpoints, TNS -8,298 ps); flat timing of the engine on the final netlists of tile-route-2 and top-route-2: WNS -302.9 ps (broadcast into tile 7), accumulate loops +132.9 ps | tile-signoff-6, top-route-4, top-signoff-1, runs/flat_timing.rst |
-| hold | met at FF, 8 ps uncertainty | tile +5.0 ps at FF (sign-off, both modes); top -35.9 ps at FF at global route after repair (11,437 hold buffers at the tree, 4,304 at global route); -134.8 ps at FF in the top's sign-off (2,861 endpoints); flat timing -135.9 ps at SS (TNS -37.1 ns, 1,314 endpoints) | tile-signoff-6, top-route-4, top-signoff-1, runs/flat_timing.rst |
+| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | tile sign-off: WNS +13.9 ps at SS, TNS 0, accumulate loops +134.7 ps (flow timing); top at global route after repair: WNS -137.2 ps, TNS -2,898 ps (broadcast into tile 7, reset fan-out into the rings, top-route-4); top after the tree's repair: WNS -99.4 ps, TNS -967.7 ps (top-route-6); routed and extracted: -227.4 ps in the top's sign-off (146 endpoints, TNS -8,298 ps); flat timing of the engine on the final netlists of tile-route-2 and top-route-2: WNS -302.9 ps (broadcast into tile 7), accumulate loops +132.9 ps | tile-signoff-6, top-route-4, top-route-6, top-signoff-1, runs/flat_timing.rst |
+| hold | met at FF, 8 ps uncertainty | tile +5.0 ps at FF (sign-off, both modes); top -35.9 ps at FF at global route after repair (11,437 hold buffers at the tree, 4,304 at global route, top-route-4); +1.6 ps at FF after the tree's repair with 5,805 hold buffers (top-route-6); -134.8 ps at FF in the top's sign-off (2,861 endpoints); flat timing -135.9 ps at SS (TNS -37.1 ns, 1,314 endpoints) | tile-signoff-6, top-route-4, top-route-6, top-signoff-1, runs/flat_timing.rst |
 | fabric clock | 400 MHz, 75 ps setup uncertainty, asynchronous to clk | crossings bounded by set_max_delay in both modes; the crossings check passes at the tile, and at the top with its four entries | tile-signoff-3, runs/top_signoff.rst |
 | modes | function and scan shift at 100 MHz | both SDCs per level; every timing check of the tile passes in both modes; shift setup +4,802 ps at SS | tile-signoff-6, CI |
 | scan | full scan, clock gating throughout | tile 6 chains of 1,160 or 1,161 flops; top 60 chains (48 through the tiles, 11 of 1,311 or 1,312 clk flops ordered by clock gate, one of 151 hclk flops); the shift simulation passes through all 6 chains of the final tile netlist (tile-eco-4) and all 60 chains of the final top with its tiles (top-route-2) | `make scan-shift`, tile-eco-4, top-route-2 |
@@ -67,7 +77,7 @@ Closed:
   bars; every surviving mutant of both draws has either been caught by a
   stronger case or traced to no change at any output (`runs/mutants.rst`);
   coverage runs in CI (`runs/ci.rst`)
-- RTL freeze
+- RTL freeze (at commit 8f9a684, after one change with a report as its reason)
 - constraints of both levels in both modes; the flow-only multicycle on
   `scan_en` and `test_mode` in the tile's SDC is held by a bench assertion
   (`runs/bench_assertions.rst`); the top's clock-domain crossings are listed
@@ -96,27 +106,27 @@ Closed:
   cleared on 48 windows of the grid alone (run top-grid-1)
 
 Open (each is listed in `signoff/pending`):
-- the top's sign-off (run top-signoff-1): routing (21,892 shorts and more
-  after one router pass), DRC, LVS (2,733 shorts, VDD to VSS among them),
-  setup -227.4 ps at SS, hold -134.8 ps at FF, port-register skew up to 270 ps,
-  slew on 719 pins, and the early tile abstract it was routed against; that
-  top was routed before the grid and tree changes below
-- the top's latest build (run top-route-4: new grid, clock chains balanced
-  again after global route, hold repair at global route) reaches global route
-  with no overflow in a quarter of the earlier routing time, and setup
-  -137.2 ps, TNS -2,898 ps and hold -35.9 ps after repair; its detailed route,
-  a repair stage on its routed database and its sign-off are the next steps,
-  from its floorplan again since the tile's final views changed after it began
-- the core reset's fan-out across the top (setup -134.6 ps in top-route-4)
-  needs a reset register beside each unit, an RTL change not yet made
-- the engine's flat timing: setup -302.9 ps at SS (broadcast into tile 7) and
-  hold -135.9 ps at SS and -134.8 ps at FF, on the final netlists of runs
-  tile-route-2 and top-route-2; it has not been run with the final tile
-- `make signoff` from a clean checkout has not been run as one command: the
-  tile takes about three hours to its final database and the top longer,
-  which one working session does not hold; the stages it chains were run as
-  separate make targets and scripts in the runs named above
+- the top's sign-off: the only top routed to the end is top-route-2 (one
+  router pass, 81,254 violations left), which top-signoff-1 failed on
+  routing, DRC, LVS (2,733 shorts), setup -227.4 ps at SS, hold -134.8 ps at
+  FF, port-register skew up to 270 ps and slew on 719 pins
+- the top's detailed route: it has not converged in any build; top-route-6
+  is the third attempt at its cause (band density, capacity held back, tree
+  hold buffers) and had not finished its global route when this session ended
+- the top's ECO stage on its routed database (`flow/abe_top/eco.tcl`) is
+  written but has never run, since no routed top exists on the current flow
+- the core reset change (commit 8f9a684) has not been checked for
+  equivalence nor simulated at gate level, for want of a final top netlist
+- the engine's flat timing on the final netlists (setup -302.9 ps and hold
+  -135.9 ps at SS on the netlists of tile-route-2 and top-route-2) has not been
+  run with the final tile
+- `make signoff` from a clean checkout has not been run as one command; the
+  tile's part of it now takes about 95 minutes, the top's detailed route is
+  the part that no session has held
+- hand-off views of the top (`make views`) and release 1.0 wait for a routed
+  top; no `VERSION` file has been written
 - the tile is about twice the planned cell count (see `runs/tile_size.rst`)
+  and the top three times (see `runs/top_size.rst`)
 
 Only the `signoff` command's `SIGNOFF PASS` signs a level off; the tile has
 it (run tile-signoff-6) and the top does not.
@@ -138,7 +148,7 @@ with the `klayout` module (`$PYTHON_EXE`), and pytest (installed by
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make tile-place`, `make top-place` | synthesis, floorplan, power grid, scan and placement of a level |
 | `make tile-gds`, `make top-gds` | a level through clock tree, global and detailed route, final database and GDS |
-| `make tile-abstract`, `make top-views` | the hand-off LEF and Liberty views (SS, TT, FF, one corner a session) |
+| `make tile-abstract`, `make top-views` | the hand-off LEF and Liberty views, one corner a session (tile SS, TT and FF; top SS and FF) |
 | `make views` | every hand-off view of both levels in `build/views/` (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each level and the project's own scripts |
 | `make scan-shift` | the scan shift simulation through every chain of both final netlists |
