@@ -28,6 +28,7 @@ abe_tile
      - tile-eco-4
      - tile-signoff-5
      - tile-signoff-6
+     - tile-signoff-7 (rebuild)
    * - routing (router violations left)
      - 0
      - 1,061
@@ -40,6 +41,7 @@ abe_tile
      - 0
      - 0
      - 1,256 (stopped after six passes)
+     - 0
      - 0
      - 0
      - 0
@@ -58,6 +60,7 @@ abe_tile
      - ``-``
      - 0
      - 0
+     - 0 (36 windows; 13,274 markers in rules that stock blocks break, not judged)
    * - LVS shorts
      - 0
      - ``-``
@@ -71,6 +74,7 @@ abe_tile
      - 0
      - ``-``
      - ``-``
+     - 0
      - 0
      - 0
    * - setup at SS (failing endpoints, WNS)
@@ -88,6 +92,7 @@ abe_tile
      - +13.9 ps
      - 0, +13.9 ps
      - 0, +13.9 ps
+     - 0, +13.9 ps
    * - hold at FF (failing endpoints, WNS)
      - 0 ps
      - -0.4 ps
@@ -101,6 +106,7 @@ abe_tile
      - 1 of 14,003, -2.8 ps
      - ``-``
      - +3.9 ps
+     - 0, +5.0 ps
      - 0, +5.0 ps
      - 0, +5.0 ps
    * - port skew of clk at SS (port registers over, worst against the mean)
@@ -118,6 +124,7 @@ abe_tile
      - ``-``
      - 0 of 419, 29.6 ps
      - 0 of 419, 29.6 ps
+     - ``-``
    * - clock slew at TT (pins over, worst)
      - 60 ps
      - ``-``
@@ -133,6 +140,7 @@ abe_tile
      - ``-``
      - 0 of 6,962, 27.6 ps
      - 0 of 6,962, 27.6 ps
+     - ``-``
    * - slew and capacitance at SS (pins over, worst)
      - 0.32 ns, 23.04 fF
      - ``-``
@@ -148,6 +156,7 @@ abe_tile
      - ``-``
      - slew 0, 0.3189 ns, capacitance 0, 11.86 fF
      - slew 0, 0.3189 ns, capacitance 0, 11.86 fF
+     - 0
    * - static IR drop (worst)
      - 0.5%
      - ``-``
@@ -163,6 +172,7 @@ abe_tile
      - ``-``
      - 0.47% (3.29 mV)
      - 0.47% (3.29 mV)
+     - 0.47%
 
 The route and ECO columns come from the flow's own reports, which are the
 router's count and the flow's timing of the final database on its own
@@ -198,12 +208,14 @@ abe_top
      - top-route-3
      - top-balance-1
      - top-route-4
+     - top-route-6 (tree)
    * - routing (router violations left)
      - 0
      - ``-``
      - 81,254
      - ``-``
      - 64,705
+     - ``-``
      - ``-``
      - ``-``
      - ``-``
@@ -216,12 +228,14 @@ abe_top
      - ``-``
      - ``-``
      - ``-``
+     - ``-``
    * - LVS shorts
      - 0
      - ``-``
      - ``-``
      - ``-``
      - 2,733 (VDD to VSS among them)
+     - ``-``
      - ``-``
      - ``-``
      - ``-``
@@ -234,6 +248,7 @@ abe_top
      - -293.3 ps
      - -265.4 ps
      - -137.2 ps
+     - -99.4 ps after the tree (TNS -967.7 ps)
    * - hold at FF (failing endpoints, WNS)
      - 0 ps
      - -120.1 ps
@@ -243,12 +258,14 @@ abe_top
      - -220.3 ps
      - 3, -26.5 ps
      - -35.9 ps
+     - +1.6 ps after the tree (5,805 hold buffers)
    * - port skew of clk at SS (port registers over, worst against the mean)
      - 58.8 ps
      - ``-``
      - ``-``
      - ``-``
      - 1,055 of 1,322, 269.5 ps
+     - ``-``
      - ``-``
      - ``-``
      - ``-``
@@ -261,6 +278,7 @@ abe_top
      - ``-``
      - ``-``
      - ``-``
+     - ``-``
    * - slew and capacitance at SS (pins over, worst)
      - 0.32 ns, 23.04 fF
      - ``-``
@@ -270,12 +288,14 @@ abe_top
      - ``-``
      - ``-``
      - ``-``
+     - ``-``
    * - static IR drop (worst)
      - 1.5%
      - ``-``
      - ``-``
      - ``-``
      - 1.23% (8.62 mV on VSS)
+     - ``-``
      - ``-``
      - ``-``
      - ``-``

@@ -308,3 +308,36 @@ the stage did not produce the figure.
      - ``-``
      - 5,308 hold buffers at the tree (11,437 in top-route-4)
      - top_route.rst
+   * - tile-rebuild-1
+     - abe_tile
+     - 8f9a684
+     - synthesis to final database and views on a new machine, reproducing tile-eco-4 pass for pass (95 minutes)
+     - +13.9 (extracted)
+     - 0
+     - +5.0 (extracted, FF)
+     - 0
+     - 0 router violations
+     - 54,597 cells synthesized
+     - tile_signoff.rst
+   * - tile-signoff-7
+     - abe_tile
+     - 8f9a684
+     - full sign-off of tile-rebuild-1: SIGNOFF PASS, 28 checks passed
+     - +13.9 (extracted)
+     - 0
+     - +5.0 (extracted, FF)
+     - ``-``
+     - 0
+     - 7,669 um2 of standard cells
+     - tile_signoff.rst
+   * - top-route-6
+     - abe_top
+     - 8f9a684
+     - floorplan to the tree's repair against the views of tile-rebuild-1; global route still iterating when the session's work was landed
+     - -99.4 after the tree's repair
+     - -967.7
+     - +1.6 after the tree's repair
+     - 528 edges in the placement's 10-iteration trial
+     - ``-``
+     - 12,448 um2 of cells in 40,504 um2 of rows (30.7%), 5,805 hold buffers
+     - top_route.rst

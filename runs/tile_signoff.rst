@@ -200,3 +200,80 @@ The notes of the run still apply: the kit has no LVS deck, so the GDS's metal
 and vias are traced to the cells' pins and no device is extracted, the kit
 has no antenna rules, and one set of RC rules serves the slow and the fast
 corner.
+
+Rebuild on a new machine (tile-rebuild-1, tile-signoff-7)
+---------------------------------------------------------
+
+The machine that held the earlier builds was replaced, so the tile was
+rebuilt from the committed files with build/ empty (flow of commit 00df600,
+RTL of commit 8f9a684, whose change does not touch the tile): ``make
+tile-place``, ``make tile-views-placed`` and ``make tile-abstract`` with
+``TILE_THREADS=8``, beside the top's own runs. The detailed route counted
+23,901, 5,206, 4,366, 263, 20, 3, 3 and 0 violations, and the ECO stage's
+route 24,703, 4,910, 4,305, 249, 8, 5, 5 and 0, the counts of tile-eco-4, with
+168 cells changed and 336 nets routed again by the ECO. Stage times (``run
+time`` lines of the logs):
+
+=========================  ==========
+stage                      time (s)
+=========================  ==========
+synthesis                  95
+floorplan, grid, scan      71
+global placement           245
+repair and legalisation    89
+tree                       108
+global route               371
+detailed route             2,242
+extraction and ECO         2,339
+final                      91
+views, three corners       78
+=========================  ==========
+
+That is 95 minutes to the final database, against about three hours on the
+earlier machine. ``make tile-abstract`` does not stream the GDS, so the first
+full ``signoff run`` of the rebuild failed on DRC and LVS with no file to read
+(``error run: files.gds: there is no file build/abe_tile/6_final.gds``), and
+passed every other check. After ``make tile-gds`` (``signoff run --only drc,lvs``:
+both passed) the whole run was made again on four threads in 28 minutes
+(tile-signoff-7)::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    N/A   macros       the layout holds no macro
+    PASS  placement    4 of 4 items passed, 28 s
+    PASS  size         2 of 2 items passed, 38 s
+    PASS  structure    6 of 6 items passed, 42 s
+    PASS  design       14 of 14 items passed, 73 s
+    PASS  grid         7 of 7 items passed, 126 s
+    PASS  lvs          7 of 7 items passed, 148 s
+    PASS  equiv        5 of 5 items passed, 193 s
+    PASS  crossings    2 of 2 items passed, 277 s
+    PASS  electrical   13 of 13 items passed, 417 s
+    PASS  parasitics   3 of 3 items passed, 417 s
+    PASS  slack        30 of 30 items passed, 418 s
+    PASS  corners      11 of 11 items passed, 418 s
+    PASS  routing      6 of 6 items passed, 563 s
+    PASS  rtl          6 of 6 items passed, 650 s
+    PASS  bench        15 of 15 items passed, 800 s
+    PASS  exceptions   3 of 3 items passed, 820 s
+    PASS  constrained  19 of 19 items passed, 820 s
+    PASS  clocks       10 of 10 items passed, 821 s
+    PASS  sdc          20 of 20 items passed, 821 s
+    PASS  coverage     3 of 3 items passed, 1142 s
+    PASS  power        3 of 3 items passed, 1190 s
+    PASS  drc          3 of 3 items passed, 1274 s
+    PASS  gatesim      24 of 24 items passed, 1300 s
+    PASS  ir           2 of 2 items passed, 1370 s
+    PASS  mutants      2 of 2 items passed, 1489 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS abe_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Its figures are those of tile-signoff-6: setup +13.9 ps at SS, hold +5.0 ps,
+power 10.557 mW, 54,597 synthesized cells, 7,668.7 um2 of cells. The DRC
+group's notes: the deck ran on 36 of the die's 121 windows, and 13,274 markers
+lie in 13 rules that stock blocks break too and are not judged.
