@@ -17,7 +17,8 @@ views, and passes the whole of `signoff run`: SIGNOFF PASS, 26 checks passed
 (run tile-signoff-6). On a new machine the tile was rebuilt from the committed
 files and reproduced that build pass for pass (the same router counts, slack
 +13.9 ps and hold +5.0 ps) in 95 minutes to its final database (run
-tile-rebuild-1, `runs/tile_signoff.rst`).
+tile-rebuild-1), and the whole of `signoff run` on it gave SIGNOFF PASS again,
+28 checks passed (run tile-signoff-7, `runs/tile_signoff.rst`).
 
 The top has been built to its final database and GDS once, with a detailed
 route held to one pass of the router (run top-route-2), and put through the
@@ -49,7 +50,7 @@ needs a reason from a report, a review or a failing test, named in its commit.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | tile sign-off: WNS +13.9 ps at SS, TNS 0, accumulate loops +134.7 ps (flow timing); top at global route after repair: WNS -137.2 ps, TNS -2,898 ps (broadcast into tile 7, reset fan-out into the rings, top-route-4); top after the tree's repair: WNS -99.4 ps, TNS -967.7 ps (top-route-6); routed and extracted: -227.4 ps in the top's sign-off (146 endpoints, TNS -8,298 ps); flat timing of the engine on the final netlists of tile-route-2 and top-route-2: WNS -302.9 ps (broadcast into tile 7), accumulate loops +132.9 ps | tile-signoff-6, top-route-4, top-route-6, top-signoff-1, runs/flat_timing.rst |
+| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | tile sign-off: WNS +13.9 ps at SS, TNS 0 (tile-signoff-6, and again tile-signoff-7 on the rebuild), accumulate loops +134.7 ps (flow timing); top at global route after repair: WNS -137.2 ps, TNS -2,898 ps (broadcast into tile 7, reset fan-out into the rings, top-route-4); top after the tree's repair: WNS -99.4 ps, TNS -967.7 ps (top-route-6); routed and extracted: -227.4 ps in the top's sign-off (146 endpoints, TNS -8,298 ps); flat timing of the engine on the final netlists of tile-route-2 and top-route-2: WNS -302.9 ps (broadcast into tile 7), accumulate loops +132.9 ps | tile-signoff-6, top-route-4, top-route-6, top-signoff-1, runs/flat_timing.rst |
 | hold | met at FF, 8 ps uncertainty | tile +5.0 ps at FF (sign-off, both modes); top -35.9 ps at FF at global route after repair (11,437 hold buffers at the tree, 4,304 at global route, top-route-4); +1.6 ps at FF after the tree's repair with 5,805 hold buffers (top-route-6); -134.8 ps at FF in the top's sign-off (2,861 endpoints); flat timing -135.9 ps at SS (TNS -37.1 ns, 1,314 endpoints) | tile-signoff-6, top-route-4, top-route-6, top-signoff-1, runs/flat_timing.rst |
 | fabric clock | 400 MHz, 75 ps setup uncertainty, asynchronous to clk | crossings bounded by set_max_delay in both modes; the crossings check passes at the tile, and at the top with its four entries | tile-signoff-3, runs/top_signoff.rst |
 | modes | function and scan shift at 100 MHz | both SDCs per level; every timing check of the tile passes in both modes; shift setup +4,802 ps at SS | tile-signoff-6, CI |
