@@ -41,3 +41,20 @@ in about 29 minutes beside the top's global route::
     pass top-synth (171 s)
     pass top-early (178 s)
     12 passed, 0 failed
+
+On the new machine, ``.ci/run`` was run in a fresh clone of commit d8a0f8f
+with an empty build/ and ``HOME=/tmp/ci-home`` (a folder made empty for it)::
+
+    pass model (12 s)
+    pass lint (23 s)
+    pass four-state (5 s)
+    pass lock (1 s)
+    pass tile-function (250 s)
+    pass top-function (569 s)
+    pass tile-flow (595 s)
+    pass tile-floorplan (3 s)
+    pass tile-early (50 s)
+    pass tile-abstract (163 s)
+    pass top-synth (80 s)
+    pass top-early (92 s)
+    12 passed, 0 failed
