@@ -612,3 +612,18 @@ beyond in top-route-5. Hold endpoints before repair: memory inputs 975 (worst
 -21.9 ps), registers 1,895 (worst -58.8 ps). Repair inserted 5,805 hold
 buffers and left setup -99.4 ps (TNS -967.7 ps) and hold +1.6 ps; the stage
 took 602 s.
+
+Global route. The stage started at 14:43 on seven threads. Pin access found
+an access point for every one of the 245,949 cell pins and 6,663 macro pins.
+With the new hold-back the derated resources are M2 1,077,320, M3 1,312,701,
+M4 1,391,666, M5 1,669,953, M6 2,489,085 and M7 3,617,427 (reductions of 52,
+51, 33, 26, 23 and 22%). The router went into extra iterations to remove
+overflow and was in its 38th of 50 at 17:06, after 2 hours 23 minutes (12
+extra iterations and 26 minutes in top-route-4), when the session's work had
+to be landed. It does not print its overflow between iterations, so whether
+it is converging was not read; the placement trial's 375 M6 edges over the
+rings are the likeliest holdout. Neither the balance stage, the repair stage
+nor a detailed route of this build has run. What the next build must judge
+first is this global route's final congestion report: if M6 over the rings
+stays over, the east-west traffic there needs M4 given back (a lower hold-back
+on M4 only) or the ring channels' traffic moved, before any detailed route.
