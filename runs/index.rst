@@ -333,11 +333,11 @@ the stage did not produce the figure.
    * - top-route-6
      - abe_top
      - 8f9a684
-     - floorplan to the tree's repair against the views of tile-rebuild-1; global route still iterating when the session's work was landed
+     - floorplan to global route against the views of tile-rebuild-1 (no overflow after 40 extra iterations, 2 h 37 min; setup -3,441.6 ps and hold -422.3 ps before balance and repair); balance, repair and detailed route not run
      - -99.4 after the tree's repair
      - -967.7
      - +1.6 after the tree's repair
-     - 528 edges in the placement's 10-iteration trial
+     - 0 (40 extra iterations)
      - ``-``
      - 12,448 um2 of cells in 40,504 um2 of rows (30.7%), 5,805 hold buffers
      - top_route.rst

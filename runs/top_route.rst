@@ -627,3 +627,24 @@ nor a detailed route of this build has run. What the next build must judge
 first is this global route's final congestion report: if M6 over the rings
 stays over, the east-west traffic there needs M4 given back (a lower hold-back
 on M4 only) or the ring channels' traffic moved, before any detailed route.
+
+The global route then converged: no overflow on any layer after 40 extra
+iterations, in 9,412 s (2 hours 37 minutes), with 2,192,705 um of wire (1.9 m
+in top-route-4). Usage with the new hold-back::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1077320        427589           39.69%             0 /  0 /  0
+    M3             1312701        522760           39.82%             0 /  0 /  0
+    M4             1391666        597304           42.92%             0 /  0 /  0
+    M5             1669953        631177           37.80%             0 /  0 /  0
+    M6             2489085        604711           24.29%             0 /  0 /  0
+    M7             3617427        614182           16.98%             0 /  0 /  0
+    Total         11558152       3397723           29.40%             0 /  0 /  0
+
+On the global route's parasitics, before the balance and repair stages, setup
+is -3,441.6 ps at SS (TNS -322,543 ps) and hold -422.3 ps, against -556.4 ps
+balanced in top-route-4. The paths were not read before the session's work
+was landed; the clock nets, now free to use M4, and 15% more wire are the
+first suspects, and the balance stage that follows had not run. So the
+capacity change buys a global route without overflow under a realistic
+hold-back, at a cost in timing that is not yet understood.

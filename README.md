@@ -29,8 +29,9 @@ minutes (top-route-2, top-detail-1). The latest build (run top-route-6, this
 session) clears the band under the tile array of the cells that global
 placement leaves over the tiles, gives the global router the platform's own
 hold-back of M2 and M3, and balances the tree at SS and FF to within 24 ps
-with 5,805 hold buffers (11,437 in top-route-4); its global route was still
-iterating when this session's work was landed, so it has no routed figure.
+with 5,805 hold buffers (11,437 in top-route-4); its global route ends with
+no overflow, but setup on it reads -3,441.6 ps before the balance and repair
+stages, which have not run, and it has not been routed in detail.
 The figures below come from the runs named in the table (RTL of commit
 5dabb5b for runs before top-route-5 and of commit 8f9a684 after; flow of
 commit 32e2112 for top-route-2 and top-signoff-1, of commit c9ffc36 for
@@ -113,7 +114,8 @@ Open (each is listed in `signoff/pending`):
   FF, port-register skew up to 270 ps and slew on 719 pins
 - the top's detailed route: it has not converged in any build; top-route-6
   is the third attempt at its cause (band density, capacity held back, tree
-  hold buffers) and had not finished its global route when this session ended
+  hold buffers) and reaches global route without overflow, with setup -3,441.6 ps
+  on it before balance and repair, unexplained so far
 - the top's ECO stage on its routed database (`flow/abe_top/eco.tcl`) is
   written but has never run, since no routed top exists on the current flow
 - the core reset change (commit 8f9a684) has not been checked for
