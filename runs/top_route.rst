@@ -619,14 +619,9 @@ With the new hold-back the derated resources are M2 1,077,320, M3 1,312,701,
 M4 1,391,666, M5 1,669,953, M6 2,489,085 and M7 3,617,427 (reductions of 52,
 51, 33, 26, 23 and 22%). The router went into extra iterations to remove
 overflow and was in its 38th of 50 at 17:06, after 2 hours 23 minutes (12
-extra iterations and 26 minutes in top-route-4), when the session's work had
-to be landed. It does not print its overflow between iterations, so whether
-it is converging was not read; the placement trial's 375 M6 edges over the
-rings are the likeliest holdout. Neither the balance stage, the repair stage
-nor a detailed route of this build has run. What the next build must judge
-first is this global route's final congestion report: if M6 over the rings
-stays over, the east-west traffic there needs M4 given back (a lower hold-back
-on M4 only) or the ring channels' traffic moved, before any detailed route.
+extra iterations and 26 minutes in top-route-4). It does not print its
+overflow between iterations, so its progress could not be read while it ran;
+the placement trial's 375 M6 edges over the rings were the likeliest holdout.
 
 The global route then converged: no overflow on any layer after 40 extra
 iterations, in 9,412 s (2 hours 37 minutes), with 2,192,705 um of wire (1.9 m
