@@ -341,3 +341,25 @@ the stage did not produce the figure.
      - ``-``
      - 12,448 um2 of cells in 40,504 um2 of rows (30.7%), 5,805 hold buffers
      - top_route.rst
+   * - tile-rebuild-2
+     - abe_tile
+     - 8f9a684
+     - synthesis to final database, GDS and views on another new machine (flow of commit 1e6a3ba, eight threads): the same router counts as tile-rebuild-1 (23,901 after the first pass, 0 after the ninth; ECO route 0), 100 minutes
+     - +13.9 (extracted)
+     - 0
+     - +5.0 (extracted, FF)
+     - 0
+     - 0 router violations
+     - 54,597 cells synthesized
+     - tile_signoff.rst
+   * - tile-signoff-8
+     - abe_tile
+     - 8f9a684
+     - full sign-off of tile-rebuild-2 on four threads in 19 minutes: SIGNOFF PASS, 28 checks passed
+     - +13.9 (extracted)
+     - 0
+     - +5.0 (extracted, FF)
+     - ``-``
+     - 0
+     - 7,669 um2 of standard cells
+     - tile_signoff.rst

@@ -277,3 +277,21 @@ Its figures are those of tile-signoff-6: setup +13.9 ps at SS, hold +5.0 ps,
 power 10.557 mW, 54,597 synthesized cells, 7,668.7 um2 of cells. The DRC
 group's notes: the deck ran on 36 of the die's 121 windows, and 13,274 markers
 lie in 13 rules that stock blocks break too and are not judged.
+
+Second rebuild on another new machine (tile-rebuild-2, tile-signoff-8)
+----------------------------------------------------------------------
+
+The machine was replaced again, with an empty build folder. ``make tile-abstract
+tile-gds TILE_THREADS=8`` (flow of commit 1e6a3ba, RTL of commit 8f9a684) rebuilt
+the tile from synthesis in 100 minutes, with the same counts as tile-rebuild-1:
+the detailed route left 23,901 violations after its first pass and none after
+its ninth, and the ECO stage's route ended at 0 with slack +13.9 ps and hold
++5.0 ps. Stage times in seconds: floorplan, grid and scan 76, global placement
+258, placement 81, tree 112, global route 374, detailed route 2,414, extraction
+and ECO 2,465, final 100, views 80.
+
+``signoff run signoff/abe_tile.toml -j 4`` on it gave, in 19 minutes::
+
+    SIGNOFF PASS abe_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The tool's whole output is in ``runs/excerpts/tile-signoff-8.txt``.
