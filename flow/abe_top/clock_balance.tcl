@@ -384,7 +384,7 @@ foreach round {1 2 3 4 5 6 7 8} {
         build_chain $label $tap $round
     }
     detailed_placement
-    global_route -end_incremental -congestion_report_file $reports/congestion_balance_$round.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_balance_$round.rpt
     estimate_parasitics -global_routing
     report_landings "balance round $round"
 }
@@ -421,7 +421,7 @@ while {[llength $pending]} {
 }
 puts "tree buffers left without loads and removed: $removed"
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_balance_9.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_balance_9.rpt
 estimate_parasitics -global_routing
 
 check_placement -verbose

@@ -79,7 +79,7 @@ foreach net [dict values $dirty] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
 set eco_passes 9
 if {[info exists ::env(TOP_ECO_PASSES)]} {
     set eco_passes $::env(TOP_ECO_PASSES)

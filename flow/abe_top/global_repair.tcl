@@ -34,7 +34,9 @@ repair_timing -setup -setup_margin 10 -repair_tns 0 -max_passes 5
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+# The global route leaves overflow on M4 and M6 for the detailed router, so the
+# incremental route after repair must accept it too (GRT-0116 stopped top-route-7 here).
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -35,8 +35,13 @@ pin_access
 # 40 of them and 2 h 37 min to clear its last overflow, which lay east-west on M6 over
 # the rings (375 edges at most three wires over in the placement's trial); the detailed
 # router takes such overflow on M6 in its stride, where M2 to M4 are what it fails on.
+# Layer assignment is resistance-aware for the tenth of nets with the least slack. In
+# top-route-7 the broadcast into tile 7 lost 874 ps on one repeater's net, which ran
+# 251 um of its way up to row 1 on M3 (36 ohm/um) rather than on M7 (12.5 ohm/um):
+# setup on the global route was -1,130.2 ps without the option and -854.5 ps with it
+# (TNS -57,415 and -32,717 ps, hold -116.1 and -75.6 ps), with 474 and 325 overflow.
 global_route -congestion_report_file $reports/congestion.rpt -verbose -allow_congestion \
-    -congestion_iterations 15
+    -congestion_iterations 15 -resistance_aware -critical_nets_percentage 10
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
