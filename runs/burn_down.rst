@@ -29,6 +29,7 @@ abe_tile
      - tile-signoff-5
      - tile-signoff-6
      - tile-signoff-7 (rebuild)
+     - tile-signoff-8 (second rebuild)
    * - routing (router violations left)
      - 0
      - 1,061
@@ -41,6 +42,7 @@ abe_tile
      - 0
      - 0
      - 1,256 (stopped after six passes)
+     - 0
      - 0
      - 0
      - 0
@@ -61,6 +63,7 @@ abe_tile
      - 0
      - 0
      - 0 (36 windows; 13,274 markers in rules that stock blocks break, not judged)
+     - 0 (36 windows; 13,274 markers in rules that stock blocks break, not judged)
    * - LVS shorts
      - 0
      - ``-``
@@ -74,6 +77,7 @@ abe_tile
      - 0
      - ``-``
      - ``-``
+     - 0
      - 0
      - 0
      - 0
@@ -93,6 +97,7 @@ abe_tile
      - 0, +13.9 ps
      - 0, +13.9 ps
      - 0, +13.9 ps
+     - 0, +13.9 ps
    * - hold at FF (failing endpoints, WNS)
      - 0 ps
      - -0.4 ps
@@ -106,6 +111,7 @@ abe_tile
      - 1 of 14,003, -2.8 ps
      - ``-``
      - +3.9 ps
+     - 0, +5.0 ps
      - 0, +5.0 ps
      - 0, +5.0 ps
      - 0, +5.0 ps
@@ -125,6 +131,7 @@ abe_tile
      - 0 of 419, 29.6 ps
      - 0 of 419, 29.6 ps
      - ``-``
+     - ``-``
    * - clock slew at TT (pins over, worst)
      - 60 ps
      - ``-``
@@ -140,6 +147,7 @@ abe_tile
      - ``-``
      - 0 of 6,962, 27.6 ps
      - 0 of 6,962, 27.6 ps
+     - ``-``
      - ``-``
    * - slew and capacitance at SS (pins over, worst)
      - 0.32 ns, 23.04 fF
@@ -157,6 +165,7 @@ abe_tile
      - slew 0, 0.3189 ns, capacitance 0, 11.86 fF
      - slew 0, 0.3189 ns, capacitance 0, 11.86 fF
      - 0
+     - slew 0, 0.3189 ns, capacitance 0, 11.86 fF
    * - static IR drop (worst)
      - 0.5%
      - ``-``
@@ -173,6 +182,7 @@ abe_tile
      - 0.47% (3.29 mV)
      - 0.47% (3.29 mV)
      - 0.47%
+     - 0.47% (3.29 mV)
 
 The route and ECO columns come from the flow's own reports, which are the
 router's count and the flow's timing of the final database on its own

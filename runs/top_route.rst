@@ -643,3 +643,102 @@ was landed; the clock nets, now free to use M4, and 15% more wire are the
 first suspects, and the balance stage that follows had not run. So the
 capacity change buys a global route without overflow under a realistic
 hold-back, at a cost in timing that is not yet understood.
+
+Seventh build: early start, router rules for run time, resistance-aware layers (top-route-7)
+-------------------------------------------------------------------------------------------
+
+The machine was replaced again before this session, with every database of
+top-route-6 lost. The top was built from synthesis with the RTL of commit
+8f9a684 and the flow of commit 1e6a3ba while the tile was rebuilt beside it
+(tile-rebuild-2). To start the top without waiting the tile's 100 minutes, its
+floorplan, placement, tree and global route used the tile's early views, written
+from the tile's global route 16 minutes into the rebuild (``make
+tile-views-early``); the balance, repair and detailed-route stages read the final
+tile views. Those differ from the early ones in clock insertion by 3 to 10 ps
+(SS 218.0/290.2 ps final against 225.9/293.4 ps early, FF 133.9/176.0 against
+138.9/186.9 ps), which the balance stage measures after global route. The
+floorplan, placement and tree stages ran on four and six threads, beside the
+tile's eight.
+
+Synthesis gave 56,324 cells again (76 s). Global placement took 464 s and
+legal placement 77 s, with 3,706 cells moved out of the tile array. The tree
+(536 s) put its 301 groups at -15.3 to +37.7 ps of the register mean at SS (23
+beyond 20 ps) and -8.2 to +20.5 ps at FF (1 beyond). Hold endpoints before
+repair: memory inputs 764 (worst -24.8 ps), registers 1,178 (worst -77.6 ps),
+under clock gates 3; repair inserted 3,814 hold buffers (5,805 in top-route-6,
+11,437 in top-route-4) and left setup -107.9 ps and hold +1.5 ps.
+
+Global route: the router's own loop. The first global route of this build ran
+its 15 extra iterations (a cap set at this build, against the default 50) in 20
+minutes, then printed ``GRT-0273 Disabled NDR (to reduce congestion)`` for one
+root net of the tree and started all 15 iterations again, ten minutes a round,
+once for each such net. The tree builder gives 294 nets double spacing, so this
+loop, not the capacity, is what made top-route-6's global route take 2 hours 37
+minutes. It was stopped after two rounds, and the stage now takes the rule off
+every net before routing (``flow/abe_top/global_route.tcl``).
+
+The global route then ended in 32 minutes with 474 overflow left (M4 199, M6
+217, M2 48), 1,962,062 um of wire, setup -1,130.2 ps (TNS -57,415 ps) and hold
+-116.1 ps at FF. The worst path is the broadcast into tile 7::
+
+     2   47.6   94.9  874.2 1914.1 ^ wire28129/Y (BUFx16f_ASAP7_75t_R)
+     1   49.6   78.9  680.3 2781.3 ^ wire28127/Y (BUFx16f_ASAP7_75t_R)
+               363.6  117.9 2899.3 ^ g_tile[7].u_tile/bc_data[220] (abe_tile)
+
+The repeater's net before the 874 ps stage runs from y = 46 um up to the pins of
+tile 4 in the channel under tile row 1 (y = 198 um) and along the rings; its
+guides hold 251 um on M3 (36 ohm/um in the platform's wire model), 128 um on M5,
+97 on M4 and only 20 on M7 (12.5 ohm/um): about 15 kohm and 100 fF. Global route
+with resistance-aware layer assignment for the tenth of nets with least slack
+(``-resistance_aware -critical_nets_percentage 10``), from the same tree:
+
+=================================  ==============  ==============
+figure at global route             default         resistance-aware
+=================================  ==============  ==============
+setup WNS at SS                    -1,130.2 ps     -854.5 ps
+setup TNS at SS                    -57,415 ps      -32,717 ps
+hold WNS at FF                     -116.1 ps       -75.6 ps
+overflow (M2, M4, M6)              474 (48, 199,   325 (41, 79,
+                                   217)            201)
+wire                               1,962,062 um    1,955,261 um
+run time                           1,930 s         2,116 s
+=================================  ==============  ==============
+
+The flow takes the option from commit cfd122b on. The incremental route after
+the repair stopped on the overflow left for the detailed router (GRT-0116), so
+the incremental routes of the balance, repair and ECO stages now accept it.
+
+On the default route, the balance stage took the chains from -125.2/+119.0 ps
+about the register mean (173 of 321 beyond 20 ps) to -52.0/+54.5 ps (21 beyond)
+at SS in eight rounds (251 s), and the repair stage took setup from -1,147.3 ps
+to -308.7 ps with 1,035 repeaters of long wires, to -176.3 ps by resizing (the
+worst now a scan input of tile 7), and hold to +4.0 ps with 3,102 buffers.
+
+On the resistance-aware route, which the flow now takes, the balance stage took
+the chains from -99.0/+70.0 ps (97 of 321 beyond 20 ps) to -58.9/+51.4 ps (14
+beyond) at SS and -14.3/+51.2 ps (8 beyond) at FF in 248 s. The repair stage
+(1,887 s on five threads) took setup from -826.3 ps to -239.8 ps with 961
+repeaters and to -146.3 ps by resizing, then inserted 300 hold buffers (hold
+-97.4 ps to -34.8 ps, stopped by its buffer limit), and after its incremental
+route read setup -269.5 ps (TNS -2,161.9 ps) and hold -37.8 ps. The worst
+paths are the broadcast into tile 7 (-269.5 ps: the launch register's clock
+arrives at 777 ps, the data takes 1,233 ps through seven repeaters to the
+tile, whose SS view asks 187.5 ps of setup), its update index into tiles 7 and
+6 (-224.9 and -111.2 ps), and scan inputs and outputs of tiles 6 and 7 (-153.5
+to -46.7 ps), so the broadcast needs the planned tree on M6 and M7 of finding
+4, which has not been built.
+
+Detailed route. The router ran on fourteen threads against the routed tile's
+abstract, with the flow's cap of 24 passes. Its first pass took 13.5 minutes
+(103 minutes on eight threads in top-detail-1) and left 69,038 violations
+against 97,945 in top-detail-1; the next passes brought them down fast::
+
+    pass      0       1       2       3
+    left      69,038  9,884   6,702   2,317
+
+After the second pass (1), 9,652 of the 9,884 violations lay in the
+standard-cell area, most of them on M4 (3,719) and M2 (2,794), and the densest
+20 um windows were all in the band under tile row 0 (y = 60 to 80 um), at x =
+220 to 340 um and 440 to 480 um, up to 1,236 in one window, where the
+broadcast and the row-0 tiles' pins meet (``runs/abe_top_route_drc_pass1_top-route-7.png``,
+drawn by ``scripts/route_drc_map.py``).

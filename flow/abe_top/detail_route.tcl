@@ -30,7 +30,8 @@ set route_passes 24
 if {[info exists ::env(TOP_ROUTE_PASSES)]} {
     set route_passes $::env(TOP_ROUTE_PASSES)
 }
-detailed_route -output_drc $reports/route_drc.rpt \
+# A report after every pass keeps the map of each pass, also of a run that is stopped.
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 \
     -droute_end_iter $route_passes -verbose 1
 # Fillers go in after the router, as the platform's own flow does. Placed before it, with
 # the decaps, they stalled the tile's detailed route at 5,800 violations after three

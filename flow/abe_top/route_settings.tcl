@@ -28,7 +28,8 @@ set min_clock_layer M4
 # route of top-route-4 had no overflow, yet its detailed route left 97,945 violations
 # after the first pass, nearly all on M2 to M4 wherever there are cells (top-detail-1):
 # the router cannot realize three quarters of those tracks beside the cells' pins and
-# the rails' stacks. M2 and M3 now keep the platform's default of half, and M4 70%.
+# the rails' stacks. M2 and M3 are now held back by half and M4 by 30% (the platform's own
+# global-route script holds back a quarter of every layer).
 set layer_adjustments {M2 0.5 M3 0.5 M4 0.3 M5 0.2 M6 0.15 M7 0.15}
 # Each threshold flavour has its own implant, so every flavour needs its own fillers.
 set fill_cells {}
