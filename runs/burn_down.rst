@@ -219,6 +219,7 @@ abe_top
      - top-balance-1
      - top-route-4
      - top-route-6 (tree)
+     - top-route-7
    * - routing (router violations left)
      - 0
      - ``-``
@@ -229,12 +230,14 @@ abe_top
      - ``-``
      - ``-``
      - ``-``
+     - 158 (after 18 passes, still running; 69,038 after the first)
    * - DRC markers (largest rules)
      - 0
      - ``-``
      - ``-``
      - ``-``
      - 12,915 in 27 rules (M4.AUX.3 3,810, M4.S.1 2,734, M4.S.2 2,108)
+     - ``-``
      - ``-``
      - ``-``
      - ``-``
@@ -249,6 +252,7 @@ abe_top
      - ``-``
      - ``-``
      - ``-``
+     - ``-``
    * - setup at SS (failing endpoints, WNS)
      - 0 ps
      - -330.4 ps
@@ -259,6 +263,7 @@ abe_top
      - -265.4 ps
      - -137.2 ps
      - -99.4 ps after the tree (TNS -967.7 ps)
+     - -269.5 ps at global route after repair (TNS -2,161.9 ps)
    * - hold at FF (failing endpoints, WNS)
      - 0 ps
      - -120.1 ps
@@ -269,12 +274,14 @@ abe_top
      - 3, -26.5 ps
      - -35.9 ps
      - +1.6 ps after the tree (5,805 hold buffers)
+     - -37.8 ps at global route after repair (3,814 hold buffers at the tree, 300 at global route)
    * - port skew of clk at SS (port registers over, worst against the mean)
      - 58.8 ps
      - ``-``
      - ``-``
      - ``-``
      - 1,055 of 1,322, 269.5 ps
+     - ``-``
      - ``-``
      - ``-``
      - ``-``
@@ -289,6 +296,7 @@ abe_top
      - ``-``
      - ``-``
      - ``-``
+     - ``-``
    * - slew and capacitance at SS (pins over, worst)
      - 0.32 ns, 23.04 fF
      - ``-``
@@ -299,12 +307,14 @@ abe_top
      - ``-``
      - ``-``
      - ``-``
+     - ``-``
    * - static IR drop (worst)
      - 1.5%
      - ``-``
      - ``-``
      - ``-``
      - 1.23% (8.62 mV on VSS)
+     - ``-``
      - ``-``
      - ``-``
      - ``-``

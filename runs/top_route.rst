@@ -672,10 +672,14 @@ Global route: the router's own loop. The first global route of this build ran
 its 15 extra iterations (a cap set at this build, against the default 50) in 20
 minutes, then printed ``GRT-0273 Disabled NDR (to reduce congestion)`` for one
 root net of the tree and started all 15 iterations again, ten minutes a round,
-once for each such net. The tree builder gives 294 nets double spacing, so this
-loop, not the capacity, is what made top-route-6's global route take 2 hours 37
-minutes. It was stopped after two rounds, and the stage now takes the rule off
-every net before routing (``flow/abe_top/global_route.tcl``).
+once for each such net. The tree builder gives 294 nets double spacing, so
+the loop could have run for two days. It was stopped after two rounds, and the
+stage now takes the rule off every net before routing
+(``flow/abe_top/global_route.tcl``). Top-route-6, with the default of 50
+iterations, had reached no overflow after 40 of them in 2 hours 37 minutes
+(about 3.7 minutes an iteration, against about 1.3 here; why its iterations
+were slower was not read), so the loop was met only with the cap; whether it also ran
+in top-route-6 is not known, since that log was lost with its machine.
 
 The global route then ended in 32 minutes with 474 overflow left (M4 199, M6
 217, M2 48), 1,962,062 um of wire, setup -1,130.2 ps (TNS -57,415 ps) and hold
@@ -736,9 +740,60 @@ against 97,945 in top-detail-1; the next passes brought them down fast::
     pass      0       1       2       3
     left      69,038  9,884   6,702   2,317
 
-After the second pass (1), 9,652 of the 9,884 violations lay in the
+After the second pass, 9,652 of the 9,884 violations lay in the
 standard-cell area, most of them on M4 (3,719) and M2 (2,794), and the densest
 20 um windows were all in the band under tile row 0 (y = 60 to 80 um), at x =
 220 to 340 um and 440 to 480 um, up to 1,236 in one window, where the
 broadcast and the row-0 tiles' pins meet (``runs/abe_top_route_drc_pass1_top-route-7.png``,
 drawn by ``scripts/route_drc_map.py``).
+
+The router's count after each pass, on fourteen threads::
+
+    pass   0       1       2       3       4       5       6       7       
+    left   69,038  9,884   6,702   2,317   1,636   1,188   1,005   913     
+
+    pass   8       9       10      11      12      13      14      15      
+    left   803     684     491     257     240     199     171     168     
+
+    pass   16      17      
+    left   158     582
+
+After the ninth pass (8), 550 of the 803 violations left lay in one 20 um
+window of the band, x = 240 to 260 um and y = 60 to 80 um, and 225 more in the
+two windows beside it. That window, above one of the ring memories and under
+tile 1, holds 322 hold buffers and 120 wire repeaters. The hold buffers stand in
+chains (216 of them drive another hold buffer) that end on the D and scan
+inputs of 64 registers and on 52 gate inputs, so they come from hold repair
+on register inputs, not on memory inputs; the window's other cells belong to
+rings 2 and 3, the accumulator and the tree adder. The repeaters carry the
+broadcast into tile 1 (40 of its ``bc_data`` pins) and tile 1's scan input.
+After the sixteenth pass (report 15), 154 of the 168 violations left were in
+that one window and 10 in the window beside it, on M4 (54), M2 (44) and M6
+(26): the router clears the rest of the die and stalls there.
+The next fixes at that place are to find which clock groups those registers
+hang on and balance them closer, so that their hold chains are not needed,
+to keep what chains remain out of the band, and the
+planned broadcast tree on M6 and M7 of finding 4, which also carries the worst
+setup paths.
+
+The stage was still running when this record was written, 18 passes in, with its fewest violations, 158, after the 17th pass; 582 after the 18th, where the router's schedule widens its search. The ECO stage, the final database, GDS, views and
+sign-off of this top have not run: the session's time ended with the router.
+Stage times in seconds: synthesis 76, floorplan 13, grid 100, scan 86,
+global placement 464, placement 77, tree 536, global route 2,116, balance
+248, repair 1,887, detailed route still running.
+
+How the run was made. ``make tile-abstract tile-gds TILE_THREADS=8`` built the
+tile; ``make tile-views-early`` wrote its early views once the tile's global
+route existed; ``make build/abe_top/5_1_global_route.odb
+TOP_TILE_ABSTRACT=build/abe_tile/abstract_early TOP_THREADS=6`` built the top
+to its first global route. The resistance-aware global route (the flow of
+commit cfd122b), its balance, repair and detailed route ran the stage scripts
+of ``flow/abe_top`` in a build folder of their own from the same tree, with
+the final tile views for timing, on four, five, five and fourteen threads; the
+detailed route ran with ``TOP_ROUTE_PASSES`` at 24, the flow's own cap.
+The Makefile does not yet start the top on the tile's early views by itself;
+doing so is what lets the top's build run beside the tile's in ``make
+signoff``.
+A first start of the detailed route, held to three passes, was stopped during
+its second pass once the passes proved short, and the stage was started again
+with the cap of 24; both starts left 69,038 violations after the first pass.

@@ -14,29 +14,33 @@ The design is **not signed off**: the tile is, the top is not. The RTL, the
 bit-exact model and the testbench are complete at full size. The tile has been
 built from synthesis through an ECO on its routed database to GDS and hand-off
 views, and passes the whole of `signoff run`: SIGNOFF PASS, 26 checks passed
-(run tile-signoff-6). On a new machine the tile was rebuilt from the committed
-files and reproduced that build pass for pass (the same router counts, slack
-+13.9 ps and hold +5.0 ps) in 95 minutes to its final database (run
-tile-rebuild-1), and the whole of `signoff run` on it gave SIGNOFF PASS again,
-28 checks passed (run tile-signoff-7, `runs/tile_signoff.rst`).
+(run tile-signoff-6). On two new machines since, the tile was rebuilt from the
+committed files with an empty build folder and reproduced that build pass for
+pass (the same router counts, slack +13.9 ps and hold +5.0 ps) in 95 and 100
+minutes to its final database (runs tile-rebuild-1 and tile-rebuild-2), and
+the whole of `signoff run` on each gave SIGNOFF PASS, 28 checks passed (runs
+tile-signoff-7 and tile-signoff-8, `runs/tile_signoff.rst`).
 
 The top has been built to its final database and GDS once, with a detailed
 route held to one pass of the router (run top-route-2), and put through the
 whole of `signoff run`: SIGNOFF FAIL on routing, DRC, LVS, timing, clocks and
-slew (run top-signoff-1). No later top has been routed in detail to the end:
-its router left 81,254 and 97,945 violations after a first pass of about 100
-minutes (top-route-2, top-detail-1). The latest build (run top-route-6, this
-session) clears the band under the tile array of the cells that global
-placement leaves over the tiles, gives the global router the platform's own
-hold-back of M2 and M3, and balances the tree at SS and FF to within 24 ps
-with 5,805 hold buffers (11,437 in top-route-4); its global route ends with
-no overflow, but setup on it reads -3,441.6 ps before the balance and repair
-stages, which have not run, and it has not been routed in detail.
+slew (run top-signoff-1). The latest build (run top-route-7, this session)
+caps the global router's extra iterations at 15 and takes the tree's double
+spacing off before global route (with the cap, the router otherwise ran all
+its iterations again once for each of 294 double-spaced nets), so that global
+route takes 35 minutes (2 hours 37 minutes in top-route-6), and routes long
+critical nets on the low-resistance layers. Its detailed router is the first
+to bring the count down pass by pass: 69,038 violations after its first pass of 13.5 minutes on fourteen threads (97,945 in
+top-detail-1), 158 after its 17th pass; 582 after the 18th, where the router's schedule widens its search, the stage still running when this was written. Setup on the global route after
+repair is -269.5 ps at SS (the broadcast into tile 7) and hold -37.8 ps at FF.
+Its ECO stage, final database, GDS and sign-off have not run yet.
 The figures below come from the runs named in the table (RTL of commit
 5dabb5b for runs before top-route-5 and of commit 8f9a684 after; flow of
 commit 32e2112 for top-route-2 and top-signoff-1, of commit c9ffc36 for
 tile-eco-4 and tile-signoff-6, of commit 00df600 for tile-rebuild-1 and
-top-route-6). Figures before detailed routing use estimated wires, and the
+top-route-6, of commit 1e6a3ba for tile-rebuild-2 and tile-signoff-8, and of
+commit cfd122b with the per-pass router report of commit fd5cf90 for
+top-route-7). Figures before detailed routing use estimated wires, and the
 memories have typical-only timing views, so every figure on a memory path is
 an estimate.
 
@@ -51,8 +55,8 @@ needs a reason from a report, a review or a failing test, named in its commit.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | tile sign-off: WNS +13.9 ps at SS, TNS 0 (tile-signoff-6, and again tile-signoff-7 on the rebuild), accumulate loops +134.7 ps (flow timing); top at global route after repair: WNS -137.2 ps, TNS -2,898 ps (broadcast into tile 7, reset fan-out into the rings, top-route-4); top after the tree's repair: WNS -99.4 ps, TNS -967.7 ps (top-route-6); routed and extracted: -227.4 ps in the top's sign-off (146 endpoints, TNS -8,298 ps); flat timing of the engine on the final netlists of tile-route-2 and top-route-2: WNS -302.9 ps (broadcast into tile 7), accumulate loops +132.9 ps | tile-signoff-6, top-route-4, top-route-6, top-signoff-1, runs/flat_timing.rst |
-| hold | met at FF, 8 ps uncertainty | tile +5.0 ps at FF (sign-off, both modes); top -35.9 ps at FF at global route after repair (11,437 hold buffers at the tree, 4,304 at global route, top-route-4); +1.6 ps at FF after the tree's repair with 5,805 hold buffers (top-route-6); -134.8 ps at FF in the top's sign-off (2,861 endpoints); flat timing -135.9 ps at SS (TNS -37.1 ns, 1,314 endpoints) | tile-signoff-6, top-route-4, top-route-6, top-signoff-1, runs/flat_timing.rst |
+| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | tile sign-off: WNS +13.9 ps at SS, TNS 0 (tile-signoff-6, and again tile-signoff-7 and tile-signoff-8 on the rebuilds), accumulate loops +134.7 ps (flow timing); top at global route after repair: WNS -137.2 ps, TNS -2,898 ps (broadcast into tile 7, reset fan-out into the rings, top-route-4); top after the tree's repair: WNS -99.4 ps, TNS -967.7 ps (top-route-6); top at global route after balance and repair: WNS -269.5 ps, TNS -2,161.9 ps (broadcast into tile 7, top-route-7); routed and extracted: -227.4 ps in the top's sign-off (146 endpoints, TNS -8,298 ps); flat timing of the engine on the final netlists of tile-route-2 and top-route-2: WNS -302.9 ps (broadcast into tile 7), accumulate loops +132.9 ps | tile-signoff-6, top-route-4, top-route-6, top-route-7, top-signoff-1, runs/flat_timing.rst |
+| hold | met at FF, 8 ps uncertainty | tile +5.0 ps at FF (sign-off, both modes); top -35.9 ps at FF at global route after repair (11,437 hold buffers at the tree, 4,304 at global route, top-route-4); +1.6 ps at FF after the tree's repair with 5,805 hold buffers (top-route-6); -37.8 ps at FF at global route after repair, with 3,814 hold buffers at the tree and 300 at global route (top-route-7); -134.8 ps at FF in the top's sign-off (2,861 endpoints); flat timing -135.9 ps at SS (TNS -37.1 ns, 1,314 endpoints) | tile-signoff-6, top-route-4, top-route-6, top-route-7, top-signoff-1, runs/flat_timing.rst |
 | fabric clock | 400 MHz, 75 ps setup uncertainty, asynchronous to clk | crossings bounded by set_max_delay in both modes; the crossings check passes at the tile, and at the top with its four entries | tile-signoff-3, runs/top_signoff.rst |
 | modes | function and scan shift at 100 MHz | both SDCs per level; every timing check of the tile passes in both modes; shift setup +4,802 ps at SS | tile-signoff-6, CI |
 | scan | full scan, clock gating throughout | tile 6 chains of 1,160 or 1,161 flops; top 60 chains (48 through the tiles, 11 of 1,311 or 1,312 clk flops ordered by clock gate, one of 151 hclk flops); the shift simulation passes through all 6 chains of the final tile netlist (tile-eco-4) and all 60 chains of the final top with its tiles (top-route-2) | `make scan-shift`, tile-eco-4, top-route-2 |
@@ -112,20 +116,24 @@ Open (each is listed in `signoff/pending`):
   router pass, 81,254 violations left), which top-signoff-1 failed on
   routing, DRC, LVS (2,733 shorts), setup -227.4 ps at SS, hold -134.8 ps at
   FF, port-register skew up to 270 ps and slew on 719 pins
-- the top's detailed route: it has not converged in any build; top-route-6
-  is the third attempt at its cause (band density, capacity held back, tree
-  hold buffers) and reaches global route without overflow, with setup -3,441.6 ps
-  on it before balance and repair, unexplained so far
-- the top's ECO stage on its routed database (`flow/abe_top/eco.tcl`) is
-  written but has never run, since no routed top exists on the current flow
+- the top's detailed route: top-route-7 is the first build whose router
+  brings the count down pass by pass (to 158 violations after 17 of its 24 passes; 582 after the 18th, where the router's schedule widens its search, the stage still running when this was written); what it leaves lies in the band under tile
+  row 0 at x = 220 to 340 um, where 322 hold buffers and 120 wire repeaters
+  share one 20 um window above a ring memory
+- the top's timing at global route: setup -269.5 ps at SS on the broadcast
+  into tiles 6 and 7 and on their scan ports, which needs the planned
+  broadcast tree on M6 and M7 that has not been built
+- the top's ECO stage on its routed database (`flow/abe_top/eco.tcl`), its
+  final database, GDS, views and sign-off have not run on the current flow
 - the core reset change (commit 8f9a684) has not been checked for
   equivalence nor simulated at gate level, for want of a final top netlist
 - the engine's flat timing on the final netlists (setup -302.9 ps and hold
   -135.9 ps at SS on the netlists of tile-route-2 and top-route-2) has not been
   run with the final tile
 - `make signoff` from a clean checkout has not been run as one command; the
-  tile's part of it now takes about 95 minutes, the top's detailed route is
-  the part that no session has held
+  tile's part of it now takes about 100 minutes, and the top reached the end
+  of its detailed route 3 h 30 min after a start beside the tile (on the
+  tile's early views, run top-route-7)
 - hand-off views of the top (`make views`) and release 1.0 wait for a routed
   top; no `VERSION` file has been written
 - the tile is about twice the planned cell count (see `runs/tile_size.rst`)
