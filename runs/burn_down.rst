@@ -230,7 +230,7 @@ abe_top
      - ``-``
      - ``-``
      - ``-``
-     - 158 (after 18 passes, still running; 69,038 after the first)
+     - 158 after the 17th pass, the stage still running (69,038 after the first)
    * - DRC markers (largest rules)
      - 0
      - ``-``

@@ -371,6 +371,6 @@ the stage did not produce the figure.
      - -2,161.9
      - -37.8 after repair at global route
      - 325 (15 extra iterations)
-     - 158 router violations after 18 passes, still running
+     - 158 router violations after the 17th pass, the stage still running
      - 3,814 hold buffers at the tree and 300 at global route
      - top_route.rst
