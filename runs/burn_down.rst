@@ -230,7 +230,7 @@ abe_top
      - ``-``
      - ``-``
      - ``-``
-     - 158 after the 17th pass, the stage still running (69,038 after the first)
+     - 158 after the 17th pass (69,038 after the first); ended by the session's stop in the 19th, no routed database
    * - DRC markers (largest rules)
      - 0
      - ``-``

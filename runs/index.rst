@@ -366,11 +366,11 @@ the stage did not produce the figure.
    * - top-route-7
      - abe_top
      - 8f9a684
-     - synthesis to detailed route beside tile-rebuild-2 (placement, tree and global route on the tile's early views; balance, repair and detailed route on its final views); the global router's double-spacing loop removed (35 min, 325 overflow left on M4 and M6), resistance-aware layers; the router brings the count down pass by pass for the first time, to 158 violations after 17 of its 24 passes; 582 after the 18th, where the router's schedule widens its search, the stage still running when this was written; ECO, final and sign-off not run
+     - synthesis to detailed route beside tile-rebuild-2 (placement, tree and global route on the tile's early views; balance, repair and detailed route on its final views); the global router's double-spacing loop removed (35 min, 325 overflow left on M4 and M6), resistance-aware layers; the router brings the count down pass by pass for the first time, to 158 violations after 17 of its 24 passes; 582 after the 18th, where the router's schedule widens its search; the session's stop ended the router during its 19th pass and no routed database was written; ECO, final and sign-off not run
      - -269.5 after repair at global route
      - -2,161.9
      - -37.8 after repair at global route
      - 325 (15 extra iterations)
-     - 158 router violations after the 17th pass, the stage still running
+     - 158 router violations after the 17th pass (fewest); no routed database
      - 3,814 hold buffers at the tree and 300 at global route
      - top_route.rst

@@ -776,11 +776,14 @@ to keep what chains remain out of the band, and the
 planned broadcast tree on M6 and M7 of finding 4, which also carries the worst
 setup paths.
 
-The stage was still running when this record was written, 18 passes in, with its fewest violations, 158, after the 17th pass; 582 after the 18th, where the router's schedule widens its search. The ECO stage, the final database, GDS, views and
-sign-off of this top have not run: the session's time ended with the router.
+The session's stop ended the stage during its 19th pass (393 violations left at
+90% of that pass), after 1 hour 56 minutes; the router writes its database only at
+its end, so none was written. Its fewest violations were 158, after the 17th pass,
+and 582 after the 18th, where the router's schedule widens its search. The ECO
+stage, the final database, GDS, views and sign-off of this top have not run.
 Stage times in seconds: synthesis 76, floorplan 13, grid 100, scan 86,
 global placement 464, placement 77, tree 536, global route 2,116, balance
-248, repair 1,887, detailed route still running.
+248, repair 1,887, detailed route ended by the session's stop after 6,960 (19th pass).
 
 How the run was made. ``make tile-abstract tile-gds TILE_THREADS=8`` built the
 tile; ``make tile-views-early`` wrote its early views once the tile's global

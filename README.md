@@ -31,7 +31,7 @@ its iterations again once for each of 294 double-spaced nets), so that global
 route takes 35 minutes (2 hours 37 minutes in top-route-6), and routes long
 critical nets on the low-resistance layers. Its detailed router is the first
 to bring the count down pass by pass: 69,038 violations after its first pass of 13.5 minutes on fourteen threads (97,945 in
-top-detail-1), 158 after its 17th pass; 582 after the 18th, where the router's schedule widens its search, the stage still running when this was written. Setup on the global route after
+top-detail-1), 158 after its 17th pass; 582 after the 18th, where the router's schedule widens its search, the session's stop ended the router in its 19th pass, before it wrote a database. Setup on the global route after
 repair is -269.5 ps at SS (the broadcast into tile 7) and hold -37.8 ps at FF.
 Its ECO stage, final database, GDS and sign-off have not run yet.
 The figures below come from the runs named in the table (RTL of commit
@@ -117,7 +117,7 @@ Open (each is listed in `signoff/pending`):
   routing, DRC, LVS (2,733 shorts), setup -227.4 ps at SS, hold -134.8 ps at
   FF, port-register skew up to 270 ps and slew on 719 pins
 - the top's detailed route: top-route-7 is the first build whose router
-  brings the count down pass by pass (to 158 violations after 17 of its 24 passes; 582 after the 18th, where the router's schedule widens its search, the stage still running when this was written); what it leaves lies in the band under tile
+  brings the count down pass by pass (to 158 violations after 17 of its 24 passes; 582 after the 18th, where the router's schedule widens its search, the session's stop ended the router in its 19th pass, before it wrote a database); what it left lies in the band under tile
   row 0 at x = 220 to 340 um, where 322 hold buffers and 120 wire repeaters
   share one 20 um window above a ring memory
 - the top's timing at global route: setup -269.5 ps at SS on the broadcast
