@@ -69,10 +69,18 @@ flat-timing:
 	scripts/flat_timing.sh $(FLAT_TIMING_FLAGS)
 
 # targets that signoff does not judge, on both final layouts
+# The committed pin table must be the one written from the top's final abstract, and the
+# floorplan check compares it with the layout and with the specification's pin order.
 # The tile's drop sources must still match the top's landings on its final straps.
 check-targets:
 	$(TILE_CHECK_FLOORPLAN) --final $(TILE_BUILD)/6_final.odb
-	openroad -python scripts/check_floorplan.py top --final $(TOP_BUILD)/6_final.odb --chains $(TOP_BUILD)/scan_chains.txt \
+	mkdir -p $(BUILD)/targets
+	openroad -python scripts/pin_table.py --tech $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $(TOP_BUILD)/views/abe_top.lef $(BUILD)/targets/pin_table.txt
+	grep -v '^#' doc/pin_table.txt > $(BUILD)/targets/pin_table.committed
+	grep -v '^#' $(BUILD)/targets/pin_table.txt > $(BUILD)/targets/pin_table.built
+	cmp $(BUILD)/targets/pin_table.committed $(BUILD)/targets/pin_table.built
+	openroad -python scripts/check_floorplan.py top --final $(TOP_BUILD)/6_final.odb --chains $(TOP_BUILD)/scan_chains.txt --pin-table doc/pin_table.txt \
 	  --drop $(BUILD)/signoff/abe_tile/report.json $(BUILD)/signoff/abe_top/report.json
 	mkdir -p $(BUILD)/targets
 	openroad -python scripts/tile_power_sources.py $(TOP_BUILD)/reports/tile_landings.txt $(TILE_BUILD)/6_final.odb $(BUILD)/targets/abe_tile.sources.toml

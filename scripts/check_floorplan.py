@@ -203,9 +203,8 @@ def edge_pins(block, edge):
     return [name for _, name in sorted(placed)]
 
 
-def check_pin_order(check, block, targets):
-    if targets["stream_pins"] is None:
-        return
+def planned_orders(check, block, targets):
+    """The specification's order of the south and west pins, from the block's ports."""
     head, lanes, tail = targets["stream_pins"]
     bits = {name: port_bits(block, name) for name in head + lanes + tail + targets["west_pins"]}
     for name, found in bits.items():
@@ -219,18 +218,87 @@ def check_pin_order(check, block, targets):
             south += bits[name][start:start + LANE_BITS]
     south += [bit for name in tail for bit in bits[name]]
     west = [bit for name in targets["west_pins"] for bit in bits[name]]
+    return south, west
 
+
+def compare_order(check, edge, end, placed, planned, label):
+    first = next((index for index, (name, wanted) in enumerate(zip(placed, planned)) if name != wanted), None)
+    if first is not None:
+        check.miss(f"{label}pin {placed[first]} is out of order on the {edge} edge, it is pin {first + 1} "
+                   f"from the {end} end, where the plan has {planned[first]}")
+    elif len(placed) < len(planned):
+        check.miss(f"{label}the {edge} edge ends after {len(placed)} pins, before {planned[len(placed)]}")
+    elif len(placed) > len(planned):
+        check.miss(f"{label}pin {placed[len(planned)]} on the {edge} edge is past the end of its order")
+    return first is None and len(placed) == len(planned)
+
+
+def read_pin_table(check, path):
+    """Rows of a table written by scripts/pin_table.py: name, edge, layer, x, y."""
+    rows = []
+    if not os.path.exists(path):
+        check.miss(f"no pin table {path}")
+        return rows
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields or line.startswith("#") or fields[0] == "name":
+                continue
+            try:
+                name, edge, layer, x, y = fields
+                rows.append((name, edge, layer, float(x), float(y)))
+            except ValueError:
+                check.miss(f"pin table {path} line {number} is not 'name edge layer x y': {line.strip()}")
+    if not rows:
+        check.miss(f"pin table {path} has no pins")
+    return rows
+
+
+def check_pin_table(check, block, targets, path):
+    """The committed pin table holds the layout's pins and follows the specification's order."""
+    rows = read_pin_table(check, path)
+    if not rows:
+        return
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    table = {name: (edge, layer, x, y) for name, edge, layer, x, y in rows}
+    if len(table) != len(rows):
+        check.miss(f"pin table {path} lists a pin twice")
+    laid = {}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for pin in bterm.getBPins():
+            box = pin.getBBox()
+            sides = edge_of(box, die)
+            laid[plain(bterm.getName())] = (sides[0] if sides else "inside", pin.getBoxes()[0].getTechLayer().getName(),
+                                            (box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
+    differ = [name for name in laid if name not in table or table[name][:2] != laid[name][:2]
+              or abs(table[name][2] - laid[name][2]) > 0.001 or abs(table[name][3] - laid[name][3]) > 0.001]
+    extra = [name for name in table if name not in laid]
+    if differ or extra:
+        check.miss(f"pin table {path} differs from the layout: {len(differ)} pins missing or elsewhere "
+                   f"({', '.join(differ[:3])}), {len(extra)} not in the layout ({', '.join(extra[:3])})")
+    if targets["stream_pins"] is None:
+        check.report("pin_table", f"{len(rows)} pins, {len(differ) + len(extra)} differences from the layout")
+        return
+    south, west = planned_orders(check, block, targets)
+    in_order = True
+    for edge, end, planned in (("south", "west", south), ("west", "south", west)):
+        key = 3 if edge == "south" else 4
+        placed = [row[0] for row in sorted((row for row in rows if row[1] == edge), key=lambda row: row[key])]
+        in_order &= compare_order(check, edge, end, placed, planned, f"pin table {os.path.basename(path)}: ")
+    check.report("pin_table", f"{len(rows)} pins, {len(differ) + len(extra)} differences from the layout, "
+                 f"{'in the planned order' if in_order else 'not in the planned order'}")
+
+
+def check_pin_order(check, block, targets):
+    if targets["stream_pins"] is None:
+        return
+    south, west = planned_orders(check, block, targets)
     for edge, end, planned in (("south", "west", south), ("west", "south", west)):
         placed = edge_pins(block, edge)
-        first = next((index for index, (name, wanted) in enumerate(zip(placed, planned)) if name != wanted), None)
-        if first is not None:
-            check.miss(f"pin {placed[first]} is out of order on the {edge} edge, it is pin {first + 1} "
-                       f"from the {end} end, where the plan has {planned[first]}")
-        elif len(placed) < len(planned):
-            check.miss(f"the {edge} edge ends after {len(placed)} pins, before {planned[len(placed)]}")
-        elif len(placed) > len(planned):
-            check.miss(f"pin {placed[len(planned)]} on the {edge} edge is past the end of its order")
-        in_order = first is None and len(placed) == len(planned)
+        in_order = compare_order(check, edge, end, placed, planned, "")
         check.report(f"{edge}_pin_order", f"{len(placed)} pins from the {end} end, {'as planned' if in_order else 'not as planned'}")
 
 
@@ -542,6 +610,8 @@ def run_checks(block, options, quiet=False):
     check_die(check, block, targets, options["record"])
     check_pins(check, block, targets)
     check_pin_order(check, block, targets)
+    if options.get("pin_table"):
+        check_pin_table(check, block, targets, options["pin_table"])
     check_threshold(check, block, targets)
     check_layers(check, block, targets, settings, options["final"])
     check_chains(check, block, targets, options["chains"])
@@ -657,6 +727,43 @@ def self_test_folder():
     folder = os.path.join("build", "targets", "self_test")
     os.makedirs(folder, exist_ok=True)
     return folder
+
+
+def spoilt_table(options, name, change):
+    # a copy of the pin table with one change, which the check then reads
+    with open(args.pin_table) as handle:
+        lines = handle.read().splitlines()
+    path = os.path.join(self_test_folder(), name)
+    with open(path, "w") as handle:
+        handle.write("\n".join(change(lines)) + "\n")
+    options["pin_table"] = path
+
+
+def spoil_table_order(block, options):
+    _, lanes, _ = targets["stream_pins"]
+    first, second = (f"{name}[{LANE_BITS}]" for name in lanes)
+
+    def swap(lines):
+        names = {line.split()[0]: index for index, line in enumerate(lines) if line.split() and line.split()[0] in (first, second)}
+        a, b = names[first], names[second]
+        lines[a], lines[b] = (lines[b].replace(second, first, 1).ljust(len(lines[a])),
+                              lines[a].replace(first, second, 1).ljust(len(lines[b])))
+        return lines
+    spoilt_table(options, "pin_table_order.txt", swap)
+
+
+def spoil_table_moved(block, options):
+    def move(lines):
+        index = next(index for index, line in enumerate(lines) if line.split() and not line.startswith("#")
+                     and line.split()[0] != "name")
+        name, edge, layer, x, y = lines[index].split()
+        lines[index] = f"{name:<16} {edge:<6} {layer:<5} {float(x) + 1.0:9.3f} {float(y):9.3f}"
+        return lines
+    spoilt_table(options, "pin_table_moved.txt", move)
+
+
+def spoil_table_missing(block, options):
+    options["pin_table"] = os.path.join(self_test_folder(), "no_pin_table.txt")
 
 
 def chain_record():
@@ -890,12 +997,18 @@ def self_test(block):
                       ("chain_clock", f"the {targets['clocks'][-1]} chain moved to {targets['clocks'][0]}", spoil_chain_clock),
                       ("chain_sync_end", "a synchronizer's first stage moved to the end of its chain", spoil_chain_sync_end)]
 
-    baseline = set(run_checks(block, {"record": record, "final": False, "chains": args.chains}, quiet=True).misses)
+    if args.pin_table:
+        cases += [("pin_table_order", "two stream pins of the second byte lane swapped in the pin table", spoil_table_order),
+                  ("pin_table_moved", "a pin of the pin table 1 um east of its place", spoil_table_moved),
+                  ("pin_table_missing", "no pin table", spoil_table_missing)]
+
+    baseline = set(run_checks(block, {"record": record, "final": False, "chains": args.chains,
+                                      "pin_table": args.pin_table}, quiet=True).misses)
     print(f"self_test: {args.level} {args.database} has {len(baseline)} misses of its own, which are left out below")
     caught = 0
     for name, text, spoil in cases:
         spoilt = load(args.database)
-        options = {"record": record, "final": False, "chains": args.chains}
+        options = {"record": record, "final": False, "chains": args.chains, "pin_table": args.pin_table}
         # a spoil or a check that throws counts as not caught
         try:
             spoil(spoilt, options)
@@ -940,6 +1053,7 @@ parser.add_argument("--record")
 parser.add_argument("--chains")
 parser.add_argument("--final", action="store_true", help="the database must be routed")
 parser.add_argument("--drop", nargs=2, metavar=("TILE_REPORT", "TOP_REPORT"), help="signoff reports of both levels")
+parser.add_argument("--pin-table", help="pin table of scripts/pin_table.py, compared with the layout and the planned order")
 parser.add_argument("--self-test", action="store_true")
 args = parser.parse_args()
 
@@ -957,7 +1071,7 @@ if args.self_test:
     sys.stdout.flush()
     os._exit(0 if passed else 1)
 
-check = run_checks(block, {"record": record, "final": args.final, "chains": args.chains})
+check = run_checks(block, {"record": record, "final": args.final, "chains": args.chains, "pin_table": args.pin_table})
 if args.drop:
     check_drop(check, *args.drop)
 
