@@ -214,7 +214,7 @@ Hand-off views
 =========  ==============================  ====================================
 view       files                           contents
 =========  ==============================  ====================================
-GDS        ``6_final.gds``                 the top, with the standard cells and
+GDS        ``abe_top.gds``                 the top, with the standard cells and
                                            the tiles' GDS merged in. The
                                            memories have no layout in the
                                            platform and stay empty cells,
@@ -225,17 +225,20 @@ LEF        ``abe_top.lef``                 abstract with the signal pins, the
                                            every layer used
 Liberty    ``abe_top_ss.lib``,             timing models at SS (0.63 V, 100 C)
            ``abe_top_ff.lib``              and FF (0.77 V, 0 C), function mode
-netlist    ``6_final.v``                   the top's final netlist, with the
+netlist    ``abe_top.v``                   the top's final netlist, with the
                                            tiles and memories as instances
-SPEF       ``6_final.spef``                the top's parasitics, one extraction
+SPEF       ``abe_top.spef``                the top's parasitics, one extraction
                                            with the platform's rules for both
                                            corners
 SDC        ``abe_top.func.sdc``,           the constraints of the two modes
            ``abe_top.shift.sdc``
 tile       ``abe_tile.lef``,               the tile's abstract, its models at
-           ``abe_tile_ss.lib``,            SS, TT and FF, and its SDCs
-           ``abe_tile_tt.lib``,
-           ``abe_tile_ff.lib``,
+           ``abe_tile_ss.lib``,            SS, TT and FF, its GDS, final
+           ``abe_tile_tt.lib``,            netlist and SPEF, and its SDCs;
+           ``abe_tile_ff.lib``,            the top's GDS and netlist refer
+           ``abe_tile.gds``,               to the tile by these views
+           ``abe_tile.v``,
+           ``abe_tile.spef``,
            ``abe_tile.func.sdc``,
            ``abe_tile.shift.sdc``
 note       ``NOTE.txt``                    the run and commit that made the
@@ -251,8 +254,7 @@ constraints must supply drivers, loads and budgets. ``scan_en`` and
 ``test_mode`` are held at 0 there, and there is no model of the shift mode.
 The memories are read with their typical views at both corners.
 
-The tile's GDS, netlist and SPEF are copied under the same names as the top's
-and are overwritten by them, which leaves only the top's three files. The SDCs
+The SDCs
 source the sign-off tool's clock-arrival procedures to find their reference
 registers. No views of the top have been written from any run yet.
 
