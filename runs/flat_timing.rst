@@ -2,23 +2,78 @@ Flat timing of the engine
 =========================
 
 ``scripts/flat_timing.sh`` times ``abe_top`` with all eight ``abe_tile``
-instances in one OpenSTA session a mode and corner: the top's final netlist
-and SPEF of run top-route-2 (``build/abe_top/6_final.v`` and ``6_final.spef``,
-extracted by the flow with the platform's rules, one extraction for both
-corners) and the tile's sign-off netlist and SPEF of run tile-signoff-3 at each
-corner, read under every tile instance. Clocks propagate from the top's clock
-ports through both levels' trees. Every memory figure is an estimate, since
-the memories have a typical view alone. Command::
+instances in one OpenSTA session a mode and corner. Clocks propagate from the
+top's clock ports through both levels' trees. Every memory figure is an
+estimate, since the memories have a typical view alone.
+
+Run flat-timing-3 (final netlists of top-route-9 and tile-signoff-8)
+--------------------------------------------------------------------
+
+The top's final netlist and SPEF of run top-route-9 (``build/abe_top/6_final.v``
+and ``6_final.spef``, the flow's one extraction for both corners, of the routed
+database without the ECO stage, 582 router violations left) and the tile's
+sign-off netlist and SPEF of run tile-signoff-8 at each corner, read under every
+tile instance. Command, beside the top's sign-off run on four threads::
 
     FLAT_TOP_NETLIST=build/abe_top/6_final.v FLAT_TOP_SPEF=build/abe_top/6_final.spef \
         FLAT_THREADS=4 scripts/flat_timing.sh
 
-The top was routed with the router held to one pass (81,254 violations left)
-against the tile's early abstract, so these are the figures of a dirty first
-layout.
+The four sessions took 486, 489, 548 and 513 s (2,036 s in all). Excerpt with
+the loop report and the worst loop path in full: ``runs/excerpts/flat-timing-3.txt``.
 
-Accumulate loops
-----------------
+Accumulate-loop report, func mode at SS, the session's first output: the S and
+dP loops of all eight placed tile instances under the top's tree. All 16 loops
+are positive::
+
+    instance           loop registers     all (ps) feedback (ps)
+    g_tile[0..7]       dP         114        134.7         192.7
+    g_tile[0..7]       S          114        168.0         194.4
+    all registers of the accumulator:      all 16 loops positive, worst 134.7 ps in g_tile[1].u_tile dP
+    accumulator bits to accumulator bits:  all 16 loops positive, worst 192.7 ps in g_tile[1].u_tile dP
+
+Every instance gives the same figures, since the loop's launch and capture
+registers hang on the same branch of the tile's own tree; the worst path runs
+from ``u_gradient_accumulator/shift[2]`` to ``accumulator[39]``.
+
+===========  =========  ===========  =======  ========  ===========  =======
+run          setup WNS  setup TNS    failing  hold WNS  hold TNS     failing
+===========  =========  ===========  =======  ========  ===========  =======
+func, SS     -241.2     -6,660.6     101      -28.8     -248.6       33
+func, FF     -47.9      -149.0       5        -56.8     -10,430.6    1,404
+shift, SS    +972.9     0            0        -28.8     -248.6       33
+shift, FF    +1,076.2   0            0        -56.8     -10,430.6    1,404
+===========  =========  ===========  =======  ========  ===========  =======
+
+Worst paths, func mode at SS (slack in ps)::
+
+    setup:
+         -241.2  g_tile[6].u_tile/u_row_store/g_word[6].value[229]$_DFF_P_/QN -> scan_out[36]
+         -232.2  scan_in[46] -> g_tile[7].u_tile/data[231]$_DFF_P_/SI
+         -229.8  u_broadcast.bc_upd_index[4]$_DFF_P_/QN -> g_tile[7].u_tile/update_index[4]$_DFF_P_/D
+    hold:
+         -28.8  g_tile[4].u_tile/u_return_packer/rt_data[11]$_DFF_P_/QN -> g_ring[1].u_ring.return_data[11]$_DFF_P_/D
+
+Against the earlier run on top-route-2 below, the broadcast data into tile 7
+(-302.9 ps there) is no longer among the five worst setup paths, which are all
+-196.4 ps or worse; its planned tree has not been built, and which change of
+top-route-7 (resistance-aware layers, repair on the global route) moved it was
+not traced. The broadcast's update index into tile 7 (-229.8 ps) and the scan
+ports of tiles 6 and 7, which are timed in function mode against their budget
+of 588.2 ps and cross the die, are left. Hold has gone from -135.9 ps at SS and -134.8 ps at FF
+(2,935 endpoints) to -28.8 ps and -56.8 ps (1,404 endpoints); what is left is
+one class, the tiles' return data into the rings' return registers, the
+tile-boundary class of finding 2 (records top-route-8 and top-route-9).
+
+Earlier run (final netlists of top-route-2 and tile-signoff-3)
+--------------------------------------------------------------
+
+The top's final netlist and SPEF of run top-route-2 and the tile's sign-off
+netlist and SPEF of run tile-signoff-3 at each corner. The top was routed with
+the router held to one pass (81,254 violations left) against the tile's early
+abstract, so these are the figures of a dirty first layout.
+
+Accumulate loops of the earlier run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The session's first output, func mode at SS: the S and dP loops of every tile
 instance under the top's tree. All 16 loops are positive::
@@ -30,8 +85,8 @@ Every instance gives the same figures (dP 132.9 ps over all 114 registers of
 the loop, 196.1 ps bit to bit; S 160.9 and 194.4 ps), since the tile's clock
 pin is driven from the top and the loop paths stay inside the tile.
 
-Slack by mode and corner
-------------------------
+Slack by mode and corner of the earlier run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =========  =========  ===========  =======  ========  ===========  =======
 run        setup WNS  setup TNS    failing  hold WNS  hold TNS     failing
