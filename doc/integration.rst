@@ -11,8 +11,9 @@ output stream of 256 bits on ``clk``, an AHB-Lite slave on ``hclk``, two resets
 and 60 scan chains. The protocol of every port is given in the Paros-ABE
 interface specification.
 
-The tile is signed off (run tile-signoff-6). The top is not, and every figure
-below names the run that made it.
+The tile is signed off (runs tile-signoff-6 to -8 and tile-release-1). The top
+is not (run top-signoff-2), and every figure below names the run that made
+it.
 
 Placement
 ---------
@@ -63,8 +64,12 @@ means that the edge must reach the macro's clock pin earlier by the macro's
 insertion delay. The Liberty views give that delay on the clock pins as
 min_clock_tree_path and max_clock_tree_path arcs. Inside the macro the port
 registers must lie within 58.8 ps (5% of the ``clk`` period) of the mean
-(Paros-ABE specification, Clocks and timing). Neither the insertion delay nor
-this spread has been measured on the final top.
+(Paros-ABE specification, Clocks and timing). On the final top of run
+top-route-9 the Liberty views give ``clk`` an insertion delay from 395.8 to
+828.1 ps at SS and from 260.8 to 555.7 ps at FF (rising edge, to the top's own
+registers and the tiles' clock pins), and the port registers lie within the
+58.8 ps in every mode and corner (the port-skew items of run top-signoff-2
+pass).
 
 The macro is timed with a setup uncertainty of 35 ps on ``clk`` and 75 ps on
 ``hclk``, and a hold uncertainty of 8 ps on both.
@@ -187,9 +192,9 @@ and split between the levels because their drops add.
 level      share  measured
 =========  =====  ===========================================================
 abe_tile   0.5%   0.47%, fed at the top's M8 landings (run tile-signoff-6)
-abe_top    1.5%   not measured on the final top. Run top-signoff-1 read 1.23%
-                  on VSS and 1.17% on VDD on the grid of run top-route-2,
-                  which has changed since.
+abe_top    1.5%   1.45% on VSS (10.1 mV) and 1.40% on VDD (9.77 mV) on the
+                  final top of run top-route-9, with the eight-cut landings
+                  on the tiles (run top-signoff-2)
 total      2.0%
 =========  =====  ===========================================================
 
@@ -200,10 +205,10 @@ pins is not part of the 2% and must be budgeted by the chip. The memory powers
 that the analysis uses are listed in the Paros-ABE specification (Power grid
 and IR drop).
 
-The power of the engine on the sustained workload was 186.3 mW, tiles
-included, in run top-signoff-1 on the layout of run top-route-2. It is an
-estimate, because the memories' power is the configured figure, and it has not
-been measured on the final top.
+The power of the engine on the sustained workload is 192 mW, tiles included,
+the total of the IR analysis of run top-signoff-2 on the final top of run
+top-route-9. It is an estimate, because the memories' power is the configured
+figure and the activity comes from a simulation without cell delays.
 
 Hand-off views
 --------------
@@ -295,28 +300,29 @@ path to or from a memory is therefore an estimate, and so is every arc of the
 macro's Liberty models that passes through a memory. The SDCs derate the
 memories' own arcs by 10% each way for that reason.
 
-The top is not signed off. Until it is, its views are written from its best
-routed database, and the note with the views names the run. At present that is
-the layout of run top-route-2, routed with one pass of the router against the
-tile's early abstract. Its sign-off (run top-signoff-1) failed on routing, DRC,
-LVS, timing, clocks, slew and the early tile abstract, and it predates the
-top's present power grid, clock tree and per-unit reset registers. No later
-build of the top has completed a detailed route.
-
-None of the figures below has been measured on the final top. The last
-measurement of each is given with its run, and figures at global route rest on
-estimated wires.
+The top is not signed off. Its views are written from its best routed
+database, that of run top-route-9 (release 1.0), and the note with the views
+names the run. Its detailed route left 582 router violations in one 20 um
+window of the band under tile 1, and its sign-off (run top-signoff-2) misses
+the figures below. The views serve floorplanning and integration trials, not
+tape-out.
 
 =============================  ============  ==================================
 figure                         limit         last measured
 =============================  ============  ==================================
-setup at SS                    0 ps or more  -227.4 ps (top-signoff-1),
-                                             -137.2 ps at global route
-                                             (top-route-4)
-hold at FF                     0 ps or more  -134.8 ps (top-signoff-1),
-                                             -35.9 ps at global route
-                                             (top-route-4)
-port registers from the mean   58.8 ps       269.5 ps at SS (top-signoff-1)
-static IR drop of the top      1.5%          1.23% on VSS (top-signoff-1)
-LVS                            clean         2,733 shorts (top-signoff-1)
+setup at SS                    0 ps or more  -161.5 ps, scan inputs of tile 7
+                                             in function mode (48 endpoints);
+                                             scan outputs of tile 6 -205.4 ps
+hold at FF                     0 ps or more  -57.5 ps, tiles' return data
+                                             into the rings (1,261 endpoints)
+slew                           0.32 ns       405 pins over at SS, worst
+                                             0.626 ns
+clock slew at TT               60 ps         33 pins over, worst 174.9 ps
+port registers from the mean   58.8 ps       met
+static IR drop of the top      1.5%          1.45% on VSS, met
+router violations, DRC, LVS    none          582 router violations; 54 DRC
+                                             markers in 5 rules, all at x 240
+                                             to 250, y 60 to 80 um (deck run
+                                             on 348 of 1,736 windows); 48
+                                             LVS shorts
 =============================  ============  ==================================

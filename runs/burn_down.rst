@@ -220,6 +220,7 @@ abe_top
      - top-route-4
      - top-route-6 (tree)
      - top-route-7
+     - top-signoff-2
    * - routing (router violations left)
      - 0
      - ``-``
@@ -231,6 +232,7 @@ abe_top
      - ``-``
      - ``-``
      - 158 after the 17th pass (69,038 after the first); ended by the session's stop in the 19th, no routed database
+     - 582 left by the router in top-route-9 (583 items in sign-off, 575 in one window and the one above it)
    * - DRC markers (largest rules)
      - 0
      - ``-``
@@ -242,6 +244,7 @@ abe_top
      - ``-``
      - ``-``
      - ``-``
+     - 54 in 5 rules (M4.S.2 26, M5.S.2 10, V4 9, V6 5, V5 4), all in that window
    * - LVS shorts
      - 0
      - ``-``
@@ -253,6 +256,7 @@ abe_top
      - ``-``
      - ``-``
      - ``-``
+     - 48
    * - setup at SS (failing endpoints, WNS)
      - 0 ps
      - -330.4 ps
@@ -264,6 +268,7 @@ abe_top
      - -137.2 ps
      - -99.4 ps after the tree (TNS -967.7 ps)
      - -269.5 ps at global route after repair (TNS -2,161.9 ps)
+     - 48 of 34,600, -161.5 ps (scan inputs of tile 7); scan outputs -205.4 ps
    * - hold at FF (failing endpoints, WNS)
      - 0 ps
      - -120.1 ps
@@ -275,6 +280,7 @@ abe_top
      - -35.9 ps
      - +1.6 ps after the tree (5,805 hold buffers)
      - -37.8 ps at global route after repair (3,814 hold buffers at the tree, 300 at global route)
+     - 1,261 of 34,595, -57.5 ps
    * - port skew of clk at SS (port registers over, worst against the mean)
      - 58.8 ps
      - ``-``
@@ -286,6 +292,7 @@ abe_top
      - ``-``
      - ``-``
      - ``-``
+     - passes
    * - clock slew at TT (pins over, worst)
      - 60 ps
      - ``-``
@@ -297,6 +304,7 @@ abe_top
      - ``-``
      - ``-``
      - ``-``
+     - 33 of 14,615, 174.9 ps
    * - slew and capacitance at SS (pins over, worst)
      - 0.32 ns, 23.04 fF
      - ``-``
@@ -308,6 +316,7 @@ abe_top
      - ``-``
      - ``-``
      - ``-``
+     - slew 405, 0.626 ns
    * - static IR drop (worst)
      - 1.5%
      - ``-``
@@ -319,6 +328,7 @@ abe_top
      - ``-``
      - ``-``
      - ``-``
+     - 1.45% (VSS)
 
 The route and balance columns come from the flow's own reports. Top-route-2
 gives the router's count after its one pass and the flow's timing on the final
@@ -342,3 +352,12 @@ detailed route, so routing, DRC, LVS, the clock checks, slew and IR drop have
 not been measured since top-signoff-1. Runs top-grid-1 (the grid alone, on the
 floorplan) and top-signoff-partial-1 (no group of these classes finished) are
 not in the table.
+
+The top-signoff-2 column comes from the sign-off tool's report on the final top
+of top-route-9 (the routed database, without the ECO stage), with the DRC deck
+on 348 of the die's 1,736 windows and the rules that stock blocks break too
+left out, as before. Between top-signoff-1 and top-signoff-2 the router
+violations fell from 64,705 to 583, DRC markers of the judged rules from 12,915
+to 54, LVS shorts from 2,733 to 48, hold endpoints from 2,861 to 1,261 and the
+port-register skew came within its limit; what is left of routing, DRC and
+LVS lies in one window of the band.

@@ -374,3 +374,58 @@ the stage did not produce the figure.
      - 158 router violations after the 17th pass (fewest); no routed database
      - 3,814 hold buffers at the tree and 300 at global route
      - top_route.rst
+   * - top-route-8
+     - abe_top
+     - 8f9a684
+     - band spread trial on top-route-7's repaired database: band cells in bins over 75% padded and legalised (densest band bin 98% to 80%); the router left 76,540 and 16,233 violations after two passes against 69,038 and 9,884 without it, the hot spot moved into the mouth of ring channel 2; stopped, stage taken out
+     - -259.0 at global route
+     - ``-``
+     - -42.7 at global route
+     - ``-``
+     - 16,233 router violations after the second pass
+     - 2,195 cells moved
+     - top_route.rst
+   * - top-route-9
+     - abe_top
+     - 8f9a684
+     - detailed route of top-route-7's repaired database started again (18 passes, 6,524 s on fourteen threads), the same counts pass for pass; ECO stage stopped after its router's first pass (49,828); final database, GDS and views from the routed database
+     - -205.1 (flow, extracted)
+     - -2,852.4
+     - -51.1 (flow, extracted, FF)
+     - ``-``
+     - 582 router violations, 553 in one window
+     - 77,465 standard cells
+     - top_route.rst
+   * - top-signoff-2
+     - abe_top
+     - 8f9a684
+     - full sign-off of top-route-9 on eight threads in 65 minutes: SIGNOFF FAIL, 21 passed; levels failed on a stale pending row only (passes alone in top-levels-1); open: macros, routing, DRC, LVS, slack, clocks, electrical
+     - -205.4 (scan output of tile 6; -161.5 on data endpoints)
+     - ``-``
+     - -57.5 (FF, 1,261 endpoints)
+     - ``-``
+     - 54 markers in 5 rules; 48 LVS shorts; 583 routing items
+     - 12,595 um2 of standard cells
+     - top_signoff.rst
+   * - flat-timing-3
+     - engine
+     - 8f9a684
+     - flat timing of the final netlists and SPEFs of tile-signoff-8 and top-route-9 in both modes at SS and FF; all 16 accumulate loops positive (worst +134.7 ps)
+     - -241.2
+     - -6,660.6
+     - -56.8 (FF, 1,404 endpoints)
+     - ``-``
+     - ``-``
+     - ``-``
+     - flat_timing.rst
+   * - tile-release-1
+     - abe_tile
+     - 8f9a684
+     - ``signoff run signoff/abe_tile.toml --release`` on the build of tile-rebuild-2, two threads, 48 minutes: SIGNOFF PASS, 28 checks passed
+     - +13.9 (extracted)
+     - 0
+     - +5.0 (extracted, FF)
+     - ``-``
+     - 0
+     - 7,669 um2 of standard cells
+     - tile_signoff.rst

@@ -295,3 +295,15 @@ and ECO 2,465, final 100, views 80.
     SIGNOFF PASS abe_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 The tool's whole output is in ``runs/excerpts/tile-signoff-8.txt``.
+
+Release run (tile-release-1)
+----------------------------
+
+``signoff run signoff/abe_tile.toml --release --out
+build/signoff/abe_tile_release -j 2`` on the build of tile-rebuild-2, beside
+the top's sign-off, took 2,868 s::
+
+    SIGNOFF PASS abe_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Its figures equal tile-signoff-8's (setup +13.9 ps, hold +5.0 ps, 10.557 mW,
+54,597 synthesized cells).

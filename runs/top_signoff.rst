@@ -1,6 +1,79 @@
 Top sign-off
 ============
 
+Run top-signoff-2
+-----------------
+
+The final top of run top-route-9 (RTL of commit 8f9a684, flow of commit
+d2d240b: top-route-7's placement, tree, global route, balance and repair,
+routed again in detail for 18 passes, 582 router violations left, final
+database read from the routed one since the ECO stage was stopped) was put
+through the whole of ``signoff run signoff/abe_top.toml --out
+build/signoff/abe_top -j 8 --record`` against the tile's views and GDS of run
+tile-rebuild-2 (signed off in tile-signoff-8). It took 65 minutes (3,923 s),
+beside flat timing (flat-timing-3) and the scan shift simulation. The DRC deck
+ran on 348 of the die's 1,736 windows.
+
+::
+
+    SIGNOFF FAIL abe_top (not signed off): 21 passed; failed: levels; open: macros, routing,
+    drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The levels check failed only on the pending row ``abe_top:levels``, under which
+nothing failed any more; the row was removed and ``signoff run
+signoff/abe_top.toml --only levels`` then gave ``PASS levels 1 of 1 items
+passed`` (run top-levels-1). Everything else that failed is on the pending
+list. The tool's own lines: ``runs/excerpts/top-signoff-2.txt``.
+
+=========================  ==================================  ==================================
+figure                     top-signoff-1 (top-route-2)         top-signoff-2 (top-route-9)
+=========================  ==================================  ==================================
+checks passed              20                                  21
+setup WNS at SS, func      -227.4 ps (reset fan-out, 146       -161.5 ps (scan inputs of tile 7,
+                           endpoints)                          48 endpoints); scan outputs of
+                                                               tile 6 -205.4 ps (12 of 352)
+setup at TT and FF         -82.9 ps, -17.9 ps                  -54.7 ps, -24.5 ps (scan ports)
+hold WNS at FF             -134.8 ps, 2,861 endpoints          -57.5 ps, 1,261 endpoints
+                                                               (tiles' return data into the
+                                                               rings' return registers)
+port register skew         269.5 ps (1,055 of 1,322 over)      within 58.8 ps (passes)
+clock slew over 60 ps, TT  188 pins, worst 445.5 ps            33 pins, worst 174.9 ps
+slew over 0.32 ns, SS      719 pins, worst 0.573 ns            405 pins, worst 0.626 ns
+routing (router rules)     64,705                              583 listed, 549 in the 20 um
+                                                               window at x 240, y 60 um and 26
+                                                               in the one above it
+DRC, judged rules          12,915 markers in 27 rules          54 markers in 5 rules, all at
+                                                               x 240 to 250, y 60 to 80 um
+LVS                        2,733 shorts                        48 shorts
+static IR drop             1.23% VSS, 1.17% VDD (ideal         1.45% VSS, 1.40% VDD (limit 1.5%)
+                           supplies over M9)
+power                      186.3 mW                            192.3 mW (an estimate)
+crossings                  failed (72 unlisted)                passes
+equivalence, gate-level    pass (RTL before the reset          pass (RTL of commit 8f9a684)
+simulation                 change)
+macros                     early abstract (11 differences)     early abstract (11 differences)
+wire length                1,655,730 um                        1,708,140 um
+=========================  ==================================  ==================================
+
+The project's own scripts on this layout: ``make scan-shift`` passes through
+all 6 chains of the tile and all 60 chains of the top (311 s); ``make
+check-targets`` passes (floorplan check of both levels with the top's pin
+table; drop split 0.471% + 1.396% = 1.866% on VDD and 0.448% + 1.449% =
+1.897% on VSS against 2%); ``make four-state`` passes; flat timing in
+``runs/flat_timing.rst``.
+
+What is left has three causes. The router's one open window in the band (x
+240 to 260, y 60 to 80 um) carries the routing, DRC and LVS items. Hold is one
+class, the tiles' return data into the rings' return registers, which the top's
+tree clocks later than the tiles' output registers. The setup misses are the
+scan ports of tiles 6 and 7, timed in function mode against their budget and
+crossing the die, and, in flat timing, the broadcast's update index into tile
+7. The slew items are long wires whose repair on the routed wires the stopped
+ECO stage would have made.
+
+Run top-signoff-1
+-----------------
+
 The final top of run top-route-2 (RTL of commit 5dabb5b, one pass of the
 detailed router, routed against the tile's early abstract) was put through
 the whole of ``signoff run signoff/abe_top.toml --record`` on six threads,

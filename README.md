@@ -8,139 +8,157 @@ query row, and the `abe_top` level with the key and value buffer, eight spill
 rings, the tree adder, the dK and dV accumulators, two 256-bit streams and
 AHB-Lite registers, 12 SRAMs in all.
 
-![abe_top placed, with the tiles as blocks](runs/abe_top_place_small.png)
+![abe_top routed (run top-route-9): the eight tiles and twelve memories as blocks, the band and channels of standard cells around them](runs/abe_top_final_small.png)
 
-The design is **not signed off**: the tile is, the top is not. The RTL, the
-bit-exact model and the testbench are complete at full size. The tile has been
-built from synthesis through an ECO on its routed database to GDS and hand-off
-views, and passes the whole of `signoff run`: SIGNOFF PASS, 26 checks passed
-(run tile-signoff-6). On two new machines since, the tile was rebuilt from the
-committed files with an empty build folder and reproduced that build pass for
-pass (the same router counts, slack +13.9 ps and hold +5.0 ps) in 95 and 100
-minutes to its final database (runs tile-rebuild-1 and tile-rebuild-2), and
-the whole of `signoff run` on each gave SIGNOFF PASS, 28 checks passed (runs
-tile-signoff-7 and tile-signoff-8, `runs/tile_signoff.rst`).
+**The design is not signed off.** `abe_tile` is: the whole of `signoff run`
+gives SIGNOFF PASS, 28 checks passed, on each of three builds (runs
+tile-signoff-6, -7 and -8), and `signoff run --release` gives SIGNOFF PASS as
+well (run tile-release-1). `abe_top` is not: its latest build (run
+top-route-9) routed to the end with 582 router violations left in one 20 um
+window, and its sign-off (run top-signoff-2) ended `SIGNOFF FAIL`: 21 checks
+passed, and all that failed is listed in `signoff/pending` (routing, DRC and
+LVS from that one window, setup on the scan ports of tiles 6 and 7 and hold on
+the tiles' return data into the rings, slew, clock slew and the tile's early
+abstract), except the levels check, which failed only because a pending row of
+it had nothing left under it; the row was removed and the levels check then
+passed alone (run top-levels-1).
 
-The top has been built to its final database and GDS once, with a detailed
-route held to one pass of the router (run top-route-2), and put through the
-whole of `signoff run`: SIGNOFF FAIL on routing, DRC, LVS, timing, clocks and
-slew (run top-signoff-1). The latest build (run top-route-7, this session)
-caps the global router's extra iterations at 15 and takes the tree's double
-spacing off before global route (with the cap, the router otherwise ran all
-its iterations again once for each of 294 double-spaced nets), so that global
-route takes 35 minutes (2 hours 37 minutes in top-route-6), and routes long
-critical nets on the low-resistance layers. Its detailed router is the first
-to bring the count down pass by pass: 69,038 violations after its first pass of 13.5 minutes on fourteen threads (97,945 in
-top-detail-1), 158 after its 17th pass; 582 after the 18th, where the router's schedule widens its search, the session's stop ended the router in its 19th pass, before it wrote a database. Setup on the global route after
-repair is -269.5 ps at SS (the broadcast into tile 7) and hold -37.8 ps at FF.
-Its ECO stage, final database, GDS and sign-off have not run yet.
-The figures below come from the runs named in the table (RTL of commit
-5dabb5b for runs before top-route-5 and of commit 8f9a684 after; flow of
-commit 32e2112 for top-route-2 and top-signoff-1, of commit c9ffc36 for
-tile-eco-4 and tile-signoff-6, of commit 00df600 for tile-rebuild-1 and
-top-route-6, of commit 1e6a3ba for tile-rebuild-2 and tile-signoff-8, and of
-commit cfd122b with the per-pass router report of commit fd5cf90 for
-top-route-7). Figures before detailed routing use estimated wires, and the
-memories have typical-only timing views, so every figure on a memory path is
-an estimate.
+Release 1.0 (see Release below) is cut from these layouts, as the best routed
+top after the attempts recorded in `runs/top_route.rst`, with the top's misses
+listed in `signoff/pending`.
+
+The figures below come from the runs named in the table. The tile's from
+RTL of commit 8f9a684 and flow of commit 1e6a3ba (tile-rebuild-2,
+tile-signoff-8); the top's final layout from RTL of commit 8f9a684 and flow of
+commit d2d240b (top-route-7's scripts, detailed route started again as
+top-route-9), its sign-off top-signoff-2, flat timing flat-timing-3 and the
+views from commit 83808a8. Earlier runs name their own commits in
+`runs/index.rst`. The memories have typical-only timing views, so every figure
+on a memory path is an estimate.
 
 RTL freeze: the RTL was frozen at commit 5dabb5b. It changed once after
 freeze, in commit 8f9a684 (a reset register beside each unit of the top, with
 the reset fan-out of runs top-route-4 and top-signoff-1 as its reason; bench,
-coverage and mutants were run on it, equivalence and gate-level simulation
-wait for a final netlist), and is frozen again at that commit. An RTL change
-needs a reason from a report, a review or a failing test, named in its commit.
+coverage and mutants were run on it, and equivalence and gate-level
+simulation of the final top pass in top-signoff-2), and is frozen again at
+that commit. An RTL change needs a reason from a report, a review or a failing
+test, named in its commit.
 
 ## Targets and results
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | tile sign-off: WNS +13.9 ps at SS, TNS 0 (tile-signoff-6, and again tile-signoff-7 and tile-signoff-8 on the rebuilds), accumulate loops +134.7 ps (flow timing); top at global route after repair: WNS -137.2 ps, TNS -2,898 ps (broadcast into tile 7, reset fan-out into the rings, top-route-4); top after the tree's repair: WNS -99.4 ps, TNS -967.7 ps (top-route-6); top at global route after balance and repair: WNS -269.5 ps, TNS -2,161.9 ps (broadcast into tile 7, top-route-7); routed and extracted: -227.4 ps in the top's sign-off (146 endpoints, TNS -8,298 ps); flat timing of the engine on the final netlists of tile-route-2 and top-route-2: WNS -302.9 ps (broadcast into tile 7), accumulate loops +132.9 ps | tile-signoff-6, top-route-4, top-route-6, top-route-7, top-signoff-1, runs/flat_timing.rst |
-| hold | met at FF, 8 ps uncertainty | tile +5.0 ps at FF (sign-off, both modes); top -35.9 ps at FF at global route after repair (11,437 hold buffers at the tree, 4,304 at global route, top-route-4); +1.6 ps at FF after the tree's repair with 5,805 hold buffers (top-route-6); -37.8 ps at FF at global route after repair, with 3,814 hold buffers at the tree and 300 at global route (top-route-7); -134.8 ps at FF in the top's sign-off (2,861 endpoints); flat timing -135.9 ps at SS (TNS -37.1 ns, 1,314 endpoints) | tile-signoff-6, top-route-4, top-route-6, top-route-7, top-signoff-1, runs/flat_timing.rst |
-| fabric clock | 400 MHz, 75 ps setup uncertainty, asynchronous to clk | crossings bounded by set_max_delay in both modes; the crossings check passes at the tile, and at the top with its four entries | tile-signoff-3, runs/top_signoff.rst |
-| modes | function and scan shift at 100 MHz | both SDCs per level; every timing check of the tile passes in both modes; shift setup +4,802 ps at SS | tile-signoff-6, CI |
-| scan | full scan, clock gating throughout | tile 6 chains of 1,160 or 1,161 flops; top 60 chains (48 through the tiles, 11 of 1,311 or 1,312 clk flops ordered by clock gate, one of 151 hclk flops); the shift simulation passes through all 6 chains of the final tile netlist (tile-eco-4) and all 60 chains of the final top with its tiles (top-route-2) | `make scan-shift`, tile-eco-4, top-route-2 |
+| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | tile: WNS +13.9 ps at SS, TNS 0 (tile-signoff-8, as in tile-signoff-6 and -7); top: WNS -161.5 ps at SS in function mode, 48 of 34,600 endpoints, all scan inputs of tile 7 (TNS -2,214 ps), and scan outputs of tile 6 -205.4 ps (12 of 352 outputs); -54.7 ps at TT, -24.5 ps at FF (top-signoff-2); flat timing of the engine on both final netlists: WNS -241.2 ps (scan output of tile 6, then the broadcast's update index into tile 7 at -229.8 ps), accumulate loops all positive, worst +134.7 ps (flat-timing-3) | tile-signoff-8, top-signoff-2, runs/flat_timing.rst |
+| hold | met at FF, 8 ps uncertainty | tile +5.0 ps at FF (sign-off, both modes); top -57.5 ps at FF, 1,261 of 34,595 endpoints, the tiles' return data into the rings' return registers (top-signoff-2, was -134.8 ps on 2,861 endpoints in top-signoff-1); flat timing -56.8 ps at FF (1,404 endpoints) | tile-signoff-8, top-signoff-2, flat-timing-3 |
+| fabric clock | 400 MHz, 75 ps setup uncertainty, asynchronous to clk | crossings bounded by set_max_delay in both modes; the crossings check passes at both levels | tile-signoff-8, top-signoff-2 |
+| modes | function and scan shift at 100 MHz | both SDCs per level; every timing check of the tile passes in both modes; the top's shift mode misses only hold (the same return-data class, -57.5 ps at FF), shift setup +972.9 ps at SS in flat timing | tile-signoff-8, top-signoff-2, flat-timing-3 |
+| scan | full scan, clock gating throughout | tile 6 chains of 1,160 or 1,161 flops; top 60 chains (48 through the tiles, 11 of up to 1,315 clk flops ordered by clock gate, one of 151 hclk flops); the shift simulation passes through all 6 chains of the final tile netlist and all 60 chains of the final top with its tiles (top-route-9) | `make scan-shift` on tile-rebuild-2 and top-route-9 |
 | stream budgets | 470 ps in, 530 ps out, AHB 1.1 ns | in the SDC against the mean clock arrival, read again after each tree | constraints/ |
 | tile outline | square, 60% starting utilization | 107.73 um square, 59.8% at the floorplan, 68.8% final | runs/outlines.rst, tile-signoff-6 |
-| top outline | 1.8:1, streams on the south edge, AHB and clocks west | 555.07 x 308.34 um (1.80:1); pins as the pin plan gives them; the floorplan check passes | runs/outlines.rst, `scripts/check_floorplan.py` |
-| channels between tiles | 10 um at most | 8.1 um | floorplan check |
-| routing layers | tiles M1-M5, top M1-M7, M8-M9 power | tile routes on M2-M5 with its straps on M5 (checked on the final tile); top on M2-M7 with its mesh on M8 and M9 | floorplan check, flow/ |
-| SLVT | 32% of cells at most, per level | tile 0.61% (final); top 7.7% (final of top-route-2) | floorplan check on tile-eco-4 and top-route-2 |
-| static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.47% (3.29 mV), fed at the top's M8 landings; the top passes its 1.5%, fed over its M9 pin shapes (grid of top-route-2) | tile-signoff-6, top-signoff-1 |
-| power | none given | tile 10.56 mW on the sustained workload; top 186.3 mW with its tiles, an estimate since the memories' power is the configuration's figure | tile-signoff-6, top-signoff-1 |
+| top outline | 1.8:1, streams on the south edge, AHB and clocks west | 555.07 x 308.34 um (1.80:1); 516 pins on the south edge and 239 on the west, in the pin plan's order; the pin table written from the final top's LEF equals `doc/pin_table.txt`; the floorplan check passes on the final top | runs/outlines.rst, `scripts/check_floorplan.py` on top-route-9 |
+| channels between tiles | 10 um at most | 8.1 um | floorplan check on top-route-9 |
+| routing layers | tiles M1-M5, top M1-M7, M8-M9 power | tile routes on M2-M5 with its straps on M5; top signals on M2-M7 over 80,321 routed nets, its mesh on M8 and M9 (both checked on the final layouts) | floorplan check on tile-rebuild-2 and top-route-9 |
+| SLVT | 32% of cells at most, per level | tile 0.61% (final); top 7.79% (6,037 of 77,465 cells, final of top-route-9) | floorplan check |
+| static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.47% (3.29 mV), fed at the top's M8 landings (tile-signoff-6); top: the IR check passes with ideal supplies over its 51 VDD and 52 VSS pin shapes on M9, 1.40% on VDD (9.77 mV) and 1.45% on VSS (10.1 mV) on the grid with eight-cut landings (top-signoff-2) | tile-signoff-6, top-signoff-2 |
+| power | none given | tile 10.56 mW on the sustained workload; top 192 mW with its tiles (the total of the IR analysis), an estimate since the memories' power is the configuration's figure | tile-signoff-8, top-signoff-2 |
 | throughput | mean block interval 2,150 cycles at most | 2,138 cycles, mean and longest | bench `+test=workload` |
-| size | 28,000-cell tiles, 18,000-cell top (estimates) | tile 54,597 cells synthesized, 57,889 final; top 56,254 cells with 3,378 buffers at synthesis | runs/tile_size.rst, tile-eco-4 |
+| size | 28,000-cell tiles, 18,000-cell top (estimates) | tile 54,597 cells synthesized, 57,889 final; top 56,324 cells at synthesis, 77,465 standard cells in the final layout (top-route-9) | runs/tile_size.rst, runs/top_size.rst |
 | function | bench, coverage, mutants | 12 of 12 runs pass at both levels; coverage 100% of lines and branches at both levels, with three written exclusions at the top; mutants: tile 29 of 30 and 17 of 20 in control, top 28 of 30 (one proved equivalent) and 19 of 20 in control; every survivor traced to no output change | runs/mutants.rst, `signoff run --only bench,coverage,mutants` in CI |
 
 ## What is closed and what is open
 
 Closed:
-- the specification, the interface specification with the pin plan, the design
-  review table and the integration notes (`doc/`)
+- the specification, the interface specification with the pin plan and its
+  pin table (`doc/pin_table.txt`, written from the final top's abstract LEF),
+  the design review table and the integration notes (`doc/`)
 - the bit-exact model and its cases, the RTL of both levels at full size, and
   the testbench, which passes all twelve runs at both levels in the sign-off
   tool, with 100% line and branch coverage and mutation scores above their
   bars; every surviving mutant of both draws has either been caught by a
   stronger case or traced to no change at any output (`runs/mutants.rst`);
   coverage runs in CI (`runs/ci.rst`)
-- RTL freeze (at commit 8f9a684, after one change with a report as its reason)
+- RTL freeze (at commit 8f9a684, after one change with a report as its
+  reason); equivalence and gate-level simulation of the final top pass
+  (top-signoff-2)
 - constraints of both levels in both modes; the flow-only multicycle on
   `scan_en` and `test_mode` in the tile's SDC is held by a bench assertion
   (`runs/bench_assertions.rst`); the top's clock-domain crossings are listed
   and pass
-- the four-state simulation (`make four-state`, Icarus), in which no control
-  output of the top is unknown after reset
-- the project's own scripts: the scan shift simulation (`make scan-shift`),
-  flat timing with the accumulate-loop report (`make flat-timing`), the
-  target checks (`make check-targets`) and the map of the router's violations
-  (`scripts/route_drc_map.py`), each seen to fail on a bad input
-- the top from synthesis to its final database and GDS (dirty: one router
-  pass), with the floorplan check passing on the final layout (SLVT 7.7%,
-  channels 8.1 um, signal layers up to M7) and the shift simulation passing
-  through all 60 chains of the final netlists, and its full `signoff run`
-  recorded (run top-signoff-1, `runs/top_signoff.rst`)
-- flat timing of the whole engine on both levels' final netlists with their
-  SPEFs, whose accumulate-loop report shows all 16 loops positive (worst
-  +132.9 ps at SS, `runs/flat_timing.rst`), in both modes at SS and FF
-- the tile: synthesis, placement, clock tree, a detailed route that converges
-  with no violation left, an ECO stage on the routed database that repairs
-  slew and hold on extracted wires and routes the tile again from its guides,
-  GDS and hand-off views, with SIGNOFF PASS from the whole of `signoff run`
-  (run tile-signoff-6, `runs/tile_signoff.rst`); the shift simulation passes
-  through its six chains and the floorplan check passes on its final layout
-- the top's power grid on the routing tracks, with its own M6 and V7 markers
-  cleared on 48 windows of the grid alone (run top-grid-1)
+- the tile: SIGNOFF PASS from the whole of `signoff run` (tile-signoff-6, -7,
+  -8) and from `signoff run --release` (tile-release-1), rebuilt from an empty
+  build folder in 100 minutes (tile-rebuild-2)
+- the top's function, logic and most layout checks in top-signoff-2: lock,
+  size, design, structure, bench, equivalence, coverage, crossings, gate-level
+  simulation, placement, grid, mutants, rtl, parasitics, corners, exceptions,
+  constraints, SDC, power and IR drop (1.45% at worst against the top's 1.5%)
+- the top's port registers within 5% of the period of the clock's mean (the
+  port-skew items of the clocks check pass; 269.5 ps in top-signoff-1)
+- the project's own scripts on the final layouts: the scan shift simulation
+  through all 6 chains of the tile and all 60 of the top (`make scan-shift`),
+  the four-state run (`make four-state`), flat timing with the accumulate-loop
+  report, all 16 loops positive at SS, worst +134.7 ps (`make flat-timing`,
+  flat-timing-3), and the floorplan check with the pin table on the final top;
+  the scan shift, flat timing, target checks and router map were each seen to
+  fail on a bad input
+- hand-off views of both levels from the final databases (`make views`, run
+  top-route-9), release 1.0 (below)
 
-Open (each is listed in `signoff/pending`):
-- the top's sign-off: the only top routed to the end is top-route-2 (one
-  router pass, 81,254 violations left), which top-signoff-1 failed on
-  routing, DRC, LVS (2,733 shorts), setup -227.4 ps at SS, hold -134.8 ps at
-  FF, port-register skew up to 270 ps and slew on 719 pins
-- the top's detailed route: top-route-7 is the first build whose router
-  brings the count down pass by pass (to 158 violations after 17 of its 24 passes; 582 after the 18th, where the router's schedule widens its search, the session's stop ended the router in its 19th pass, before it wrote a database); what it left lies in the band under tile
-  row 0 at x = 220 to 340 um, where 322 hold buffers and 120 wire repeaters
-  share one 20 um window above a ring memory
-- the top's timing at global route: setup -269.5 ps at SS on the broadcast
-  into tiles 6 and 7 and on their scan ports, which needs the planned
-  broadcast tree on M6 and M7 that has not been built
-- the top's ECO stage on its routed database (`flow/abe_top/eco.tcl`), its
-  final database, GDS, views and sign-off have not run on the current flow
-- the core reset change (commit 8f9a684) has not been checked for
-  equivalence nor simulated at gate level, for want of a final top netlist
-- the engine's flat timing on the final netlists (setup -302.9 ps and hold
-  -135.9 ps at SS on the netlists of tile-route-2 and top-route-2) has not been
-  run with the final tile
-- `make signoff` from a clean checkout has not been run as one command; the
-  tile's part of it now takes about 100 minutes, and the top reached the end
-  of its detailed route 3 h 30 min after a start beside the tile (on the
-  tile's early views, run top-route-7)
-- hand-off views of the top (`make views`) and release 1.0 wait for a routed
-  top; no `VERSION` file has been written
-- the tile is about twice the planned cell count (see `runs/tile_size.rst`)
-  and the top three times (see `runs/top_size.rst`)
+Open (each is listed in `signoff/pending`, with its best figure and cause):
+- **the top's sign-off**: top-signoff-2 ended `SIGNOFF FAIL` with 21 checks
+  passed and macros, routing, DRC, LVS, slack, clocks and electrical open
+  (`runs/top_signoff.rst`, `runs/excerpts/top-signoff-2.txt`)
+- the top's detailed route: 582 router violations left after 18 passes,
+  553 of them in one 20 um window of the band over ring 3 and under tile 1
+  (x 240 to 260 um), which holds 322 hold buffers and 120 wire repeaters; the
+  54 DRC markers of the judged rules (5 rules, in the deck's 348 of 1,736
+  windows) all lie in that window, and LVS finds 48 shorts. Five
+  attempts at the routing have not closed it (top-route-2, top-route-4 with
+  top-detail-1, top-route-6, top-route-7 and top-route-9), and one more
+  (top-route-8, spreading the band's cells) made it worse
+- hold at the tile boundary: the tiles' return data into the rings' return
+  registers (-57.5 ps at FF, 1,261 endpoints); the fix is at the clock, not by
+  buffers, and has not been built
+- setup on the scan ports of tiles 6 and 7 in function mode (-161.5 ps in,
+  -205.4 ps out) and on the broadcast's update index into tile 7 (-229.8 ps in
+  flat timing); the planned broadcast tree on M6 and M7 has not been built
+- slew on 405 pins at SS (worst 0.626 ns on a wire repeater) and clock slew
+  over 60 ps on 33 pins at TT (worst 174.9 ps): the top's ECO stage, which
+  should repair them on the routed wires, became most of a new route (49,828
+  violations after its first pass) and was stopped (top-route-9)
+- the tile's abstract differs from the one the top was placed with (11
+  implant obstructions, the macros check)
+- `make signoff` has not been run as one command from a fresh clone; its
+  parts were run stage by stage in this order, and the top alone takes more
+  than six hours on this machine (finding 7 of the closure work)
+- the tile is about twice the planned cell count (`runs/tile_size.rst`) and
+  the top three times (`runs/top_size.rst`)
 
 Only the `signoff` command's `SIGNOFF PASS` signs a level off; the tile has
-it (run tile-signoff-6) and the top does not.
+it and the top does not.
+
+## Release 1.0
+
+`VERSION` reads 1.0. Release 1.0 is the commit that writes `VERSION`, built from the databases of runs tile-rebuild-2 and
+top-route-9:
+
+- `signoff run signoff/abe_tile.toml --release`: `SIGNOFF PASS abe_tile: 28
+  passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults`
+  (tile-release-1, 48 minutes on two threads)
+- `signoff run signoff/abe_top.toml --record` (top-signoff-2, 65 minutes on
+  eight threads): `SIGNOFF FAIL abe_top (not signed off): 21 passed; failed:
+  levels; open: macros, routing, drc, lvs, slack, clocks, electrical; not
+  applicable: frozen, antenna, rebuilt, faults, record`, and `--only levels`
+  after the stale pending row was removed: `PASS levels` (top-levels-1)
+- `signoff run signoff/abe_top.toml --release` was not run: the top fails its
+  plain sign-off, and the release bars allow nothing open
+- `make signoff` was not run as one command: the tile's build, the top's
+  stages, the two sign-offs, flat timing, scan shift, four-state and the
+  target checks were run one by one (records in `runs/`)
+
+The release is **not signed off**: abe_top misses routing, DRC, LVS, setup,
+hold, slew and clock slew as listed above. Its views are hand-off views of
+the best routed top, for floorplanning and integration trials, and not for
+tape-out.
 
 ## Using the repository
 
