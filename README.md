@@ -31,8 +31,13 @@ The figures below come from the runs named in the table. The tile's from
 RTL of commit 8f9a684 and flow of commit 1e6a3ba (tile-rebuild-2,
 tile-signoff-8); the top's final layout from RTL of commit 8f9a684 and flow of
 commit d2d240b (top-route-7's scripts, detailed route started again as
-top-route-9), its sign-off top-signoff-2, flat timing flat-timing-3 and the
-views from commit 83808a8. Earlier runs name their own commits in
+top-route-9), its sign-off top-signoff-2 and flat timing flat-timing-3 from
+commit d899488 (the same sign-off configuration, constraints, flow and
+scripts as the release commit), and the views from commit fd315a3.
+The views in `build/views/` were assembled by the commands of the `make views`
+recipe, run by hand on the final databases, because `make views` would have
+started the tile's build again from its stage stamps in that checkout; their
+note names the run and commit. Earlier runs name their own commits in
 `runs/index.rst`. The memories have typical-only timing views, so every figure
 on a memory path is an estimate.
 
