@@ -261,7 +261,8 @@ The memories are read with their typical views at both corners.
 
 The SDCs
 source the sign-off tool's clock-arrival procedures to find their reference
-registers. No views of the top have been written from any run yet.
+registers. The views of release 1.0 were written from the final databases of runs
+tile-rebuild-2 and top-route-9.
 
 Scan and test
 -------------
