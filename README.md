@@ -64,7 +64,7 @@ test, named in its commit.
 | channels between tiles | 10 um at most | 8.1 um | floorplan check on top-route-9 |
 | routing layers | tiles M1-M5, top M1-M7, M8-M9 power | tile routes on M2-M5 with its straps on M5; top signals on M2-M7 over 80,321 routed nets, its mesh on M8 and M9 (both checked on the final layouts) | floorplan check on tile-rebuild-2 and top-route-9 |
 | SLVT | 32% of cells at most, per level | tile 0.61% (final); top 7.79% (6,037 of 77,465 cells, final of top-route-9) | floorplan check |
-| static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.47% (3.29 mV), fed at the top's M8 landings (tile-signoff-6); top: the IR check passes with ideal supplies over its 51 VDD and 52 VSS pin shapes on M9, 1.40% on VDD (9.77 mV) and 1.45% on VSS (10.1 mV) on the grid with eight-cut landings (top-signoff-2) | tile-signoff-6, top-signoff-2 |
+| static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.47% (3.29 mV), fed at the top's M8 landings (tile-signoff-6); top: the IR check passes with ideal supplies over its 51 VDD and 52 VSS pin shapes on M9, 1.40% on VDD (9.77 mV) and 1.45% on VSS (10.1 mV) on the grid with eight-cut landings (top-signoff-2); both levels together 1.866% on VDD and 1.897% on VSS (`make check-targets`) | tile-signoff-6, top-signoff-2 |
 | power | none given | tile 10.56 mW on the sustained workload; top 192 mW with its tiles (the total of the IR analysis), an estimate since the memories' power is the configuration's figure | tile-signoff-8, top-signoff-2 |
 | throughput | mean block interval 2,150 cycles at most | 2,138 cycles, mean and longest | bench `+test=workload` |
 | size | 28,000-cell tiles, 18,000-cell top (estimates) | tile 54,597 cells synthesized, 57,889 final; top 56,324 cells at synthesis, 77,465 standard cells in the final layout (top-route-9) | runs/tile_size.rst, runs/top_size.rst |
