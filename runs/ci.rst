@@ -58,3 +58,21 @@ with an empty build/ and ``HOME=/tmp/ci-home`` (a folder made empty for it)::
     pass top-synth (80 s)
     pass top-early (92 s)
     12 passed, 0 failed
+
+Release 1.0: ``.ci/run`` in a fresh clone of commit b7b8825 (the release
+commit; later commits change only the README and records), with an empty build/ and an empty
+``HOME``, 785 s::
+
+    pass model (11 s)
+    pass lint (18 s)
+    pass four-state (4 s)
+    pass lock (1 s)
+    pass tile-function (208 s)
+    pass top-function (542 s)
+    pass tile-flow (481 s)
+    pass tile-floorplan (2 s)
+    pass tile-early (41 s)
+    pass tile-abstract (124 s)
+    pass top-synth (60 s)
+    pass top-early (68 s)
+    12 passed, 0 failed
