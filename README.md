@@ -98,6 +98,11 @@ Closed:
   constraints, SDC, power and IR drop (1.45% at worst against the top's 1.5%)
 - the top's port registers within 5% of the period of the clock's mean (the
   port-skew items of the clocks check pass; 269.5 ps in top-signoff-1)
+- the core reset's fan-out: a reset register beside each unit (commit
+  8f9a684); no reset path is among the failing endpoints of top-signoff-2
+- the static IR drop of both levels within their shares (tile 0.47%, top
+  1.45%, 1.897% together at worst; the memories' power is the configured
+  figure, so these are estimates)
 - the project's own scripts on the final layouts: the scan shift simulation
   through all 6 chains of the tile and all 60 of the top (`make scan-shift`),
   the four-state run (`make four-state`), flat timing with the accumulate-loop
