@@ -99,7 +99,8 @@ Closed:
 - the top's port registers within 5% of the period of the clock's mean (the
   port-skew items of the clocks check pass; 269.5 ps in top-signoff-1)
 - the core reset's fan-out: a reset register beside each unit (commit
-  8f9a684); no reset path is among the failing endpoints of top-signoff-2
+  8f9a684); no reset path is among the 60 failing setup endpoints of the
+  final top in the flow's timing at SS
 - the static IR drop of both levels within their shares (tile 0.47%, top
   1.45%, 1.897% together at worst; the memories' power is the configured
   figure, so these are estimates)
@@ -130,7 +131,10 @@ Open (each is listed in `signoff/pending`, with its best figure and cause):
   buffers, and has not been built
 - setup on the scan ports of tiles 6 and 7 in function mode (-161.5 ps in,
   -205.4 ps out) and on the broadcast's update index into tile 7 (-229.8 ps in
-  flat timing); the planned broadcast tree on M6 and M7 has not been built
+  flat timing); the flow's own timing of the final top at SS lists 60 failing
+  endpoints: 21 scan ports, 19 broadcast data and index bits into the tiles and
+  18 paths inside the tree adder's lanes, and no reset path. The planned
+  broadcast tree on M6 and M7 has not been built
 - slew on 405 pins at SS (worst 0.626 ns on a wire repeater) and clock slew
   over 60 ps on 33 pins at TT (worst 174.9 ps): the top's ECO stage, which
   should repair them on the routed wires, became most of a new route (49,828
