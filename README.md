@@ -152,8 +152,9 @@ it and the top does not.
 
 ## Release 1.0
 
-`VERSION` reads 1.0. Release 1.0 is the commit that writes `VERSION`, built from the databases of runs tile-rebuild-2 and
-top-route-9:
+`VERSION` reads 1.0. Release 1.0 is commit b7b8825, which writes `VERSION`
+(the commits after it correct the README and records only), built from the
+databases of runs tile-rebuild-2 and top-route-9:
 
 - `signoff run signoff/abe_tile.toml --release`: `SIGNOFF PASS abe_tile: 28
   passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults`
@@ -164,7 +165,8 @@ top-route-9:
   applicable: frozen, antenna, rebuilt, faults, record`, and `--only levels`
   after the stale pending row was removed: `PASS levels` (top-levels-1)
 - `signoff run signoff/abe_top.toml --release` was not run: the top fails its
-  plain sign-off, and the release bars allow nothing open
+  plain sign-off, the release bars allow nothing open, and the run (about an
+  hour) did not fit the session's time; its verdict is not recorded
 - `make signoff` was not run as one command: the tile's build, the top's
   stages, the two sign-offs, flat timing, scan shift, four-state and the
   target checks were run one by one (records in `runs/`)
