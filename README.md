@@ -153,7 +153,8 @@ it and the top does not.
 ## Release 1.0
 
 `VERSION` reads 1.0. Release 1.0 is commit b7b8825, which writes `VERSION`
-(the commits after it correct the README and records only), built from the
+(the commits after it change only the README, the records and the
+pending rows), built from the
 databases of runs tile-rebuild-2 and top-route-9:
 
 - `signoff run signoff/abe_tile.toml --release`: `SIGNOFF PASS abe_tile: 28
