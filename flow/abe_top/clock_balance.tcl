@@ -114,22 +114,12 @@ foreach view [list $::env(TILE_LIB_SS) $::env(TILE_LIB_FF)] {
     }
     lappend tile_insertion $delay
 }
-set memory_lead {45.0 35.0}
 
-# groups made mostly of the broadcast's output flops land early, as in the tree stage
+# groups made mostly of the broadcast's or the return registers' flops land early, as in
+# the tree stage
 proc group_lead {head_name} {
     global group_pins
-    set broadcast 0
-    set pins [dict get $group_pins $head_name]
-    foreach pin $pins {
-        if {[string match {u_broadcast.bc_*} [get_full_name $pin]]} {
-            incr broadcast
-        }
-    }
-    if {2 * $broadcast >= [llength $pins]} {
-        return {60.0 35.0}
-    }
-    return {0.0 0.0}
+    return [lead_of_registers [lmap pin [dict get $group_pins $head_name] {get_full_name $pin}]]
 }
 
 # chains and their landings
@@ -151,7 +141,7 @@ foreach inst [$block getInsts] {
     if {$master eq "abe_tile"} {
         dict set landing offset $tile_insertion
     } elseif {[string match fakeram* $master]} {
-        dict set landing offset $memory_lead
+        dict set landing offset [memory_lead_of [$load_inst getName]]
     } elseif {[dict exists $group_pins [$load_inst getName]]} {
         dict set landing head [$load_inst getName]
         dict set landing offset [group_lead [$load_inst getName]]

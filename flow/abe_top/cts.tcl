@@ -122,23 +122,14 @@ dict for {head pins} $group_pins {
 }
 puts "clock groups: [dict size $group_pins]"
 
-# broadcast lead
-# The broadcast's output flops drive 256 bits into all eight tiles, whose slow views ask
-# up to 186 ps of setup at bc_data, and missed by 137 ps into tile 7 in top-route-4. Groups
-# made mostly of them land early by the lead, at the cost of setup into them from the
-# K/V buffer.
-set broadcast_lead {60.0 35.0}
+# register groups that lead the mean: the broadcast's and the return registers' (see the
+# clock plan in route_settings.tcl)
 set group_leads {}
 dict for {head pins} $group_pins {
-    set broadcast 0
-    foreach pin $pins {
-        if {[string match {u_broadcast.bc_*} [get_full_name $pin]]} {
-            incr broadcast
-        }
-    }
-    if {2 * $broadcast >= [llength $pins]} {
-        dict set group_leads $head $broadcast_lead
-        puts "clock group [[$head getInst] getName] leads by $broadcast_lead ps, $broadcast of [llength $pins] registers in the broadcast"
+    set lead [lead_of_registers [lmap pin $pins {get_full_name $pin}]]
+    if {[lindex $lead 0] != 0.0 || [lindex $lead 1] != 0.0} {
+        dict set group_leads $head $lead
+        puts "clock group [[$head getInst] getName] of [llength $pins] registers leads by $lead ps"
     }
 }
 proc group_lead {head} {
@@ -182,8 +173,6 @@ if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+
 }
 puts "tile insertion delay at the fast corner $tile_insertion_fast ps"
 puts "tile insertion delay $tile_insertion ps"
-set memory_lead 45.0
-set memory_lead_fast 35.0
 set sink_buffer BUFx12_ASAP7_75t_L
 set chain_buffer BUFx12_ASAP7_75t_L
 set repeater_spacing 100.0
@@ -402,8 +391,7 @@ foreach inst [concat $tiles $memories] {
         set offset $tile_insertion
         set offset_fast $tile_insertion_fast
     } else {
-        set offset $memory_lead
-        set offset_fast $memory_lead_fast
+        lassign [memory_lead_of [$inst getName]] offset offset_fast
     }
     set label [label_of [$inst getName]]
     dict set landings $label [dict create pin [$inst getName]/clk offset $offset offset_fast $offset_fast]

@@ -8,6 +8,25 @@ read_flow_constraints
 set_propagated_clock [all_clocks]
 check_supplies {VDD VSS}
 
+# Every port's net carries the port's name. The scan stitch hangs a tile chain's scan_out
+# port on its last flop's output, while the tile's own net keeps the port's name, and a
+# netlist then needs an assign between the two nets, which the project's netlist readers
+# (the scan-shift check among them) do not take.
+set block [ord::get_db_block]
+set renamed 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getName] eq $name} continue
+    set other [$block findNet $name]
+    if {$other ne "NULL"} {
+        $other rename "[string map {[ _ ] {}} $name]_inner"
+    }
+    $net rename $name
+    incr renamed
+}
+puts "port nets renamed: $renamed"
+
 # The database and DEF are written ahead of extraction, which drops the router's patches.
 write_db $::env(TOP_BUILD)/6_final.odb
 write_def $::env(TOP_BUILD)/6_final.def

@@ -20,8 +20,12 @@ report_tns -digits 1
 report_checks -path_delay max -scenes ss -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/global_route_setup_before.rpt
 
 # Slew and capacitance first: the placement's wire estimates left 786 nets over the
-# slew limit once the wires took their routed layers.
-repair_design
+# slew limit once the wires took their routed layers. The detailed route lengthens some
+# nets again: top-signoff-2 read 405 pins over the slew limit at SS on the routed top of
+# top-route-9 (worst 0.626 ns against 0.32 ns), which its ECO stage then had to buffer
+# among the routed wires. A margin of 15% on slew and 10% on capacitance here leaves that
+# to the global route's estimate.
+repair_design -slew_margin 15 -cap_margin 10
 report_worst_slack -max -digits 1
 # Setup repair works on the worst endpoints only (repair_tns 0) for a bounded number of
 # passes. The failing paths of the first global route cross the die (broadcast to the

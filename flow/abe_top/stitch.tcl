@@ -160,12 +160,14 @@ proc stitch_top_chains {limit order_file} {
     # feeds exactly one flop of its own domain
     set second_of {}
     set seconds {}
+    set first_stages {}
     dict for {inst clock} $domain {
         set source [data_source [$inst findITerm D]]
         lassign $source kind from
         if {$kind eq "port" && $from ne "rst_n"} continue
         if {$kind eq "inst" && (![dict exists $domain $from] || [dict get $domain $from] eq $clock)} continue
         if {$kind eq ""} continue
+        dict set first_stages $inst 1
         set next {}
         dict for {other other_clock} $domain {
             if {$other_clock eq $clock && [data_source [$other findITerm D]] eq [list inst $inst]} {
@@ -179,6 +181,97 @@ proc stitch_top_chains {limit order_file} {
     }
     puts "scan: [dict size $second_of] synchronizers kept whole"
 
+    # Port flops. Every clk chain, a tile's or the top's own, starts and ends on a top flop
+    # beside its two ports on the west edge. In function mode the ports are budgeted at half
+    # the period, and in top-signoff-2 the paths from scan_in straight into tiles 3 and 7,
+    # and from the scan_out pins of tiles 6 and 7 straight to their ports, missed it by up
+    # to 205 ps at SS after crossing the die. With a flop beside each port, the port paths
+    # are a few microns long, and the crossing is a path between two registers with the
+    # whole period. The flops are taken from the clk flops nearest each port, never a
+    # synchronizer stage, and leave the chains stitched below.
+    set candidates {}
+    dict for {inst clock} $domain {
+        if {$clock ne "clk" || [dict exists $first_stages $inst] || $inst in $seconds} continue
+        lappend candidates $inst
+    }
+    set port_flops {}
+    set reserved {}
+    set bit 0
+    while {[set in_term [$block findBTerm "scan_in\[$bit\]"]] ne "NULL"} {
+        if {$bit ni [dict get $chains hclk]} {
+            foreach side {in out} {
+                set box [[$block findBTerm "scan_${side}\[$bit\]"] getBBox]
+                set px [expr {([$box xMin] + [$box xMax]) / 2}]
+                set py [expr {([$box yMin] + [$box yMax]) / 2}]
+                set best ""
+                set best_distance 0
+                foreach inst $candidates {
+                    if {[dict exists $reserved $inst]} continue
+                    lassign [scan_centre $inst] x y
+                    set distance [expr {abs($x - $px) + abs($y - $py)}]
+                    if {$best eq "" || $distance < $best_distance} {
+                        set best $inst
+                        set best_distance $distance
+                    }
+                }
+                if {$best eq ""} {
+                    error "no clk flop is left for scan_${side}\[$bit\]"
+                }
+                dict set reserved $best 1
+                dict set port_flops $bit $side $best
+            }
+        }
+        incr bit
+    }
+    set farthest 0
+    dict for {bit sides} $port_flops {
+        dict for {side inst} $sides {
+            set box [[$block findBTerm "scan_${side}\[$bit\]"] getBBox]
+            lassign [scan_centre $inst] x y
+            set distance [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+            set farthest [expr {max($farthest, $distance)}]
+        }
+    }
+    puts "scan: [dict size $reserved] port flops, the farthest [format %.1f [expr {$farthest / 1000.0}]] um from its port"
+
+    # A tile's chain gains its two port flops: scan_in, the first, the tile, the second,
+    # scan_out.
+    set out [open $order_file w]
+    dict for {bit sides} $port_flops {
+        if {$bit in $own} continue
+        set in_net [[$block findBTerm "scan_in\[$bit\]"] getNet]
+        set out_term [$block findBTerm "scan_out\[$bit\]"]
+        set out_net [$out_term getNet]
+        set tile_in {}
+        foreach iterm [$in_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend tile_in $iterm
+            }
+        }
+        if {[llength $tile_in] != 1 || [[[[lindex $tile_in 0] getInst] getMaster] getName] ne "abe_tile" || $out_net eq "NULL" || [scan_driver $out_net] eq "NULL"} {
+            error "scan_in\[$bit\] and scan_out\[$bit\] do not meet a tile's chain"
+        }
+        set tile_in [lindex $tile_in 0]
+        set head [dict get $sides in]
+        set tail [dict get $sides out]
+        $tile_in disconnect
+        set si [$head findITerm SI]
+        if {[$si getNet] ne "NULL"} {
+            $si disconnect
+        }
+        $si connect $in_net
+        $tile_in connect [scan_output_net $block $head]
+        $out_term disconnect
+        set si [$tail findITerm SI]
+        if {[$si getNet] ne "NULL"} {
+            $si disconnect
+        }
+        $si connect $out_net
+        $out_term connect [scan_output_net $block $tail]
+        puts $out "$bit 0 [$head getName]"
+        puts $out "$bit 1 [$tail getName]"
+    }
+
     # Hilbert order by clock gate, second stages riding behind their first. The flops of
     # one clock gate follow each other, ordered along the curve, and the gates' groups are
     # ordered by their centres along it. A shift path then stays on one gated branch of
@@ -189,12 +282,11 @@ proc stitch_top_chains {limit order_file} {
     set die [$block getDieArea]
     set order 10
     set cell_size [expr {max([$die dx], [$die dy]) / double(1 << $order) + 1}]
-    set out [open $order_file w]
     dict for {clock bits} $chains {
         set ranked {}
         set group_sum {}
         dict for {inst inst_clock} $domain {
-            if {$inst_clock ne $clock || $inst in $seconds} continue
+            if {$inst_clock ne $clock || $inst in $seconds || [dict exists $reserved $inst]} continue
             lassign [scan_centre $inst] x y
             set index [hilbert_index [expr {int(($x - [$die xMin]) / $cell_size)}] [expr {int(($y - [$die yMin]) / $cell_size)}] $order]
             set group [clock_gate_of $inst]
@@ -243,24 +335,40 @@ proc stitch_top_chains {limit order_file} {
             }
             set position 0
             set last ""
-            while {[llength $units] && ($taken < $goal || $chain == $count - 1)} {
-                set units [lassign $units unit]
-                set members [list $unit]
-                if {[dict exists $second_of $unit]} {
-                    lappend members [dict get $second_of $unit]
-                }
-                foreach flop $members {
-                    set si [$flop findITerm SI]
-                    if {[$si getNet] ne "NULL"} {
-                        $si disconnect
+            set head {}
+            set tail {}
+            if {[dict exists $port_flops $bit]} {
+                set head [list [dict get $port_flops $bit in]]
+                set tail [list [dict get $port_flops $bit out]]
+            }
+            set members $head
+            while {1} {
+                if {![llength $members]} {
+                    if {![llength $units] || !($taken < $goal || $chain == $count - 1)} {
+                        if {![llength $tail]} break
+                        set members $tail
+                        set tail {}
+                    } else {
+                        set units [lassign $units unit]
+                        set members [list $unit]
+                        if {[dict exists $second_of $unit]} {
+                            lappend members [dict get $second_of $unit]
+                        }
                     }
-                    $si connect $net
-                    set net [scan_output_net $block $flop]
-                    puts $out "$bit $position [$flop getName]"
-                    incr position
-                    incr taken
-                    set last $flop
                 }
+                set members [lassign $members flop]
+                set si [$flop findITerm SI]
+                if {[$si getNet] ne "NULL"} {
+                    $si disconnect
+                }
+                $si connect $net
+                set net [scan_output_net $block $flop]
+                puts $out "$bit $position [$flop getName]"
+                incr position
+                if {![dict exists $reserved $flop]} {
+                    incr taken
+                }
+                set last $flop
             }
             if {$position > $limit} {
                 error "chain $bit has $position flops"
