@@ -556,21 +556,23 @@ def prepare(args):
     if stages:
         notes.append("%d synchronizer first stages found in %s, none at a chain end" % (stages, top_name))
 
-    # Tile t carries chains 6t to 6t + 5 of the top, which the top's record leaves out.
-    # Lengths for the testbench come from the records and never from the trace.
+    # Tile t carries chains 6t to 6t + 5 of the top. The top's record lists only the top's
+    # own flops of each chain (none, or the flops beside the chain's two ports), and the
+    # tile's record the tile's. Lengths for the testbench come from the records and never
+    # from the trace.
     tiles = sum(1 for instance in design.module.instances if instance.cell in blocks)
     expectations = []
     for chain in sorted(chains):
         result = chains[chain]
-        if chain in record:
-            length = len(record[chain])
-        elif blocks and chain < tiles * len(tile_chains):
+        if blocks and chain < tiles * len(tile_chains):
             width = len(tile_chains)
-            length = len(tile_record[chain % width])
+            length = len(record.get(chain, [])) + len(tile_record[chain % width])
             tile = "g_tile[%d].u_tile" % (chain // width)
             if result["tiles"] != [(tile, chain % width)]:
                 result["problems"].append("passes %s, chain %d of %s expected"
                                           % (result["tiles"] or "no tile", chain % width, tile))
+        elif chain in record:
+            length = len(record[chain])
         else:
             length = len(result["flops"])
         expectations.append((chain, length, length % 2))
