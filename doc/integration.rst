@@ -270,13 +270,22 @@ Scan and test
 The macro is full scan. No chain is longer than 1,600 flops, which is the shift
 length that the tester must allow.
 
-===========  ==========================================  =======
-chains       flops                                       clock
-===========  ==========================================  =======
-0 to 47      tile ``t`` on chains ``6t`` to ``6t + 5``   clk
-48 to 58     the top's ``clk`` flops                     clk
-59           the top's ``hclk`` flops                    hclk
-===========  ==========================================  =======
+===========  ================================================  =======
+chains       flops                                             clock
+===========  ================================================  =======
+0 to 47      tile ``t`` on chains ``6t`` to ``6t + 5``,        clk
+             between two of the top's flops
+48 to 58     the top's ``clk`` flops                           clk
+59           the top's ``hclk`` flops                          hclk
+===========  ================================================  =======
+
+From the build of run top-route-10 on, every ``clk`` chain starts and ends on one of
+the top's flops beside its own two ports on the west edge (at most 28.1 um away), so
+that no scan path crosses the die from a port. A tile's chain then runs from
+``scan_in`` through the first such flop, the tile's own chain and the second flop to
+``scan_out``: 1,162 or 1,163 flops, of which 1,160 or 1,161 are the tile's. The release
+1.0 views (run top-route-9) do not have these flops: there the tiles' chains run
+straight from port to tile.
 
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 100 MHz. In function both must be 0. ``test_mode`` holds every memory disabled,
