@@ -396,6 +396,17 @@ the stage did not produce the figure.
      - 582 router violations, 553 in one window
      - 77,465 standard cells
      - top_route.rst
+   * - top-route-10
+     - abe_top
+     - 8f9a684
+     - the top from its floorplan against the routed tile's abstract (flow of commit 251433f: port flops on the scan chains, return registers and ring memories ahead of the mean, repair margins); detailed route in 16 passes (5,278 s on fourteen threads) to 11 violations; ECO stage stopped at its repair (8,932 nets to route again); final database, GDS and views from the routed database
+     - -279.8 (flow, extracted)
+     - -2,445.5
+     - -58.3 (flow, extracted, FF)
+     - 223 at global route
+     - 11 router violations (9 shorts), 10 in the band over ring memory 4
+     - 79,705 standard cells, 12,825 um2
+     - top_route.rst
    * - top-signoff-2
      - abe_top
      - 8f9a684

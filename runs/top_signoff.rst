@@ -252,3 +252,61 @@ The M8 and M9 straps did not move, and the tile landings file is byte for
 byte the one before. Not checked: the markers against signal wires (off-track
 pads), which need a routed top; the top's IR drop with eight-cut landings
 instead of twenty; and the die outside the 48 windows.
+
+Third sign-off: the top of top-route-10 (top-signoff-3)
+-------------------------------------------------------
+
+``signoff run signoff/abe_top.toml --out build/signoff/abe_top -j 14 --record`` on the
+final top of top-route-10 (built from its routed database, see ``top_route.rst``), with
+the tile views of tile-signoff-8, 3,359 s. Before it the pending rows ``abe_top:macros``
+and ``top_early_views`` were removed, since this top was placed against the routed
+tile's abstract. Verdict (``runs/excerpts/top-signoff-3.txt``)::
+
+    SIGNOFF FAIL abe_top (not signed off): 21 passed; failed: equiv, rtl, drc;
+    open: routing, lvs, slack, clocks, electrical; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+Against top-signoff-2:
+
+- macros passes (the routed tile's abstract), and levels passes.
+- drc: the deck's judged rules pass in its windows; the check failed only on its
+  pending row, which then had nothing left under it (``nothing fails under the pending
+  row abe_top:drc: remove the row``). The row was removed and ``--only drc,levels`` run
+  again as top-drc-1 (below).
+- routing: 11 items (Short 9 on M2 to M4, Metal Spacing 2), ten of them in the band
+  over ring memory 4 at x 313 to 342 um, y 74 to 77 um, and one at ring memory 3's
+  edge (583 in top-signoff-2); lvs: 6 shorts traced from them (48), among them VDD to
+  a signal net.
+- slack: setup -279.8 ps at SS in function mode on 48 endpoints (TNS -2.427 ns): 22
+  broadcast bits into tiles 6 and 7 (worst ``bc_data[14]`` into tile 7), 23 in the tree
+  adder's lanes and 3 in the rings; no scan port fails any more, the worst scan-port path
+  has +168.4 ps (-205.4 ps in top-signoff-2). Hold at FF -54.9 ps on 1,464 endpoints
+  (1,261 at -57.5 ps): the rings' return registers 300, the accumulator's value memory's
+  write data 256, the tree adder's operands 224, the quarter registers 145, the feed
+  registers 125, the input stream's entries 110, the output stream 108 and the chain
+  registers 70, the rings' pipeline class of ``top_route.rst`` spread over its stages.
+- clocks: clock slew over 60 ps at TT on 46 pins (33), worst 148.8 ps (174.9 ps) on
+  ``u_drain.blocks_left[8]``; the port-skew items pass.
+- electrical: slew over 0.32 ns on 127 pins at SS (405), worst 0.707 ns on a wire
+  repeater.
+- equiv fails where top-signoff-2 passed: ``48 of 5308 macro inputs differ from the
+  synthesised netlist``, the tiles' ``scan_in`` pins, which the port flops of this build
+  now drive in place of the ``scan_in`` ports. Inside a tile they reach only scan inputs
+  of flops, which the tile's ``scan_en`` (the top's, held at 0) leaves unread, but the
+  check compares a macro's inputs as they stand, and its ``[[inserted]]`` list takes only
+  top-level ports (``g_tile*/scan_in*`` there stops the check: ``matches no port of the
+  final netlist``, a trial with a scratch configuration). Every register of the final
+  netlist is proved equal to the synthesized netlist's.
+- rtl fails where top-signoff-2 passed: ``775 of 14644 registers' next states differ
+  from the RTL`` (the tree adder's ``operands[1]`` first) and ``150 of 5308 macro inputs
+  differ`` (``bc_dot_index[4:0]`` and ``bc_kind`` of every tile, besides their
+  ``scan_in``). The same check on top-route-9's final top, run alone with a scratch
+  configuration, passes (6 of 6, 142 s), and equiv proves this netlist's registers
+  equal to the synthesized netlist's, which top-route-9's equalled too; so the new
+  failures come with this build's changes, whose only change of logic is the port
+  flops' scan wiring. How the check reaches these registers from there was not found.
+  The port flops stay in question until a build either drops them from the tiles'
+  chains or puts the scan path's registers into the RTL; neither has been tried.
+
+top-drc-1: ``signoff run signoff/abe_top.toml --only drc,levels --out
+build/signoff/top-drc-1 -j 8`` after the ``abe_top:drc`` row was removed.
