@@ -182,7 +182,7 @@ abe_tile
      - 0.47% (3.29 mV)
      - 0.47% (3.29 mV)
      - 0.47%
-     - 0.47% (3.29 mV)
+     - 1.45% (VSS)
 
 The route and ECO columns come from the flow's own reports, which are the
 router's count and the flow's timing of the final database on its own
@@ -221,6 +221,7 @@ abe_top
      - top-route-6 (tree)
      - top-route-7
      - top-signoff-2
+     - top-signoff-3 (top-route-10)
    * - routing (router violations left)
      - 0
      - ``-``
@@ -233,6 +234,7 @@ abe_top
      - ``-``
      - 158 after the 17th pass (69,038 after the first); ended by the session's stop in the 19th, no routed database
      - 582 left by the router in top-route-9 (583 items in sign-off, 575 in one window and the one above it)
+     - 11 left by the router in top-route-10 (11 items in sign-off, 10 in the band over ring memory 4)
    * - DRC markers (largest rules)
      - 0
      - ``-``
@@ -245,6 +247,7 @@ abe_top
      - ``-``
      - ``-``
      - 54 in 5 rules (M4.S.2 26, M5.S.2 10, V4 9, V6 5, V5 4), all in that window
+     - 0 in the judged rules (deck on its windows)
    * - LVS shorts
      - 0
      - ``-``
@@ -257,6 +260,7 @@ abe_top
      - ``-``
      - ``-``
      - 48
+     - 6
    * - setup at SS (failing endpoints, WNS)
      - 0 ps
      - -330.4 ps
@@ -269,6 +273,7 @@ abe_top
      - -99.4 ps after the tree (TNS -967.7 ps)
      - -269.5 ps at global route after repair (TNS -2,161.9 ps)
      - 48 of 34,600, -161.5 ps (scan inputs of tile 7); scan outputs -205.4 ps
+     - 48 of 34,600, -279.8 ps (broadcast into tile 7); scan ports pass
    * - hold at FF (failing endpoints, WNS)
      - 0 ps
      - -120.1 ps
@@ -281,6 +286,7 @@ abe_top
      - +1.6 ps after the tree (5,805 hold buffers)
      - -37.8 ps at global route after repair (3,814 hold buffers at the tree, 300 at global route)
      - 1,261 of 34,595, -57.5 ps
+     - 1,464 of 34,595, -54.9 ps
    * - port skew of clk at SS (port registers over, worst against the mean)
      - 58.8 ps
      - ``-``
@@ -292,6 +298,7 @@ abe_top
      - ``-``
      - ``-``
      - ``-``
+     - passes
      - passes
    * - clock slew at TT (pins over, worst)
      - 60 ps
@@ -305,6 +312,7 @@ abe_top
      - ``-``
      - ``-``
      - 33 of 14,615, 174.9 ps
+     - 46 of 14,615, 148.8 ps
    * - slew and capacitance at SS (pins over, worst)
      - 0.32 ns, 23.04 fF
      - ``-``
@@ -317,6 +325,7 @@ abe_top
      - ``-``
      - ``-``
      - slew 405, 0.626 ns
+     - slew 127, 0.707 ns
    * - static IR drop (worst)
      - 1.5%
      - ``-``
@@ -329,6 +338,7 @@ abe_top
      - ``-``
      - ``-``
      - 1.45% (VSS)
+     - 1.45% (VSS, 10.1 mV)
 
 The route and balance columns come from the flow's own reports. Top-route-2
 gives the router's count after its one pass and the flow's timing on the final
@@ -361,3 +371,14 @@ violations fell from 64,705 to 583, DRC markers of the judged rules from 12,915
 to 54, LVS shorts from 2,733 to 48, hold endpoints from 2,861 to 1,261 and the
 port-register skew came within its limit; what is left of routing, DRC and
 LVS lies in one window of the band.
+
+The top-signoff-3 column comes from the sign-off tool's report on the final top of
+top-route-10 (the routed database, without the ECO stage); its DRC check failed only on
+its stale pending row, since no judged rule of the deck fails in its windows (run
+top-drc-1 repeats the check without the row). Against top-signoff-2 the router
+violations fell from 583 to 11, DRC markers from 54 to 0, LVS shorts from 48 to 6,
+clock slew from 174.9 to 148.8 ps (46 pins against 33) and slew misses from 405 to
+127, the scan ports came within their budgets, while hold grew from 1,261 to 1,464
+endpoints (-54.9 against -57.5 ps) and setup worsened from -161.5 to -279.8 ps on the
+broadcast into tile 7. The equivalence and RTL checks, which passed in top-signoff-2,
+fail here (``top_signoff.rst``).

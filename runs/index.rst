@@ -418,6 +418,17 @@ the stage did not produce the figure.
      - 54 markers in 5 rules; 48 LVS shorts; 583 routing items
      - 12,595 um2 of standard cells
      - top_signoff.rst
+   * - top-signoff-3
+     - abe_top
+     - 8f9a684
+     - full sign-off of top-route-10 on fourteen jobs in 56 minutes: SIGNOFF FAIL, 21 passed; failed: equiv and rtl (the port flops on the tiles' scan inputs), drc (its stale pending row only); open: routing, LVS, slack, clocks, electrical; macros and levels pass
+     - -279.8 (broadcast into tile 7; scan ports +168.4)
+     - -2,427
+     - -54.9 (FF, 1,464 endpoints)
+     - ``-``
+     - DRC deck's judged rules pass; 6 LVS shorts; 11 routing items
+     - 12,825 um2 of standard cells
+     - top_signoff.rst
    * - flat-timing-3
      - engine
      - 8f9a684
