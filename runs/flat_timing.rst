@@ -124,3 +124,13 @@ the tile's early view (-192.0 ps there); the difference was not traced in
 this run. Hold out of the tiles misses by up to 107 ps:
 tile 6 is clocked 48 ps ahead of its target in the top's tree, and the rings
 capture the tiles' return data on late branches.
+
+flat-timing-4 (top-route-10)
+----------------------------
+
+``make flat-timing`` on the sign-off netlists and SPEFs of top-signoff-3 (the final top
+of top-route-10) and tile-signoff-8 (excerpt ``runs/excerpts/flat-timing-4.txt``). All 16
+accumulate loops are positive at SS, worst +134.7 ps (dP of every tile; S +168.0 ps),
+as in flat-timing-3, since the tiles are the same. Function mode: setup -390.9 ps at SS
+on 91 endpoints (into the tiles -390.9 ps, the broadcast), hold -54.9 ps at FF on 1,607
+endpoints (the worst on a memory path, an estimate); shift mode setup +942.9 ps.

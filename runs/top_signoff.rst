@@ -310,3 +310,5 @@ Against top-signoff-2:
 
 top-drc-1: ``signoff run signoff/abe_top.toml --only drc,levels --out
 build/signoff/top-drc-1 -j 8`` after the ``abe_top:drc`` row was removed.
+Result: ``PASS  drc  3 of 3 items passed, 2242 s`` and ``PASS  levels``; 242,592 markers
+lie in the 17 rules that stock blocks break too, which the check does not judge.
