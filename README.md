@@ -8,62 +8,61 @@ query row, and the `abe_top` level with the key and value buffer, eight spill
 rings, the tree adder, the dK and dV accumulators, two 256-bit streams and
 AHB-Lite registers, 12 SRAMs in all.
 
-![abe_top routed (run top-route-9): the eight tiles and twelve memories as blocks, the band and channels of standard cells around them](runs/abe_top_final_small.png)
+![abe_top routed (run top-route-10): the eight tiles and twelve memories as blocks, the band and channels of standard cells around them](runs/abe_top_final_small.png)
 
 **The design is not signed off.** `abe_tile` is: the whole of `signoff run`
 gives SIGNOFF PASS, 28 checks passed, on each of three builds (runs
 tile-signoff-6, -7 and -8), and `signoff run --release` gives SIGNOFF PASS as
-well (run tile-release-1). `abe_top` is not: its latest build (run
-top-route-9) routed to the end with 582 router violations left in one 20 um
-window, and its sign-off (run top-signoff-2) ended `SIGNOFF FAIL`: 21 checks
-passed, and all that failed is listed in `signoff/pending` (routing, DRC and
-LVS from that one window, setup on the scan ports of tiles 6 and 7 and hold on
-the tiles' return data into the rings, slew, clock slew and the tile's early
-abstract), except the levels check, which failed only because a pending row of
-it had nothing left under it; the row was removed and the levels check then
-passed alone (run top-levels-1).
+well (run tile-release-1). `abe_top` is not. Its latest build (run
+top-route-10, flow of commit 251433f: a flop beside each scan port on every
+clk chain, the rings' return registers and memories ahead of the register
+mean, placed against the routed tile's abstract) routed to 11 router
+violations (582 in top-route-9), and its sign-off (run top-signoff-3) ended
+`SIGNOFF FAIL` with 21 checks passed: macros, levels and (run again without
+its stale pending row, top-drc-1) the DRC deck's judged rules now pass and the
+scan ports meet their budgets; routing (11 items), LVS (6 shorts), setup
+(-279.8 ps, the broadcast into tile 7), hold (-54.9 ps at FF on 1,464
+endpoints), clock slew and slew stay open, and equivalence and the RTL check,
+which passed on top-route-9, now fail with the port flops driving the tiles'
+scan inputs (`runs/top_signoff.rst`). Everything open is in
+`signoff/pending`.
 
-Release 1.0 (see Release below) is cut from these layouts, as the best routed
-top after the attempts recorded in `runs/top_route.rst`, with the top's misses
-listed in `signoff/pending`.
+Release 1.0 (see Release below) was cut from the layouts of top-route-9 and is
+unchanged; the build of top-route-10 came after it and is not a release.
 
-The figures below come from the runs named in the table. The tile's from
-RTL of commit 8f9a684 and flow of commit 1e6a3ba (tile-rebuild-2,
-tile-signoff-8); the top's final layout from RTL of commit 8f9a684 and flow of
-commit d2d240b (top-route-7's scripts, detailed route started again as
-top-route-9), its sign-off top-signoff-2 and flat timing flat-timing-3 from
-commit d899488 (the same sign-off configuration, constraints, flow and
-scripts as the release commit), and the views from commit fd315a3.
-The views in `build/views/` were assembled by the commands of the `make views`
-recipe, run by hand on the final databases, because `make views` would have
-started the tile's build again from its stage stamps in that checkout; their
-note names the run and commit. Earlier runs name their own commits in
-`runs/index.rst`. The memories have typical-only timing views, so every figure
-on a memory path is an estimate.
+The figures below come from the runs named in the table. The tile's from RTL
+of commit 8f9a684 and flow of commit 1e6a3ba (tile-rebuild-2,
+tile-signoff-8); the top's from RTL of commit 8f9a684 and flow of commit
+251433f (top-route-10), its sign-off top-signoff-3 and flat timing
+flat-timing-4 from commit 31ee24b, where a row says so; rows that name
+top-signoff-2, flat-timing-3 or top-route-9 are the release's figures (flow of
+commit d2d240b, sign-off at commit d899488). The views in `build/views/` were
+assembled from top-route-10 by the commands of the `make views` recipe, run by
+hand; their note names the runs and commit. The memories have typical-only
+timing views, so every figure on a memory path is an estimate.
 
 RTL freeze: the RTL was frozen at commit 5dabb5b. It changed once after
 freeze, in commit 8f9a684 (a reset register beside each unit of the top, with
 the reset fan-out of runs top-route-4 and top-signoff-1 as its reason; bench,
-coverage and mutants were run on it, and equivalence and gate-level
-simulation of the final top pass in top-signoff-2), and is frozen again at
-that commit. An RTL change needs a reason from a report, a review or a failing
-test, named in its commit.
+coverage and mutants were run on it), and is frozen again at that commit. An
+RTL change needs a reason from a report, a review or a failing test, named in
+its commit.
 
 ## Targets and results
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | tile: WNS +13.9 ps at SS, TNS 0 (tile-signoff-8, as in tile-signoff-6 and -7); top: WNS -161.5 ps at SS in function mode, 48 of 34,600 endpoints, all scan inputs of tile 7 (TNS -2,214 ps), and scan outputs of tile 6 -205.4 ps (12 of 352 outputs); -54.7 ps at TT, -24.5 ps at FF (top-signoff-2); flat timing of the engine on both final netlists: WNS -241.2 ps (scan output of tile 6, then the broadcast's update index into tile 7 at -229.8 ps), accumulate loops all positive, worst +134.7 ps (flat-timing-3) | tile-signoff-8, top-signoff-2, runs/flat_timing.rst |
-| hold | met at FF, 8 ps uncertainty | tile +5.0 ps at FF (sign-off, both modes); top -57.5 ps at FF, 1,261 of 34,595 endpoints, the tiles' return data into the rings' return registers (top-signoff-2, was -134.8 ps on 2,861 endpoints in top-signoff-1); flat timing -56.8 ps at FF (1,404 endpoints) | tile-signoff-8, top-signoff-2, flat-timing-3 |
+| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | tile: WNS +13.9 ps at SS, TNS 0 (tile-signoff-8); top: WNS -279.8 ps at SS in function mode on 48 of 34,600 endpoints (22 broadcast bits into tiles 6 and 7, 23 in the tree adder's lanes, 3 in the rings; TNS -2,427 ps), scan ports met (worst +168.4 ps; -205.4 ps in top-signoff-2) (top-signoff-3); flat timing of the engine: WNS -390.9 ps (broadcast into tile 7), accumulate loops all positive, worst +134.7 ps (flat-timing-4) | top-signoff-3, flat-timing-4 |
+| hold | met at FF, 8 ps uncertainty | tile +5.0 ps at FF (sign-off, both modes); top -54.9 ps at FF on 1,464 endpoints along the rings' pipeline and the streams (top-signoff-3; -57.5 ps on 1,261 in top-signoff-2); flat timing -54.9 ps at FF (flat-timing-4) | tile-signoff-8, top-signoff-3, flat-timing-4 |
 | fabric clock | 400 MHz, 75 ps setup uncertainty, asynchronous to clk | crossings bounded by set_max_delay in both modes; the crossings check passes at both levels | tile-signoff-8, top-signoff-2 |
 | modes | function and scan shift at 100 MHz | both SDCs per level; every timing check of the tile passes in both modes; the top's shift mode misses only hold (the same return-data class, -57.5 ps at FF), shift setup +972.9 ps at SS in flat timing | tile-signoff-8, top-signoff-2, flat-timing-3 |
-| scan | full scan, clock gating throughout | tile 6 chains of 1,160 or 1,161 flops; top 60 chains (48 through the tiles, 11 of up to 1,315 clk flops ordered by clock gate, one of 151 hclk flops); the shift simulation passes through all 6 chains of the final tile netlist and all 60 chains of the final top with its tiles (top-route-9) | `make scan-shift` on tile-rebuild-2 and top-route-9 |
+| scan | full scan, clock gating throughout | tile 6 chains of 1,160 or 1,161 flops; top 60 chains (48 through the tiles, each between two top flops beside its ports, 1,162 or 1,163 flops; 11 of up to 1,307 clk flops; one of 151 hclk flops); the shift simulation passes through all 6 chains of the final tile netlist and all 60 chains of the final top with its tiles (top-route-10) | `make scan-shift` on tile-rebuild-2 and top-route-10 |
 | stream budgets | 470 ps in, 530 ps out, AHB 1.1 ns | in the SDC against the mean clock arrival, read again after each tree | constraints/ |
 | tile outline | square, 60% starting utilization | 107.73 um square, 59.8% at the floorplan, 68.8% final | runs/outlines.rst, tile-signoff-6 |
 | top outline | 1.8:1, streams on the south edge, AHB and clocks west | 555.07 x 308.34 um (1.80:1); 516 pins on the south edge and 239 on the west, in the pin plan's order; the pin table written from the final top's LEF equals `doc/pin_table.txt`; the floorplan check passes on the final top | runs/outlines.rst, `scripts/check_floorplan.py` on top-route-9 |
 | channels between tiles | 10 um at most | 8.1 um | floorplan check on top-route-9 |
 | routing layers | tiles M1-M5, top M1-M7, M8-M9 power | tile routes on M2-M5 with its straps on M5; top signals on M2-M7 over 80,321 routed nets, its mesh on M8 and M9 (both checked on the final layouts) | floorplan check on tile-rebuild-2 and top-route-9 |
-| SLVT | 32% of cells at most, per level | tile 0.61% (final); top 7.79% (6,037 of 77,465 cells, final of top-route-9) | floorplan check |
+| SLVT | 32% of cells at most, per level | tile 0.61% (final); top 7.79% (6,037 of 77,465 cells, final of top-route-9); 7.63% (6,084 of 79,705) in top-route-10, counted from its final database | floorplan check; top-route-10 by a count of cell names |
 | static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.47% (3.29 mV), fed at the top's M8 landings (tile-signoff-6); top: the IR check passes with ideal supplies over its 51 VDD and 52 VSS pin shapes on M9, 1.40% on VDD (9.77 mV) and 1.45% on VSS (10.1 mV) on the grid with eight-cut landings (top-signoff-2); both levels together 1.866% on VDD and 1.897% on VSS (`make check-targets`) | tile-signoff-6, top-signoff-2 |
 | power | none given | tile 10.56 mW on the sustained workload; top 192 mW with its tiles (the total of the IR analysis), an estimate since the memories' power is the configuration's figure | tile-signoff-8, top-signoff-2 |
 | throughput | mean block interval 2,150 cycles at most | 2,138 cycles, mean and longest | bench `+test=workload` |
@@ -92,10 +91,12 @@ Closed:
 - the tile: SIGNOFF PASS from the whole of `signoff run` (tile-signoff-6, -7,
   -8) and from `signoff run --release` (tile-release-1), rebuilt from an empty
   build folder in 100 minutes (tile-rebuild-2)
-- the top's function, logic and most layout checks in top-signoff-2: lock,
-  size, design, structure, bench, equivalence, coverage, crossings, gate-level
-  simulation, placement, grid, mutants, rtl, parasitics, corners, exceptions,
-  constraints, SDC, power and IR drop (1.45% at worst against the top's 1.5%)
+- the top's function and most layout checks in top-signoff-3: lock, size,
+  design, structure, bench, coverage, crossings, gate-level simulation,
+  placement, grid, mutants, parasitics, corners, exceptions, constraints, SDC,
+  power, IR drop (1.45% at worst against the top's 1.5%), macros, levels and,
+  in top-drc-1, the DRC deck's judged rules; the scan ports within their
+  budgets
 - the top's port registers within 5% of the period of the clock's mean (the
   port-skew items of the clocks check pass; 269.5 ps in top-signoff-1)
 - the core reset's fan-out: a reset register beside each unit (commit
@@ -115,35 +116,39 @@ Closed:
   top-route-9), release 1.0 (below)
 
 Open (each is listed in `signoff/pending`, with its best figure and cause):
-- **the top's sign-off**: top-signoff-2 ended `SIGNOFF FAIL` with 21 checks
-  passed and macros, routing, DRC, LVS, slack, clocks and electrical open
-  (`runs/top_signoff.rst`, `runs/excerpts/top-signoff-2.txt`)
-- the top's detailed route: 582 router violations left after 18 passes,
-  553 of them in one 20 um window of the band over ring 3 and under tile 1
-  (x 240 to 260 um), which holds 322 hold buffers and 120 wire repeaters; the
-  54 DRC markers of the judged rules (5 rules, in the deck's 348 of 1,736
-  windows) all lie in that window, and LVS finds 48 shorts. Five
+- **the top's sign-off**: top-signoff-3 (top-route-10) ended `SIGNOFF FAIL`
+  with 21 checks passed; failed: equiv and rtl; open: routing, LVS, slack,
+  clocks and electrical (`runs/top_signoff.rst`,
+  `runs/excerpts/top-signoff-3.txt`). Its DRC check failed only on its stale
+  pending row and passes without it (top-drc-1)
+- the top's detailed route: 11 router violations left after 16 passes (9
+  shorts, 2 spacing), ten of them in the band over ring memory 4, where hold
+  buffers guard ring 4's quarter registers; LVS traces 6 shorts from them. Six
   attempts at the routing have not closed it (top-route-2, top-route-4 with
-  top-detail-1, top-route-6, top-route-7 and top-route-9), and one more
-  (top-route-8, spreading the band's cells) made it worse
-- hold at the tile boundary: the tiles' return data into the rings' return
-  registers (-57.5 ps at FF, 1,261 endpoints); the fix is at the clock, not by
-  buffers, and has not been built
-- setup on the scan ports of tiles 6 and 7 in function mode (-161.5 ps in,
-  -205.4 ps out) and on the broadcast's update index into tile 7 (-229.8 ps in
-  flat timing); the flow's own timing of the final top at SS lists 60 failing
-  endpoints: 21 scan ports, 19 broadcast data and index bits into the tiles and
-  18 paths inside the tree adder's lanes, and no reset path. The planned
-  broadcast tree on M6 and M7 has not been built
-- slew on 405 pins at SS (worst 0.626 ns on a wire repeater) and clock slew
-  over 60 ps on 33 pins at TT (worst 174.9 ps): the top's ECO stage, which
-  should repair them on the routed wires, became most of a new route (49,828
-  violations after its first pass) and was stopped (top-route-9)
-- the tile's abstract differs from the one the top was placed with (11
-  implant obstructions, the macros check)
-- `make signoff` has not been run as one command from a fresh clone; its
-  parts were run stage by stage in this order, and the top alone takes more
-  than six hours on this machine (finding 7 of the closure work)
+  top-detail-1, top-route-6, top-route-7, top-route-9, top-route-10)
+- hold: -54.9 ps at FF on 1,464 endpoints (top-signoff-3). A lead on the
+  rings' return registers took the tile-boundary class from 610 endpoints to
+  16 at the tree, but moved the misses on along the rings' pipeline (three
+  trial trees in `runs/top_route.rst`); a schedule of clock offsets for the
+  whole pipeline has not been built
+- equivalence and the RTL check, which passed on top-route-9, fail on
+  top-route-10: the port flops drive the tiles' `scan_in` pins in place of
+  the ports (48 macro inputs), and the RTL check also finds 775 registers and
+  102 more macro inputs different, while equiv proves every register equal to
+  the synthesized netlist; the cause of the latter was not found. The port
+  flops on the tiles' chains must go, or move into the RTL
+- setup: -279.8 ps at SS on 48 endpoints, the broadcast into tiles 6 and 7 and
+  the tree adder's lanes; the planned broadcast tree on M6 and M7 and the
+  tile's input flops off their hold buffers (a tile rebuild) have not been
+  built. The scan ports now pass
+- slew on 127 pins at SS (worst 0.707 ns) and clock slew over 60 ps on 46 pins
+  at TT (worst 148.8 ps): the ECO stage, which should repair them with hold on
+  the routed wires, asked for 8,932 nets to be routed again and was stopped
+  (top-route-10)
+- `make signoff` has not been run as one command from a fresh clone; the top
+  alone took 3 h 19 min to the end of its detailed route and 56 minutes of
+  sign-off in top-route-10, so with the tile's build it does not fit one
+  six-hour session on this machine (finding 7 of the closure work)
 - the tile is about twice the planned cell count (`runs/tile_size.rst`) and
   the top three times (`runs/top_size.rst`)
 
