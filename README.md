@@ -34,7 +34,7 @@ The figures below come from the runs named in the table. The tile's from RTL
 of commit 8f9a684 and flow of commit 1e6a3ba (tile-rebuild-2,
 tile-signoff-8); the top's from RTL of commit 8f9a684 and flow of commit
 251433f (top-route-10), its sign-off top-signoff-3 and flat timing
-flat-timing-4 from commit 31ee24b, where a row says so; rows that name
+flat-timing-4 from commit 1b9466b (flat timing's scripts unchanged since), where a row says so; rows that name
 top-signoff-2, flat-timing-3 or top-route-9 are the release's figures (flow of
 commit d2d240b, sign-off at commit d899488). The views in `build/views/` were
 assembled from top-route-10 by the commands of the `make views` recipe, run by
