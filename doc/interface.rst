@@ -87,9 +87,11 @@ port              dir   width  clock     description
 
 Scan chains 0 to 47 belong to the tiles, six to a tile, with tile ``t`` on
 chains ``6t`` to ``6t + 5``. Chains 48 to 59 are the top's own, and chain 59
-holds the ``hclk`` flops. In the RTL,
+holds the ``hclk`` flops. In the RTL, each tile chain's ``scan_in`` bit is
+registered once on ``clk`` (``scan_in_stage``) before it reaches the tile,
 ``scan_out`` is driven low and ``scan_en`` reaches only the clock gates. The
-chains are stitched after synthesis.
+chains are stitched after synthesis, and the stage register becomes the first
+flop of its tile chain.
 
 ``test_mode`` holds every SRAM disabled (chip enable low) so that shifting never
 writes a memory, and holds every clock gate open.

@@ -312,6 +312,13 @@ module abe_top #(
       .bc_data          (bc_data)
   );
 
+  // Each tile chain's scan input is registered beside its port, so that the crossing to
+  // the far tiles is a path between two registers with the whole period, and the port
+  // keeps its budget of half the period.
+  logic [8*TILE_CHAINS-1:0] scan_in_stage;
+
+  always_ff @(posedge clk) scan_in_stage <= scan_in[8*TILE_CHAINS-1:0];
+
   // tiles
   logic                rt_valid [8];
   logic                rt_stage [8];
@@ -323,7 +330,7 @@ module abe_top #(
         .rst           (rst_unit[RST_TILE + t]),
         .scan_en       (scan_en),
         .test_mode     (test_mode),
-        .scan_in       (scan_in[TILE_CHAINS * t +: TILE_CHAINS]),
+        .scan_in       (scan_in_stage[TILE_CHAINS * t +: TILE_CHAINS]),
         .scan_out      (scan_out[TILE_CHAINS * t +: TILE_CHAINS]),
         .ld_load       (ld_load[t]),
         .ld_pair       (2'(t % 4)),

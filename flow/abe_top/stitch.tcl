@@ -187,19 +187,37 @@ proc stitch_top_chains {limit order_file} {
     # and from the scan_out pins of tiles 6 and 7 straight to their ports, missed it by up
     # to 205 ps at SS after crossing the die. With a flop beside each port, the port paths
     # are a few microns long, and the crossing is a path between two registers with the
-    # whole period. The flops are taken from the clk flops nearest each port, never a
-    # synchronizer stage, and leave the chains stitched below.
+    # whole period. A tile chain starts on the RTL's scan_in_stage register of its bit, since
+    # a flop of our own in front of the tile changes the tile's input in function mode. The
+    # other port flops are the clk flops nearest each port, never a synchronizer stage.
+    set stage_of {}
+    dict for {inst clock} $domain {
+        lassign [data_source [$inst findITerm D]] kind from
+        if {$kind eq "port" && [regexp {^scan_in\[(\d+)\]$} $from -> bit]} {
+            if {$clock ne "clk" || [dict exists $stage_of $bit]} {
+                error "scan_in\[$bit\] has more than one stage register, or one off clk"
+            }
+            dict set stage_of $bit $inst
+        }
+    }
+    set reserved {}
+    dict for {bit inst} $stage_of {
+        dict set reserved $inst 1
+    }
     set candidates {}
     dict for {inst clock} $domain {
-        if {$clock ne "clk" || [dict exists $first_stages $inst] || $inst in $seconds} continue
+        if {$clock ne "clk" || [dict exists $first_stages $inst] || $inst in $seconds || [dict exists $reserved $inst]} continue
         lappend candidates $inst
     }
     set port_flops {}
-    set reserved {}
     set bit 0
     while {[set in_term [$block findBTerm "scan_in\[$bit\]"]] ne "NULL"} {
         if {$bit ni [dict get $chains hclk]} {
             foreach side {in out} {
+                if {$side eq "in" && [dict exists $stage_of $bit]} {
+                    dict set port_flops $bit in [dict get $stage_of $bit]
+                    continue
+                }
                 set box [[$block findBTerm "scan_${side}\[$bit\]"] getBBox]
                 set px [expr {([$box xMin] + [$box xMax]) / 2}]
                 set py [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -223,6 +241,24 @@ proc stitch_top_chains {limit order_file} {
         }
         incr bit
     }
+    set tile_bits 0
+    dict for {bit sides} $port_flops {
+        if {$bit ni $own} {
+            incr tile_bits
+        }
+    }
+    if {[dict size $stage_of] != $tile_bits} {
+        error "[dict size $stage_of] scan_in stage registers for $tile_bits tile chains"
+    }
+
+    # the stage registers sit 4 um inside their ports, the placer having left them anywhere
+    # on the way to their tiles
+    set core [$block getCoreArea]
+    dict for {bit inst} $stage_of {
+        set box [[$block findBTerm "scan_in\[$bit\]"] getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        $inst setLocation [expr {[$core xMin] + 4000}] [expr {$y - $y % 270}]
+    }
     set farthest 0
     dict for {bit sides} $port_flops {
         dict for {side inst} $sides {
@@ -232,35 +268,62 @@ proc stitch_top_chains {limit order_file} {
             set farthest [expr {max($farthest, $distance)}]
         }
     }
-    puts "scan: [dict size $reserved] port flops, the farthest [format %.1f [expr {$farthest / 1000.0}]] um from its port"
+    puts "scan: [dict size $reserved] port flops, [dict size $stage_of] of them scan_in stages, the farthest [format %.1f [expr {$farthest / 1000.0}]] um from its port"
 
-    # A tile's chain gains its two port flops: scan_in, the first, the tile, the second,
-    # scan_out.
+    # A tile's chain: scan_in, its stage register, the tile, the output port flop, scan_out.
+    # The stage's QN reaches the tile through the RTL's inverter, so its SI takes scan_in
+    # through an inverter of its own and the chain keeps one inversion a flop.
     set out [open $order_file w]
     dict for {bit sides} $port_flops {
         if {$bit in $own} continue
         set in_net [[$block findBTerm "scan_in\[$bit\]"] getNet]
         set out_term [$block findBTerm "scan_out\[$bit\]"]
         set out_net [$out_term getNet]
-        set tile_in {}
-        foreach iterm [$in_net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend tile_in $iterm
-            }
-        }
-        if {[llength $tile_in] != 1 || [[[[lindex $tile_in 0] getInst] getMaster] getName] ne "abe_tile" || $out_net eq "NULL" || [scan_driver $out_net] eq "NULL"} {
-            error "scan_in\[$bit\] and scan_out\[$bit\] do not meet a tile's chain"
-        }
-        set tile_in [lindex $tile_in 0]
         set head [dict get $sides in]
         set tail [dict get $sides out]
-        $tile_in disconnect
+        set net [scan_output_net $block $head]
+        set inversions 0
+        while {1} {
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+            if {[llength $loads] != 1} {
+                error "the stage of scan_in\[$bit\] drives [llength $loads] pins"
+            }
+            set load [lindex $loads 0]
+            set master_name [[[$load getInst] getMaster] getName]
+            if {$master_name eq "abe_tile"} break
+            if {![regexp {^(BUF|INV)} $master_name]} {
+                error "the stage of scan_in\[$bit\] reaches [[$load getInst] getName] ($master_name)"
+            }
+            if {[regexp {^INV} $master_name]} {
+                incr inversions
+            }
+            set net [[[$load getInst] findITerm Y] getNet]
+        }
+        if {$out_net eq "NULL" || [scan_driver $out_net] eq "NULL" || [[[scan_driver $out_net] getMaster] getName] ne "abe_tile"} {
+            error "scan_out\[$bit\] does not meet a tile's chain"
+        }
         set si [$head findITerm SI]
         if {[$si getNet] ne "NULL"} {
             $si disconnect
         }
-        $si connect $in_net
-        $tile_in connect [scan_output_net $block $head]
+        if {$inversions % 2} {
+            set name "scan_in_stage_${bit}_si"
+            set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_R] $name]
+            set branch [odb::dbNet_create $block ${name}_out]
+            [$inverter findITerm A] connect $in_net
+            [$inverter findITerm Y] connect $branch
+            $si connect $branch
+            lassign [scan_centre $head] x y
+            $inverter setLocation [expr {$x + 1000}] [expr {$y - $y % 270}]
+            $inverter setPlacementStatus PLACED
+        } else {
+            $si connect $in_net
+        }
         $out_term disconnect
         set si [$tail findITerm SI]
         if {[$si getNet] ne "NULL"} {
