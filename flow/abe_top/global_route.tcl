@@ -5,6 +5,7 @@ set_thread_count $::env(TOP_THREADS)
 read_db $::env(TOP_BUILD)/4_cts.odb
 set ::clock_tree_built 1
 read_flow_constraints
+source $::env(TOP_FLOW)/layer_rc.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set reports $::env(TOP_BUILD)/reports
