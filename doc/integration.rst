@@ -279,13 +279,15 @@ chains       flops                                             clock
 59           the top's ``hclk`` flops                          hclk
 ===========  ================================================  =======
 
-From the build of run top-route-10 on, every ``clk`` chain starts and ends on one of
-the top's flops beside its own two ports on the west edge (at most 28.1 um away), so
-that no scan path crosses the die from a port. A tile's chain then runs from
-``scan_in`` through the first such flop, the tile's own chain and the second flop to
-``scan_out``: 1,162 or 1,163 flops, of which 1,160 or 1,161 are the tile's. The release
-1.0 views (run top-route-9) do not have these flops: there the tiles' chains run
-straight from port to tile.
+Every ``clk`` chain starts and ends on one of the top's flops beside its own two
+ports on the west edge, so that no scan path crosses the die from a port. A tile's
+chain runs from ``scan_in`` through its ``scan_in_stage`` register, which the RTL
+places in front of the tile, then the tile's own chain and one of the top's flops to
+``scan_out``: 1,162 or 1,163 flops, of which 1,160 or 1,161 are the tile's. The
+stage registers are in the RTL from commit ea26949 (run top-route-11 on); run
+top-route-10 put flops of the flow in their place, and the release 1.0 views (run
+top-route-9) have neither, so that there the tiles' chains run straight from port
+to tile.
 
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 100 MHz. In function both must be 0. ``test_mode`` holds every memory disabled,
