@@ -102,7 +102,7 @@ $(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/4_cts.odb $(call content,top-glo
 	$(call top_step,$(TOP_OPENROAD_BACK) $(TOP_FLOW)/global_route.tcl,5_1_global_route)
 
 # chains of the tree moved to land on the register mean with the routed wires
-$(TOP_BUILD)/5_1_clock_balance.odb: $(TOP_BUILD)/5_1_global_route.odb $(call content,top-clock-balance,$(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/layer_rc.tcl $(TOP_ROUTE_SETTINGS))
+$(TOP_BUILD)/5_1_clock_balance.odb: $(TOP_BUILD)/5_1_global_route.odb $(call content,top-clock-balance,$(TOP_FLOW)/clock_balance.tcl $(TOP_ROUTE_SETTINGS))
 	$(call top_step,$(TOP_OPENROAD_BACK) $(TOP_FLOW)/clock_balance.tcl,5_1_clock_balance)
 
 $(TOP_BUILD)/5_2_global_repair.odb: $(TOP_BUILD)/5_1_clock_balance.odb $(call content,top-global-repair,$(TOP_FLOW)/global_repair.tcl $(TOP_FLOW)/layer_rc.tcl $(TOP_ROUTE_SETTINGS))

@@ -5,7 +5,6 @@ set_thread_count $::env(TOP_THREADS)
 read_db $::env(TOP_BUILD)/5_1_global_route.odb
 set ::clock_tree_built 1
 read_flow_constraints
-source $::env(TOP_FLOW)/layer_rc.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
@@ -329,6 +328,9 @@ proc report_landings {tag} {
     report_worst_slack -min -digits 1
 }
 
+# The balance keeps the platform's resistance, to which its chain estimate is fitted. With
+# the scaled values of layer_rc.tcl, eight rounds in top-route-11 left the chains at -152.6
+# to +104.0 ps from their targets at SS (-57.8 to +83.6 ps after the second round).
 estimate_parasitics -global_routing
 report_landings "global route"
 
