@@ -1,6 +1,7 @@
 # Hold endpoints at FF by class: the endpoint's register family and pin, and its startpoint's
 # family, with the count and the worst slack of each, on a database named by ANA_DB, timed
-# with placement parasitics. Run with the top flow's environment (see flow/top.mk):
+# with placement parasitics, or with the global route's and the resistance of layer_rc.tcl
+# when ANA_ESTIMATE is global_routing. Run with the top flow's environment (see flow/top.mk):
 #   ANA_DB=build/abe_top/4_1_tree.odb TOP_FLOW=flow/abe_top ... openroad -exit scripts/hold_families.tcl
 source $::env(TOP_FLOW)/libraries.tcl
 source $::env(TOP_FLOW)/query.tcl
@@ -9,8 +10,13 @@ read_db $::env(ANA_DB)
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer $clock_layer
-estimate_parasitics -placement
+if {[info exists ::env(ANA_ESTIMATE)] && $::env(ANA_ESTIMATE) eq "global_routing"} {
+    source $::env(TOP_FLOW)/layer_rc.tcl
+    estimate_parasitics -global_routing
+} else {
+    set_wire_rc -clock -layer $clock_layer
+    estimate_parasitics -placement
+}
 set counts {}
 set worst {}
 set ends [find_timing_paths -path_delay min -corner ff -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]
