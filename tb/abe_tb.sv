@@ -88,8 +88,8 @@ module abe_tb;
   logic out_ready;
   logic scan_en;
   logic test_mode;
-  logic [55:0] scan_in;
-  logic [55:0] scan_out;
+  logic [abe_pkg::SCAN_CHAINS-1:0] scan_in;
+  logic [abe_pkg::SCAN_CHAINS-1:0] scan_out;
 
   abe_top dut (
       .clk      (clk),
