@@ -37,8 +37,15 @@ repair_timing -setup -setup_margin 10 -repair_tns 0 -max_passes 5
 # wires, 3,590 endpoints missed by up to 133 ps at FF and took 8,686 buffers in 31
 # minutes (top-balance-1). Before the balance stage the resizer made no progress.
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 20
+# A repair buffer that the legaliser cannot place within its default search stopped
+# top-route-11 here after 85 minutes of repair (DPL-0036 on wire36375), so the repaired
+# netlist is saved first and such a cell is searched for again over a wider window.
+write_db $::env(TOP_BUILD)/5_2_repaired.odb
 global_route -start_incremental
-detailed_placement
+if {[catch {detailed_placement} message]} {
+    puts "detailed placement: $message, again with a wider search"
+    detailed_placement -max_displacement {2000 400}
+}
 # The global route leaves overflow on M4 and M6 for the detailed router, so the
 # incremental route after repair must accept it too (GRT-0116 stopped top-route-7 here).
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
