@@ -240,25 +240,63 @@ proc chain_length {label} {
     lassign [[[dict get $chains $label sink] findITerm A] getAvgXY] found to_x to_y
     return [expr {abs([microns $to_x] - $from_x) + abs([microns $to_y] - $from_y)}]
 }
-proc nearest_tap {targets x y biases exclude} {
-    global tap_times
-    set best ""
-    set best_error 1e12
-    dict for {net times} $tap_times {
-        if {$net in $exclude} continue
-        lassign [driver_point $net] tap_x tap_y
-        set length [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-        set error 0.0
-        foreach time $times estimate [chain_estimate $length] bias $biases target $targets {
-            set error [expr {max($error, abs($time + $estimate + $bias - $target))}]
-        }
-        set error [expr {$error + 0.02 * $length}]
-        if {$error < $best_error} {
-            set best $net
-            set best_error $error
-        }
+# The trim at the end can only slow a chain, by up to about trim_reach at SS and
+# trim_ratio times less at FF, so a tile's or memory's tap is judged by what the trim
+# leaves of its error. A group's is judged as it lands: groups left early pull the
+# register mean down, and with it every target, which ran the mean down from 633 to
+# 600 ps over six rounds.
+set trim_reach 50.0
+set trim_ratio 1.8
+proc landing_cost {label slow fast} {
+    global chains trim_reach trim_ratio
+    if {[dict exists $chains $label head]} {
+        return [expr {max(abs($slow), abs($fast))}]
+    }
+    set best 1e12
+    for {set delay 0.0} {$delay <= $trim_reach} {set delay [expr {$delay + 5.0}]} {
+        set best [expr {min($best, max(abs($slow + $delay), abs($fast + $delay / $trim_ratio)))}]
     }
     return $best
+}
+
+# A tap's chain delay is taken as measured where the chain has been on it before, and
+# otherwise from the estimate plus the present chain's excess over its own estimate.
+proc choose_tap {label errors} {
+    global chains tap_times chain_delays
+    set tap [dict get $chains $label tap]
+    set sink [dict get $chains $label sink]
+    set arrivals [pin_arrivals [$sink getName]/A]
+    set targets [lmap arrival $arrivals error $errors {expr {$arrival - $error}}]
+    set excess {0.0 0.0}
+    if {[dict exists $tap_times $tap]} {
+        set excess [lmap arrival $arrivals time [dict get $tap_times $tap] estimate [chain_estimate [chain_length $label]] {
+            expr {$arrival - $time - $estimate}
+        }]
+    }
+    lassign [[$sink findITerm A] getAvgXY] found x y
+    set x [microns $x]
+    set y [microns $y]
+    set best $tap
+    set best_errors $errors
+    set best_cost [expr {[landing_cost $label {*}$errors] + 0.02 * [chain_length $label]}]
+    dict for {net times} $tap_times {
+        if {$net eq $tap} continue
+        lassign [driver_point $net] tap_x tap_y
+        set length [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        if {[dict exists $chain_delays $label $net]} {
+            set delays [dict get $chain_delays $label $net]
+        } else {
+            set delays [lmap estimate [chain_estimate $length] bias $excess {expr {$estimate + $bias}}]
+        }
+        set predicted [lmap time $times delay $delays target $targets {expr {$time + $delay - $target}}]
+        set cost [expr {[landing_cost $label {*}$predicted] + 0.02 * $length}]
+        if {$cost < $best_cost} {
+            set best $net
+            set best_errors $predicted
+            set best_cost $cost
+        }
+    }
+    return [list $best $best_cost $best_errors]
 }
 proc place_buffer {name master x y} {
     set buffer [odb::dbInst_create [ord::get_db_block] [find_master $master] $name]
@@ -334,39 +372,63 @@ proc report_landings {tag} {
 estimate_parasitics -global_routing
 report_landings "global route"
 
-# Each round moves every chain more than the window from its target to the tap that
-# the measured excess of its present chain predicts, then routes the changed nets.
-# A chain keeps the taps it has tried and returns to its best one at the end. Moves
-# shift the register mean and the routes of their neighbours, so the window widens
-# after four rounds to let the rest settle.
-set tried {}
-foreach round {1 2 3 4 5 6 7 8} {
-    set window [expr {$round <= 4 ? 10.0 : 20.0}]
+proc landing_score {} {
+    global chains
+    set means [register_means]
+    set beyond 0
+    set worst 0.0
+    dict for {label landing} $chains {
+        set error [expr {abs([worst_error [landing_errors $label $means]])}]
+        if {$error > 20.0} {
+            incr beyond
+        }
+        set worst [expr {max($worst, $error)}]
+    }
+    return [list $beyond $worst]
+}
+proc better_score {score best} {
+    lassign $score beyond worst
+    lassign $best best_beyond best_worst
+    return [expr {$beyond < $best_beyond || ($beyond == $best_beyond && $worst < $best_worst)}]
+}
+
+# Each round moves a chain only where another tap promises at least move_gain ps less
+# error than its own, counting the trim, and a chain may return to a tap it has left.
+# Forced onto a tap it had not yet tried, every chain beyond the window moved each round
+# and the landings spread again after the third.
+set window 10.0
+set move_gain 5.0
+set last_round 8
+set chain_delays {}
+set best_score {}
+for {set round 1} {1} {incr round} {
     set means [register_means]
     time_taps
+    set score [landing_score]
+    if {![llength $best_score] || [better_score $score $best_score]} {
+        set best_score $score
+        set best_round [expr {$round - 1}]
+        set best_taps [dict map {label landing} $chains {[dict get $landing tap] getName}]
+    }
+    if {$round > $last_round} break
+    set current {}
+    dict for {label landing} $chains {
+        set tap [dict get $landing tap]
+        dict set current $label [landing_errors $label $means]
+        if {[dict exists $tap_times $tap]} {
+            dict set chain_delays $label $tap [lmap arrival [pin_arrivals [[dict get $landing sink] getName]/A] \
+                time [dict get $tap_times $tap] {expr {$arrival - $time}}]
+        }
+    }
+
     set moves {}
     dict for {label landing} $chains {
-        set errors [landing_errors $label $means]
-        set error [worst_error $errors]
-        dict set tried $label [dict get $landing tap] $error
-        if {abs($error) < $window} continue
         set tap [dict get $landing tap]
-        set sink [dict get $landing sink]
-        set arrivals [pin_arrivals [$sink getName]/A]
-        set targets {}
-        set biases {}
-        foreach arrival $arrivals corner_error $errors estimate [chain_estimate [chain_length $label]] index {0 1} {
-            lappend targets [expr {$arrival - $corner_error}]
-            if {[dict exists $tap_times $tap]} {
-                lappend biases [expr {$arrival - [lindex [dict get $tap_times $tap] $index] - $estimate}]
-            } else {
-                lappend biases 0.0
-            }
-        }
-        lassign [[$sink findITerm A] getAvgXY] found x y
-        set better [nearest_tap $targets [microns $x] [microns $y] $biases \
-            [dict keys [dict get $tried $label]]]
-        if {$better ne ""} {
+        set errors [dict get $current $label]
+        set cost [landing_cost $label {*}$errors]
+        if {$cost < $window} continue
+        lassign [choose_tap $label $errors] better better_cost
+        if {$better ne $tap && $better_cost < $cost + 0.02 * [chain_length $label] - $move_gain} {
             lappend moves $label $better
         }
     }
@@ -382,10 +444,96 @@ foreach round {1 2 3 4 5 6 7 8} {
     report_landings "balance round $round"
 }
 
-# Returning each chain to the best tap it had tried left more chains beyond 20 ps in
-# top-route-4 (7 against 2), since each tap was measured among other routes, so the
-# last round stands.
+# best round
+puts [format "best round %d: %d chains beyond 20 ps, worst %.1f ps" $best_round {*}$best_score]
+set moves {}
+dict for {label tap_name} $best_taps {
+    if {[[dict get $chains $label tap] getName] ne $tap_name} {
+        lappend moves $label [$block findNet $tap_name]
+    }
+}
+if {[llength $moves]} {
+    global_route -start_incremental
+    foreach {label tap} $moves {
+        build_chain $label $tap best
+    }
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_balance_best.rpt
+    estimate_parasitics -global_routing
+    report_landings "best round restored"
+}
+
+set means [register_means]
+dict for {label landing} $chains {
+    lassign [landing_errors $label $means] slow fast
+    puts [format "untrimmed chain %s on %s: %+.1f ps at SS, %+.1f ps at FF" $label [[dict get $landing tap] getName] $slow $fast]
+}
+
+# The rest is trimmed by the size and threshold of each chain's launch and sink
+# buffers, on chains beyond trim_window. A swap drops the estimate of the buffer's
+# nets, and estimate_parasitic_net then times them on placement wires, 6 to 10 ps off
+# the global route's. So each master is judged by its change from the same buffer
+# timed that way, added to the routed error. A group is timed at its head pin, since its
+# registers move with it.
+proc swap_buffer {buffer master} {
+    replace_cell [$buffer getName] $master
+    foreach pin {A Y} {
+        est::estimate_parasitic_net [get_nets -of_objects [get_pins [$buffer getName]/$pin]]
+    }
+}
+proc head_arrivals {label} {
+    global chains
+    return [pin_arrivals [dict get $chains $label pin]]
+}
+set trims {}
+foreach size {2 3 4 5 6f 8 12 16f 24} {
+    foreach flavour {L R SL} {
+        lappend trims BUFx${size}_ASAP7_75t_$flavour
+    }
+}
+set trim_window 8.0
+set means [register_means]
+set routed_errors [dict map {label landing} $chains {landing_errors $label $means}]
+set trimmed {}
+dict for {label landing} $chains {
+    set errors [dict get $routed_errors $label]
+    set best_error [expr {max(abs([lindex $errors 0]), abs([lindex $errors 1]))}]
+    if {$best_error < $trim_window} continue
+    foreach buffer [list [lindex [dict get $landing buffers] 0] [dict get $landing sink]] {
+        set original [[$buffer getMaster] getName]
+        swap_buffer $buffer $original
+        set base [head_arrivals $label]
+        set best $original
+        set best_errors $errors
+        foreach master $trims {
+            swap_buffer $buffer $master
+            set trial [lmap error $errors old $base new [head_arrivals $label] {expr {$error + $new - $old}}]
+            set error [expr {max(abs([lindex $trial 0]), abs([lindex $trial 1]))}]
+            if {$error < $best_error - 1.0} {
+                set best $master
+                set best_error $error
+                set best_errors $trial
+            }
+        }
+        swap_buffer $buffer $best
+        set errors $best_errors
+        if {$best ne $original} {
+            dict set trimmed $buffer [list $original $best]
+        }
+        if {$best_error < 2.0} break
+    }
+    puts [format "chain trim: %s from %+.1f/%+.1f to %+.1f/%+.1f ps expected, launch %s, sink %s" $label \
+        {*}[dict get $routed_errors $label] {*}$errors \
+        [[[lindex [dict get $landing buffers] 0] getMaster] getName] [[[dict get $landing sink] getMaster] getName]]
+}
+puts "chain trim: [dict size $trimmed] buffers resized"
+dict for {buffer masters} $trimmed {
+    replace_cell [$buffer getName] [lindex $masters 0]
+}
 global_route -start_incremental
+dict for {buffer masters} $trimmed {
+    replace_cell [$buffer getName] [lindex $masters 1]
+}
 
 # tree buffers left without loads, from the leaves up
 set removed 0
