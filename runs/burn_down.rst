@@ -222,6 +222,7 @@ abe_top
      - top-route-7
      - top-signoff-2
      - top-signoff-3 (top-route-10)
+     - top-route-11 (global route, repaired, scaled estimate)
    * - routing (router violations left)
      - 0
      - ``-``
@@ -235,6 +236,7 @@ abe_top
      - 158 after the 17th pass (69,038 after the first); ended by the session's stop in the 19th, no routed database
      - 582 left by the router in top-route-9 (583 items in sign-off, 575 in one window and the one above it)
      - 11 left by the router in top-route-10 (11 items in sign-off, 10 in the band over ring memory 4)
+     - ``-`` (not routed in detail; global route overflow 323 before repair)
    * - DRC markers (largest rules)
      - 0
      - ``-``
@@ -248,6 +250,7 @@ abe_top
      - ``-``
      - 54 in 5 rules (M4.S.2 26, M5.S.2 10, V4 9, V6 5, V5 4), all in that window
      - 0 in the judged rules (deck on its windows)
+     - ``-``
    * - LVS shorts
      - 0
      - ``-``
@@ -261,6 +264,7 @@ abe_top
      - ``-``
      - 48
      - 6
+     - ``-``
    * - setup at SS (failing endpoints, WNS)
      - 0 ps
      - -330.4 ps
@@ -274,6 +278,7 @@ abe_top
      - -269.5 ps at global route after repair (TNS -2,161.9 ps)
      - 48 of 34,600, -161.5 ps (scan inputs of tile 7); scan outputs -205.4 ps
      - 48 of 34,600, -279.8 ps (broadcast into tile 7); scan ports pass
+     - 44 endpoints, -548.1 ps (broadcast into tiles 6 and 7)
    * - hold at FF (failing endpoints, WNS)
      - 0 ps
      - -120.1 ps
@@ -287,6 +292,7 @@ abe_top
      - -37.8 ps at global route after repair (3,814 hold buffers at the tree, 300 at global route)
      - 1,261 of 34,595, -57.5 ps
      - 1,464 of 34,595, -54.9 ps
+     - 45 endpoints, -10.3 ps
    * - port skew of clk at SS (port registers over, worst against the mean)
      - 58.8 ps
      - ``-``
@@ -300,6 +306,7 @@ abe_top
      - ``-``
      - passes
      - passes
+     - ``-``
    * - clock slew at TT (pins over, worst)
      - 60 ps
      - ``-``
@@ -313,6 +320,7 @@ abe_top
      - ``-``
      - 33 of 14,615, 174.9 ps
      - 46 of 14,615, 148.8 ps
+     - ``-``
    * - slew and capacitance at SS (pins over, worst)
      - 0.32 ns, 23.04 fF
      - ``-``
@@ -326,6 +334,7 @@ abe_top
      - ``-``
      - slew 405, 0.626 ns
      - slew 127, 0.707 ns
+     - ``-``
    * - static IR drop (worst)
      - 1.5%
      - ``-``
@@ -339,6 +348,7 @@ abe_top
      - ``-``
      - 1.45% (VSS)
      - 1.45% (VSS, 10.1 mV)
+     - ``-``
 
 The route and balance columns come from the flow's own reports. Top-route-2
 gives the router's count after its one pass and the flow's timing on the final
@@ -382,3 +392,8 @@ clock slew from 174.9 to 148.8 ps (46 pins against 33) and slew misses from 405 
 endpoints (-54.9 against -57.5 ps) and setup worsened from -161.5 to -279.8 ps on the
 broadcast into tile 7. The equivalence and RTL checks, which passed in top-signoff-2,
 fail here (``top_signoff.rst``).
+
+top-route-11 is judged at global route only, on an estimate whose resistance was scaled
+to match extraction (``layer_rc.tcl``), so its figures are not read the same way as the
+sign-off columns. Hold fell to 45 endpoints at -10.3 ps with the second clock balance;
+setup is the broadcast into tiles 6 and 7 alone (``top_route.rst``).

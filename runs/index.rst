@@ -407,6 +407,39 @@ the stage did not produce the figure.
      - 11 router violations (9 shorts), 10 in the band over ring memory 4
      - 79,705 standard cells, 12,825 um2
      - top_route.rst
+   * - top-route-11
+     - abe_top
+     - ea26949
+     - the top from synthesis (scan input stage registers in the RTL) to the repaired global route (flow of commits ea26949 to 91530f5: global-route resistance scaled 1.45 from extraction, the clock balance rewritten); repair stopped once on a legaliser failure and run again; detailed route not started
+     - -548.1 (global route, scaled estimate)
+     - -7,632.4
+     - -10.3 (global route, scaled estimate, FF)
+     - 323 at global route
+     - ``-``
+     - ``-``
+     - top_route.rst
+   * - so_place-11
+     - abe_top
+     - ea26949
+     - equiv and rtl alone on top-route-11's stitched and placed top (a scratch configuration on 3_place.odb): PASS equiv 6 of 6, PASS rtl 6 of 6
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_route.rst
+   * - mutants-r11
+     - abe_top
+     - ea26949
+     - signoff run --only mutants: 27 of 30 caught (one proved equivalent) and 20 of 20 in control; survivors 7, 12 and 22 traced to no output change
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - mutants.rst
    * - top-signoff-2
      - abe_top
      - 8f9a684
