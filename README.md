@@ -23,12 +23,19 @@ its stale pending row, top-drc-1) the DRC deck's judged rules now pass and the
 scan ports meet their budgets; routing (11 items), LVS (6 shorts), setup
 (-279.8 ps, the broadcast into tile 7), hold (-54.9 ps at FF on 1,464
 endpoints), clock slew and slew stay open, and equivalence and the RTL check,
-which passed on top-route-9, now fail with the port flops driving the tiles'
-scan inputs (`runs/top_signoff.rst`). Everything open is in
+which passed on top-route-9, failed with the flow's port flops driving the
+tiles' scan inputs (`runs/top_signoff.rst`). The next build, top-route-11
+(RTL of commit ea26949, flow to commit 91530f5), puts the scan path's
+register into the RTL, where both checks pass on its placed top; estimates
+wire resistance at global route as extraction reads it; and balances the clock
+chains with a rewritten stage (3 of 320 chains beyond 20 ps at SS, 44 before).
+It was judged at global route and not routed in detail: hold is down to -10.3
+ps on 45 endpoints, but the broadcast into tiles 6 and 7 misses setup by
+-548.1 ps on that estimate (`runs/top_route.rst`). Everything open is in
 `signoff/pending`.
 
 Release 1.0 (see Release below) was cut from the layouts of top-route-9 and is
-unchanged; the build of top-route-10 came after it and is not a release.
+unchanged; the builds of top-route-10 and -11 came after it and are not releases.
 
 The figures below come from the runs named in the table. The tile's from RTL
 of commit 8f9a684 and flow of commit 1e6a3ba (tile-rebuild-2,
@@ -41,10 +48,13 @@ assembled from top-route-10 by the commands of the `make views` recipe, run by
 hand; their note names the runs and commit. The memories have typical-only
 timing views, so every figure on a memory path is an estimate.
 
-RTL freeze: the RTL was frozen at commit 5dabb5b. It changed once after
-freeze, in commit 8f9a684 (a reset register beside each unit of the top, with
-the reset fan-out of runs top-route-4 and top-signoff-1 as its reason; bench,
-coverage and mutants were run on it), and is frozen again at that commit. An
+RTL freeze: the RTL was frozen at commit 5dabb5b. It changed twice after
+freeze: in commit 8f9a684 (a reset register beside each unit of the top, with
+the reset fan-out of runs top-route-4 and top-signoff-1 as its reason), and in
+commit ea26949 (a register on each tile chain's scan input, with the scan-port
+misses of top-signoff-2 and the equivalence failures of top-signoff-3 as its
+reason). Bench, coverage and mutants were run on each, and the RTL is frozen
+again at commit ea26949. An
 RTL change needs a reason from a report, a review or a failing test, named in
 its commit.
 
@@ -67,7 +77,7 @@ its commit.
 | power | none given | tile 10.56 mW on the sustained workload; top 192 mW with its tiles (the total of the IR analysis), an estimate since the memories' power is the configuration's figure | tile-signoff-8, top-signoff-2 |
 | throughput | mean block interval 2,150 cycles at most | 2,138 cycles, mean and longest | bench `+test=workload` |
 | size | 28,000-cell tiles, 18,000-cell top (estimates) | tile 54,597 cells synthesized, 57,889 final; top 56,324 cells at synthesis, 77,465 standard cells in the final layout (top-route-9) | runs/tile_size.rst, runs/top_size.rst |
-| function | bench, coverage, mutants | 12 of 12 runs pass at both levels; coverage 100% of lines and branches at both levels, with three written exclusions at the top; mutants: tile 29 of 30 and 17 of 20 in control, top 28 of 30 (one proved equivalent) and 19 of 20 in control; every survivor traced to no output change | runs/mutants.rst, `signoff run --only bench,coverage,mutants` in CI |
+| function | bench, coverage, mutants | 12 of 12 runs pass at both levels; coverage 100% of lines and branches at both levels, with three written exclusions at the top; mutants: tile 29 of 30 and 17 of 20 in control, top 27 of 30 (one proved equivalent) and 20 of 20 in control (mutants-r11, RTL of commit ea26949); every survivor traced to no output change | runs/mutants.rst, `signoff run --only bench,coverage,mutants` in CI |
 
 ## What is closed and what is open
 
@@ -81,9 +91,9 @@ Closed:
   bars; every surviving mutant of both draws has either been caught by a
   stronger case or traced to no change at any output (`runs/mutants.rst`);
   coverage runs in CI (`runs/ci.rst`)
-- RTL freeze (at commit 8f9a684, after one change with a report as its
-  reason); equivalence and gate-level simulation of the final top pass
-  (top-signoff-2)
+- RTL freeze (at commit ea26949, after two changes with reports as their
+  reasons); equivalence and gate-level simulation of the final top passed in
+  top-signoff-2, and equiv and rtl pass on top-route-11's placed top
 - constraints of both levels in both modes; the flow-only multicycle on
   `scan_en` and `test_mode` in the tile's SDC is held by a bench assertion
   (`runs/bench_assertions.rst`); the top's clock-domain crossings are listed
@@ -126,19 +136,22 @@ Open (each is listed in `signoff/pending`, with its best figure and cause):
   buffers guard ring 4's quarter registers; LVS traces 6 shorts from them. Six
   attempts at the routing have not closed it (top-route-2, top-route-4 with
   top-detail-1, top-route-6, top-route-7, top-route-9, top-route-10)
-- hold: -54.9 ps at FF on 1,464 endpoints (top-signoff-3). A lead on the
-  rings' return registers took the tile-boundary class from 610 endpoints to
-  16 at the tree, but moved the misses on along the rings' pipeline (three
-  trial trees in `runs/top_route.rst`); a schedule of clock offsets for the
-  whole pipeline has not been built
-- equivalence and the RTL check, which passed on top-route-9, fail on
-  top-route-10: the port flops drive the tiles' `scan_in` pins in place of
-  the ports (48 macro inputs), and the RTL check also finds 775 registers and
-  102 more macro inputs different, while equiv proves every register equal to
-  the synthesized netlist; the cause of the latter was not found. The port
-  flops on the tiles' chains must go, or move into the RTL
-- setup: -279.8 ps at SS on 48 endpoints, the broadcast into tiles 6 and 7 and
-  the tree adder's lanes; the planned broadcast tree on M6 and M7 and the
+- hold: -54.9 ps at FF on 1,464 endpoints (top-signoff-3). The global route
+  underestimated clock wire delay by 30.5 ps on average, spread 10.5 ps, against
+  extraction; with its resistance scaled and the chains balanced again,
+  top-route-11 reads -10.3 ps on 45 endpoints at global route, which no
+  routed and extracted run has confirmed yet
+- equivalence and the RTL check failed on top-route-10's final top, where the
+  flow's port flops drove the tiles' `scan_in` pins. The register now stands in
+  the RTL (`scan_in_stage`, commit ea26949), and both checks pass on
+  top-route-11's stitched and placed top in a scratch configuration; they stay
+  open until a sign-off of a routed top with it. How the port flops led the RTL
+  check to 775 differing registers was not found
+- setup: -279.8 ps at SS on 48 endpoints in top-signoff-3, the broadcast into
+  tiles 6 and 7 and the tree adder's lanes; at top-route-11's global route only
+  the broadcast into tiles 6 and 7 fails (-548.1 ps on 41 endpoints on the
+  scaled estimate), where each bit's single net reaches the far tiles through
+  long unbuffered branches. The planned broadcast tree on M6 and M7 and the
   tile's input flops off their hold buffers (a tile rebuild) have not been
   built. The scan ports now pass
 - slew on 127 pins at SS (worst 0.707 ns) and clock slew over 60 ps on 46 pins
