@@ -45,8 +45,11 @@ flat-timing-4 from commit 1b9466b (flat timing's scripts unchanged since), where
 top-signoff-2, flat-timing-3 or top-route-9 are the release's figures (flow of
 commit d2d240b, sign-off at commit d899488). The views in `build/views/` were
 assembled from top-route-10 by the commands of the `make views` recipe, run by
-hand; their note names the runs and commit. The memories have typical-only
-timing views, so every figure on a memory path is an estimate.
+hand; their note names the runs and commit. Where a row or line names
+top-route-11, its figures are global-route figures of the repaired database
+at commit 91530f5, read with the scaled resistance, and its mutant draw
+(mutants-r11) is of commit ea26949. The memories have typical-only timing
+views, so every figure on a memory path is an estimate.
 
 RTL freeze: the RTL was frozen at commit 5dabb5b. It changed twice after
 freeze: in commit 8f9a684 (a reset register beside each unit of the top, with
