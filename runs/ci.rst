@@ -76,3 +76,21 @@ commit; later commits change only the README and records), with an empty build/ 
     pass top-synth (60 s)
     pass top-early (68 s)
     12 passed, 0 failed
+
+The same checks on a fresh clone of commit 0d2bb04 (the RTL with the scan input stage
+registers, the bench's 60-bit scan ports), run by ``.ci/run`` with an empty ``HOME`` and
+an empty build folder::
+
+    pass model (12 s)
+    pass lint (16 s)
+    pass four-state (4 s)
+    pass lock (1 s)
+    pass tile-function (189 s)
+    pass top-function (526 s)
+    pass tile-flow (473 s)
+    pass tile-floorplan (1 s)
+    pass tile-early (43 s)
+    pass tile-abstract (149 s)
+    pass top-synth (78 s)
+    pass top-early (73 s)
+    12 passed, 0 failed
