@@ -44,7 +44,7 @@ top-synth: $(TOP_BUILD)/synth/abe_top.v
 top-floorplan: $(TOP_BUILD)/2_scan.odb
 top-place: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/reports/place.png
 top-cts: $(TOP_BUILD)/4_cts.odb
-top-global-route: $(TOP_BUILD)/5_2_global_repair.odb
+top-global-route: $(TOP_BUILD)/5_2_broadcast.odb
 top-route: $(TOP_BUILD)/5_route.odb
 top-eco: $(TOP_BUILD)/5_3_eco.odb
 top-final: $(TOP_BUILD)/6_final.odb
@@ -108,7 +108,12 @@ $(TOP_BUILD)/5_1_clock_balance.odb: $(TOP_BUILD)/5_1_global_route.odb $(call con
 $(TOP_BUILD)/5_2_global_repair.odb: $(TOP_BUILD)/5_1_clock_balance.odb $(call content,top-global-repair,$(TOP_FLOW)/global_repair.tcl $(TOP_FLOW)/layer_rc.tcl $(TOP_ROUTE_SETTINGS))
 	$(call top_step,$(TOP_OPENROAD_BACK) $(TOP_FLOW)/global_repair.tcl,5_2_global_repair)
 
-$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_2_global_repair.odb $(call content,top-detail-route,$(TOP_FLOW)/detail_route.tcl $(TOP_ROUTE_SETTINGS)) $(TOP_TILE_ROUTE_LEF_STAMP)
+# the broadcast bits buffered again as planned trees, equal in depth to every tile
+$(TOP_BUILD)/5_2_broadcast.odb: $(TOP_BUILD)/5_2_global_repair.odb $(call content,top-broadcast,$(TOP_FLOW)/broadcast_tree.tcl $(TOP_FLOW)/broadcast_report.tcl $(TOP_FLOW)/layer_rc.tcl $(TOP_ROUTE_SETTINGS))
+	$(call top_step,$(TOP_OPENROAD_BACK) $(TOP_FLOW)/broadcast_tree.tcl,5_2_broadcast)
+	$(call top_step,$(TOP_OPENROAD_BACK) $(TOP_FLOW)/broadcast_report.tcl,5_2_broadcast_report)
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_2_broadcast.odb $(call content,top-detail-route,$(TOP_FLOW)/detail_route.tcl $(TOP_ROUTE_SETTINGS)) $(TOP_TILE_ROUTE_LEF_STAMP)
 	$(call top_step,TILE_ROUTE_LEF=$(abspath $(TOP_TILE_ROUTE_LEF)) $(TOP_OPENROAD_BACK) $(TOP_FLOW)/detail_route.tcl,5_3_detail_route)
 
 # repair on the extracted wires of the routed top, and routing of what it changed

@@ -2,7 +2,7 @@ source $::env(TOP_FLOW)/libraries.tcl
 source $::env(TOP_FLOW)/query.tcl
 source $::env(TOP_FLOW)/route_settings.tcl
 set_thread_count $::env(TOP_THREADS)
-read_db $::env(TOP_BUILD)/5_2_global_repair.odb
+read_db $::env(TOP_BUILD)/5_2_broadcast.odb
 set reports $::env(TOP_BUILD)/reports
 
 # The top routes against the routed tile's abstract. Its pins and outline are those the
