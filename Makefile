@@ -105,15 +105,26 @@ views: tile-gds tile-abstract top-gds top-views
 	  echo "so every timing figure on a memory path is an estimate"; } > $(BUILD)/views/NOTE.txt
 
 # Every level from a clean checkout to GDS, then the sign-off of each level and the
-# project's own scripts. Each part runs to its end, and the target fails if any failed.
-signoff: views
+# project's own scripts. The views are built by three jobs, so that the top's floorplan,
+# placement, tree and first global route run beside the tile's build (on the tile's early
+# views); the two sign-offs run side by side on 4 and 10 threads. Each part runs to its
+# end, and the target fails if any failed. Every part's wall time goes to
+# build/signoff_times.txt.
+SIGNOFF_TIME = /usr/bin/time -a -o $(BUILD)/signoff_times.txt -f "%e s $(1)"
+signoff:
+	mkdir -p $(BUILD)
+	date -u +"start %FT%TZ" > $(BUILD)/signoff_times.txt
 	status=0; \
-	signoff run signoff/abe_tile.toml --out $(BUILD)/signoff/abe_tile -j 4 || status=1; \
-	signoff run signoff/abe_top.toml --out $(BUILD)/signoff/abe_top -j 4 || status=1; \
-	$(MAKE) scan-shift || status=1; \
-	$(MAKE) flat-timing || status=1; \
-	$(MAKE) check-targets || status=1; \
-	$(MAKE) four-state || status=1; \
+	$(call SIGNOFF_TIME,views) $(MAKE) -j 3 views || status=1; \
+	$(call SIGNOFF_TIME,signoff abe_tile) signoff run signoff/abe_tile.toml --out $(BUILD)/signoff/abe_tile -j 4 > $(BUILD)/signoff_abe_tile.log 2>&1 & tile=$$!; \
+	$(call SIGNOFF_TIME,signoff abe_top) signoff run signoff/abe_top.toml --out $(BUILD)/signoff/abe_top -j 10 > $(BUILD)/signoff_abe_top.log 2>&1 & top=$$!; \
+	wait $$tile || status=1; wait $$top || status=1; \
+	tail -3 $(BUILD)/signoff_abe_tile.log $(BUILD)/signoff_abe_top.log; \
+	$(call SIGNOFF_TIME,scan-shift) $(MAKE) scan-shift || status=1; \
+	$(call SIGNOFF_TIME,flat-timing) $(MAKE) flat-timing || status=1; \
+	$(call SIGNOFF_TIME,check-targets) $(MAKE) check-targets || status=1; \
+	$(call SIGNOFF_TIME,four-state) $(MAKE) four-state || status=1; \
+	date -u +"end %FT%TZ" >> $(BUILD)/signoff_times.txt; \
 	exit $$status
 
 clean:

@@ -102,7 +102,7 @@ $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.odb
 # hand-off views from the routed tile, one corner a session
 TILE_VIEWS_STAMP := $(call content,tile-views,$(TILE_FLOW)/views.tcl $(TILE_FLOW)/route_settings.tcl constraints/abe_tile.func.sdc)
 
-$(TILE_BUILD)/abstract/abe_tile.lef $(TILE_BUILD)/abstract/abe_tile_ss.lib: $(TILE_BUILD)/6_final.odb $(TILE_VIEWS_STAMP)
+$(TILE_BUILD)/abstract/abe_tile.lef $(TILE_BUILD)/abstract/abe_tile_ss.lib &: $(TILE_BUILD)/6_final.odb $(TILE_VIEWS_STAMP)
 	$(call tile_step,TILE_CORNER=ss $(TILE_OPENROAD_BACK) $(TILE_FLOW)/views.tcl,7_views_ss)
 
 $(TILE_BUILD)/abstract/abe_tile_tt.lib: $(TILE_BUILD)/6_final.odb $(TILE_VIEWS_STAMP)
@@ -111,10 +111,19 @@ $(TILE_BUILD)/abstract/abe_tile_tt.lib: $(TILE_BUILD)/6_final.odb $(TILE_VIEWS_S
 $(TILE_BUILD)/abstract/abe_tile_ff.lib: $(TILE_BUILD)/6_final.odb $(TILE_VIEWS_STAMP)
 	$(call tile_step,TILE_CORNER=ff $(TILE_OPENROAD_BACK) $(TILE_FLOW)/views.tcl,7_views_ff)
 
-# early views from the global route, for the top's trial runs, and placed views with
-# ideal clocks, for the top's early check in CI
-tile-views-early: $(TILE_BUILD)/5_1_global_route.odb $(TILE_VIEWS_STAMP)
-	$(foreach corner,ss tt ff,$(call tile_step,TILE_VIEWS_SOURCE=early TILE_CORNER=$(corner) $(TILE_OPENROAD_BACK) $(TILE_FLOW)/views.tcl,7_views_early_$(corner));)
+# early views from the global route, which the top's floorplan, placement, tree and first
+# global route read, and placed views with ideal clocks, for the top's early check in CI
+tile-views-early: $(TILE_BUILD)/abstract_early/abe_tile.lef $(TILE_BUILD)/abstract_early/abe_tile_ss.lib \
+	$(TILE_BUILD)/abstract_early/abe_tile_tt.lib $(TILE_BUILD)/abstract_early/abe_tile_ff.lib
+
+$(TILE_BUILD)/abstract_early/abe_tile.lef $(TILE_BUILD)/abstract_early/abe_tile_ss.lib &: $(TILE_BUILD)/5_1_global_route.odb $(TILE_VIEWS_STAMP)
+	$(call tile_step,TILE_VIEWS_SOURCE=early TILE_CORNER=ss $(TILE_OPENROAD_BACK) $(TILE_FLOW)/views.tcl,7_views_early_ss)
+
+$(TILE_BUILD)/abstract_early/abe_tile_tt.lib: $(TILE_BUILD)/5_1_global_route.odb $(TILE_VIEWS_STAMP)
+	$(call tile_step,TILE_VIEWS_SOURCE=early TILE_CORNER=tt $(TILE_OPENROAD_BACK) $(TILE_FLOW)/views.tcl,7_views_early_tt)
+
+$(TILE_BUILD)/abstract_early/abe_tile_ff.lib: $(TILE_BUILD)/5_1_global_route.odb $(TILE_VIEWS_STAMP)
+	$(call tile_step,TILE_VIEWS_SOURCE=early TILE_CORNER=ff $(TILE_OPENROAD_BACK) $(TILE_FLOW)/views.tcl,7_views_early_ff)
 
 tile-views-placed: $(TILE_BUILD)/3_place.odb $(TILE_VIEWS_STAMP)
 	$(foreach corner,ss tt ff,$(call tile_step,TILE_VIEWS_SOURCE=placed TILE_CORNER=$(corner) $(TILE_OPENROAD_BACK) $(TILE_FLOW)/views.tcl,7_views_placed_$(corner));)

@@ -4,32 +4,55 @@ TOP_FLOW := flow/abe_top
 TOP_TIME := /usr/bin/time -f 'run time %e s, peak memory %M kB'
 TOP_ORFS_RESULTS := $(TOP_BUILD)/orfs/results/asap7/abe_top/base
 
-# the tile's abstract from its own flow
+# The tile's views. Floorplan, placement, tree and the first global route read its early
+# views, written from the tile's global route with estimated wires, so that the top's
+# build runs beside the tile's detailed route and ECO instead of after them (finding 7
+# of the closure work: the whole rebuild in one six-hour session). They differ from the
+# routed tile's in clock insertion by 3 to 10 ps (top-route-7), so the balance, repair,
+# broadcast, route, ECO, final and view stages read the final views, and the detailed
+# route swaps the routed tile's abstract in under every tile instance.
+TOP_TILE_EARLY ?= $(BUILD)/abe_tile/abstract_early
 TOP_TILE_ABSTRACT ?= $(BUILD)/abe_tile/abstract
-TOP_TILE_LEF ?= $(TOP_TILE_ABSTRACT)/abe_tile.lef
+TOP_TILE_LEF ?= $(TOP_TILE_EARLY)/abe_tile.lef
+TOP_TILE_EARLY_LIB_SS ?= $(TOP_TILE_EARLY)/abe_tile_ss.lib
+TOP_TILE_EARLY_LIB_FF ?= $(TOP_TILE_EARLY)/abe_tile_ff.lib
 TOP_TILE_LIB_SS ?= $(TOP_TILE_ABSTRACT)/abe_tile_ss.lib
 TOP_TILE_LIB_FF ?= $(TOP_TILE_ABSTRACT)/abe_tile_ff.lib
 
-TOP_ENV := TOP_ROOT=$(CURDIR) TOP_FLOW=$(CURDIR)/$(TOP_FLOW) TOP_BUILD=$(abspath $(TOP_BUILD)) \
+top_env = TOP_ROOT=$(CURDIR) TOP_FLOW=$(CURDIR)/$(TOP_FLOW) TOP_BUILD=$(abspath $(TOP_BUILD)) \
 	TOP_NETLIST=$(abspath $(TOP_BUILD))/synth/abe_top.v TOP_SDC=$(CURDIR)/constraints/abe_top.func.sdc \
-	TILE_LEF=$(abspath $(TOP_TILE_LEF)) TILE_LIB_SS=$(abspath $(TOP_TILE_LIB_SS)) TILE_LIB_FF=$(abspath $(TOP_TILE_LIB_FF))
-TOP_OPENROAD := $(TOP_ENV) $(TOP_TIME) openroad -no_init -threads 4 -exit
-# the back end runs on eight threads, pinned so that runs repeat
-TOP_THREADS ?= 8
+	TILE_LEF=$(abspath $(TOP_TILE_LEF)) TILE_LIB_SS=$(abspath $(1)) TILE_LIB_FF=$(abspath $(2))
+TOP_ENV_EARLY := $(call top_env,$(TOP_TILE_EARLY_LIB_SS),$(TOP_TILE_EARLY_LIB_FF))
+TOP_ENV := $(call top_env,$(TOP_TILE_LIB_SS),$(TOP_TILE_LIB_FF))
+TOP_OPENROAD := $(TOP_ENV_EARLY) $(TOP_TIME) openroad -no_init -threads 4 -exit
+# The back end's thread counts are pinned so that runs repeat. The tree and the first
+# global route run beside the tile's build (its eight threads and these six fit the
+# machine's 15 cores); every later stage waits for the tile's final views and takes
+# the machine alone.
+TOP_EARLY_THREADS ?= 6
+TOP_THREADS ?= 14
+TOP_OPENROAD_EARLY := $(TOP_ENV_EARLY) TOP_THREADS=$(TOP_EARLY_THREADS) \
+	$(TOP_TIME) openroad -no_init -threads $(TOP_EARLY_THREADS) -exit
 TOP_OPENROAD_BACK := $(TOP_ENV) TOP_THREADS=$(TOP_THREADS) TILE_LIB_TT=$(abspath $(TOP_TILE_ABSTRACT))/abe_tile_tt.lib \
 	$(TOP_TIME) openroad -no_init -threads $(TOP_THREADS) -exit
 TOP_VIEWS := $(TOP_FLOW)/libraries.tcl flow/common/libs.tcl flow/common/checks.tcl
 
-# The tile's views are read as they stand, so that a top run never starts the tile's
-# flow (make tile-abstract builds them). Their content stamps restart the top from the
-# stage that first reads each one, and a missing view stops the run.
+# Content stamps of the tile's views restart the top from the stage that first reads
+# each one. Each stamp depends on its view, so that the tile's flow builds a view that is
+# missing or out of date before the top reads it.
 TOP_TILE_LEF_STAMP := $(call content,top-tile-lef,$(TOP_TILE_LEF))
+TOP_TILE_EARLY_LIB_STAMP := $(call content,top-tile-early-lib,$(TOP_TILE_EARLY_LIB_SS) $(TOP_TILE_EARLY_LIB_FF))
 TOP_TILE_LIB_STAMP := $(call content,top-tile-lib,$(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF))
 TOP_TILE_GDS_STAMP := $(call content,top-tile-gds,$(BUILD)/abe_tile/6_final.gds)
 # The detailed route always reads the routed tile's abstract, whose blockages come from
 # the tile's own wires; placement and the tree need only its outline, pins and timing.
-TOP_TILE_ROUTE_LEF ?= $(BUILD)/abe_tile/abstract/abe_tile.lef
+TOP_TILE_ROUTE_LEF ?= $(TOP_TILE_ABSTRACT)/abe_tile.lef
 TOP_TILE_ROUTE_LEF_STAMP := $(call content,top-tile-route-lef,$(TOP_TILE_ROUTE_LEF))
+$(STAMPS)/top-tile-lef.md5: $(TOP_TILE_LEF)
+$(STAMPS)/top-tile-early-lib.md5: $(TOP_TILE_EARLY_LIB_SS) $(TOP_TILE_EARLY_LIB_FF)
+$(STAMPS)/top-tile-lib.md5: $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF)
+$(STAMPS)/top-tile-gds.md5: $(BUILD)/abe_tile/6_final.gds
+$(STAMPS)/top-tile-route-lef.md5: $(TOP_TILE_ROUTE_LEF)
 
 # run a step with its log, and show the end of the log if it fails
 top_step = $(1) > $(TOP_LOGS)/$(2).log 2>&1 || { tail -20 $(TOP_LOGS)/$(2).log; exit 1; }
@@ -65,7 +88,9 @@ $(TOP_BUILD)/synth/abe_top.v: $(call content,top-synth,$(wildcard rtl/*.sv) $(TO
 	cp $(TOP_BUILD)/orfs/reports/asap7/abe_top/base/synth_stat.txt $(TOP_BUILD)/synth/synth_stat.txt
 
 # floorplan, power grid and scan flops
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/synth/abe_top.v $(call content,top-floorplan,$(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/query.tcl $(TOP_VIEWS)) $(TOP_TILE_LEF_STAMP)
+# Every stage reads the tile's timing views too; their content counts from placement on.
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/synth/abe_top.v $(call content,top-floorplan,$(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/query.tcl $(TOP_VIEWS)) $(TOP_TILE_LEF_STAMP) \
+	| $(TOP_TILE_EARLY_LIB_SS) $(TOP_TILE_EARLY_LIB_FF)
 	$(call top_step,$(TOP_OPENROAD) $(TOP_FLOW)/floorplan.tcl,2_floorplan)
 
 $(TOP_BUILD)/2_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(call content,top-pdn,$(TOP_FLOW)/pdn.tcl)
@@ -78,7 +103,7 @@ $(TOP_BUILD)/2_scan.odb: $(TOP_BUILD)/2_pdn.odb $(call content,top-scan,$(TOP_FL
 $(TOP_BUILD)/3_2_scan_stitch.odb: $(TOP_BUILD)/2_scan.odb $(call content,top-place-global,$(TOP_FLOW)/place_global.tcl $(TOP_FLOW)/stitch.tcl constraints/abe_top.func.sdc)
 	$(call top_step,$(TOP_OPENROAD) $(TOP_FLOW)/place_global.tcl,3_1_place_global)
 
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_2_scan_stitch.odb $(call content,top-place,$(TOP_FLOW)/place_detail.tcl) $(TOP_TILE_LIB_STAMP)
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_2_scan_stitch.odb $(call content,top-place,$(TOP_FLOW)/place_detail.tcl) $(TOP_TILE_EARLY_LIB_STAMP)
 	$(call top_step,$(TOP_OPENROAD) $(TOP_FLOW)/place_detail.tcl,3_3_place_detail)
 
 # placed timing, area, threshold mix and a global-route trial
@@ -96,13 +121,13 @@ TOP_PICTURE_LEFS = --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.l
 TOP_ROUTE_SETTINGS := $(TOP_FLOW)/route_settings.tcl $(TOP_VIEWS) $(TOP_FLOW)/query.tcl constraints/abe_top.func.sdc
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(call content,top-cts,$(TOP_FLOW)/cts.tcl $(TOP_ROUTE_SETTINGS))
-	$(call top_step,$(TOP_OPENROAD_BACK) $(TOP_FLOW)/cts.tcl,4_cts)
+	$(call top_step,$(TOP_OPENROAD_EARLY) $(TOP_FLOW)/cts.tcl,4_cts)
 
 $(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/4_cts.odb $(call content,top-global-route,$(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/layer_rc.tcl $(TOP_ROUTE_SETTINGS))
-	$(call top_step,$(TOP_OPENROAD_BACK) $(TOP_FLOW)/global_route.tcl,5_1_global_route)
+	$(call top_step,$(TOP_OPENROAD_EARLY) $(TOP_FLOW)/global_route.tcl,5_1_global_route)
 
 # chains of the tree moved to land on the register mean with the routed wires
-$(TOP_BUILD)/5_1_clock_balance.odb: $(TOP_BUILD)/5_1_global_route.odb $(call content,top-clock-balance,$(TOP_FLOW)/clock_balance.tcl $(TOP_ROUTE_SETTINGS))
+$(TOP_BUILD)/5_1_clock_balance.odb: $(TOP_BUILD)/5_1_global_route.odb $(call content,top-clock-balance,$(TOP_FLOW)/clock_balance.tcl $(TOP_ROUTE_SETTINGS)) $(TOP_TILE_LIB_STAMP)
 	$(call top_step,$(TOP_OPENROAD_BACK) $(TOP_FLOW)/clock_balance.tcl,5_1_clock_balance)
 
 $(TOP_BUILD)/5_2_global_repair.odb: $(TOP_BUILD)/5_1_clock_balance.odb $(call content,top-global-repair,$(TOP_FLOW)/global_repair.tcl $(TOP_FLOW)/layer_rc.tcl $(TOP_ROUTE_SETTINGS))
@@ -138,7 +163,7 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_TILE_GDS_STAMP)
 # hand-off views of the top, one corner a session
 TOP_VIEWS_STAMP := $(call content,top-views,$(TOP_FLOW)/views.tcl constraints/abe_top.func.sdc)
 
-$(TOP_BUILD)/views/abe_top.lef $(TOP_BUILD)/views/abe_top_ss.lib: $(TOP_BUILD)/6_final.odb $(TOP_VIEWS_STAMP)
+$(TOP_BUILD)/views/abe_top.lef $(TOP_BUILD)/views/abe_top_ss.lib &: $(TOP_BUILD)/6_final.odb $(TOP_VIEWS_STAMP)
 	$(call top_step,TOP_CORNER=ss $(TOP_OPENROAD_BACK) $(TOP_FLOW)/views.tcl,7_views_ss)
 
 $(TOP_BUILD)/views/abe_top_ff.lib: $(TOP_BUILD)/6_final.odb $(TOP_VIEWS_STAMP)
