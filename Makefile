@@ -116,8 +116,8 @@ signoff:
 	date -u +"start %FT%TZ" > $(BUILD)/signoff_times.txt
 	status=0; \
 	$(call SIGNOFF_TIME,views) $(MAKE) -j 3 views || status=1; \
-	$(call SIGNOFF_TIME,signoff abe_tile) signoff run signoff/abe_tile.toml --out $(BUILD)/signoff/abe_tile -j 4 > $(BUILD)/signoff_abe_tile.log 2>&1 & tile=$$!; \
-	$(call SIGNOFF_TIME,signoff abe_top) signoff run signoff/abe_top.toml --out $(BUILD)/signoff/abe_top -j 10 > $(BUILD)/signoff_abe_top.log 2>&1 & top=$$!; \
+	$(call SIGNOFF_TIME,signoff abe_tile) signoff run signoff/abe_tile.toml --out $(BUILD)/signoff/abe_tile -j 4 --record > $(BUILD)/signoff_abe_tile.log 2>&1 & tile=$$!; \
+	$(call SIGNOFF_TIME,signoff abe_top) signoff run signoff/abe_top.toml --out $(BUILD)/signoff/abe_top -j 10 --record > $(BUILD)/signoff_abe_top.log 2>&1 & top=$$!; \
 	wait $$tile || status=1; wait $$top || status=1; \
 	tail -3 $(BUILD)/signoff_abe_tile.log $(BUILD)/signoff_abe_top.log; \
 	$(call SIGNOFF_TIME,scan-shift) $(MAKE) scan-shift || status=1; \
