@@ -112,6 +112,7 @@ foreach iterm [[lindex $tiles 0] getITerms] {
 set removed 0
 set built 0
 set skipped {}
+set shared {}
 set index 0
 foreach signal [lsort -dictionary $signals] {
     set pins [lmap tile $tiles {$tile findITerm $signal}]
@@ -148,10 +149,16 @@ foreach signal [lsort -dictionary $signals] {
             }
         }
     }
+    # A bit whose repeaters also drive other loads keeps them for those loads: its tile
+    # pins leave them for the tree, and only the repeaters that are then left without a
+    # load are taken out, below. In top-route-12 and -13, bc_dot_index[0..2] and
+    # bc_upd_index[0..2] share one inverted net each from their register (the two indices
+    # are equal), whose repeaters also feed logic of the top; left as they were, the
+    # pair of bit 1 missed setup into tile 7 by 168.2 ps in top-route-13 (stages of
+    # 354.2 and 156.7 ps on the shared chain).
     if {$foreign} {
-        lappend skipped $signal
-        continue
-    }
+        lappend shared $signal
+    } else {
     foreach inst $repeaters {
         set input [[$inst findITerm A] getNet]
         set output [[$inst findITerm Y] getNet]
@@ -163,6 +170,8 @@ foreach signal [lsort -dictionary $signals] {
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $output
         incr removed
+    }
+    set repeaters {}
     }
     # the tree
     lassign [pin_point [driver_of $root]] source_x source_y
@@ -182,10 +191,40 @@ foreach signal [lsort -dictionary $signals] {
         lassign [pin_point $row0] pin_x pin_y
         add_buffer ${tag}_column$column $leaf_master $pin_x $leaf_y $parent [list $row0 $row1]
     }
+    # shared repeaters left without a load, last of a chain first
+    set left $repeaters
+    set changed 1
+    while {$changed} {
+        set changed 0
+        set kept {}
+        foreach inst $left {
+            set output [[$inst findITerm Y] getNet]
+            set loads 0
+            if {$output ne "NULL"} {
+                incr loads [llength [$output getBTerms]]
+                foreach load [$output getITerms] {
+                    if {![$load isOutputSignal]} {
+                        incr loads
+                    }
+                }
+            }
+            if {$loads == 0} {
+                odb::dbInst_destroy $inst
+                if {$output ne "NULL"} {
+                    odb::dbNet_destroy $output
+                }
+                incr removed
+                set changed 1
+            } else {
+                lappend kept $inst
+            }
+        }
+        set left $kept
+    }
     incr built
     incr index
 }
-puts "broadcast tree: $built bits rebuilt, $removed repeaters taken out, [llength $skipped] bits left as they were: $skipped"
+puts "broadcast tree: $built bits rebuilt ([llength $shared] of them from a net shared with other loads: $shared), $removed repeaters taken out, [llength $skipped] bits left as they were: $skipped"
 if {$built == 0} {
     error "no broadcast bit was rebuilt"
 }

@@ -217,7 +217,8 @@ with the `klayout` module (`$PYTHON_EXE`), and pytest (installed by
 | `make tile-gds`, `make top-gds` | a level through clock tree, global and detailed route, final database and GDS |
 | `make tile-abstract`, `make top-views` | the hand-off LEF and Liberty views, one corner a session (tile SS, TT and FF; top SS and FF) |
 | `make views` | every hand-off view of both levels in `build/views/` (GDS, LEF, Liberty, netlist, SPEF, SDC) |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each level and the project's own scripts |
+| `make signoff` | both levels from a clean checkout to GDS (three jobs: the top's floorplan, placement, tree and first global route run beside the tile's build on the tile's early views), then `signoff run --record` on both levels side by side and the project's own scripts; each part's wall time goes to `build/signoff_times.txt` |
+| `make tile-views-early` | the tile's views from its global route, which the top's early stages read |
 | `make scan-shift` | the scan shift simulation through every chain of both final netlists |
 | `make flat-timing` | flat timing of the whole engine from both levels' sign-off netlists and SPEFs, accumulate-loop report first |
 | `python3 scripts/route_drc_map.py REPORT --def DEF --lef LEF --png PNG` | counts the detailed router's violations by type, layer and region and draws them over the die |
