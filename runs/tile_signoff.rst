@@ -307,3 +307,20 @@ the top's sign-off, took 2,868 s::
 
 Its figures equal tile-signoff-8's (setup +13.9 ps, hold +5.0 ps, 10.557 mW,
 54,597 synthesized cells).
+
+Third rebuild on another new machine (tile-rebuild-3)
+-----------------------------------------------------
+
+The machine was replaced once more, with an empty build folder. ``make tile-abstract
+tile-gds TILE_THREADS=8`` (the tile's stage scripts unchanged since commit 1e6a3ba, RTL of commit
+ea26949) rebuilt the tile while the top's synthesis, floorplan, placement, tree and first
+global route ran beside it on up to six threads, reading the tile's early views (written
+by make from the tile's global route 23 minutes in). Its router passes left 23,901,
+5,206, 4,366, 263, 20, 3, 3 and 0 violations, and the ECO stage's route 24,703, 4,910,
+4,305, 249, 8, 5, 5 and 0, as in the earlier rebuilds; the final database reads 57,889
+cells, setup +13.9 ps at SS and hold +3.9 ps at FF in the flow's own timing. Stage times
+in seconds: synthesis 102, floorplan 14, grid 29, scan 28, global placement 262,
+placement 89, tree 108, global route 411, early views 17 and 18, detailed route 3,066,
+extraction 19 and ECO 2,645, final 105, views 37, 37 and 29: 116 minutes, 16 more than
+alone on the machine, most of them in the detailed route and the ECO stage beside the
+top's global route.
