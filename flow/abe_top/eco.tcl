@@ -23,6 +23,34 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# nets that the router's last report names, supplies left out: routed again with the
+# changed ones
+proc violation_nets {block report} {
+    set names {}
+    set in [open $report]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\s*srcs:\s*(.*)$} $line -> srcs]} {
+            foreach src [regexp -all -inline {\S+} $srcs] {
+                if {[regexp {^net:(.*)$} $src -> name] && $name ni {VDD VSS}} {
+                    dict set names $name 1
+                }
+            }
+        }
+    }
+    close $in
+    set nets {}
+    foreach name [dict keys $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "router report names net $name, which the database does not hold"
+        }
+        lappend nets $net
+    }
+    return $nets
+}
+set named [violation_nets $block $reports/route_drc.rpt]
+puts "ECO: [llength $named] nets named by the router's last report"
+
 # cells as routed
 set before {}
 foreach inst [$block getInsts] {
@@ -65,6 +93,9 @@ puts "ECO: [llength $changed] cells added, resized or moved"
 # Only the nets of changed cells are routed again. The whole top routed from its guides
 # would take as long as its first detailed route.
 set dirty {}
+foreach net $named {
+    dict set dirty [$net getName] $net
+}
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -84,7 +115,28 @@ set eco_passes 9
 if {[info exists ::env(TOP_ECO_PASSES)]} {
     set eco_passes $::env(TOP_ECO_PASSES)
 }
-detailed_route -output_drc $reports/route_drc_eco.rpt -droute_end_iter $eco_passes -verbose 1
+# The router can stop on a pin that the kept wires leave without an access point
+# (DRT-1231), on a net that the ECO did not touch; that net's wires and those of the
+# cell's other pins are then taken off and the route starts again, three times at most.
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $reports/route_drc_eco.rpt -droute_end_iter $eco_passes -verbose 1} message]} {
+        break
+    }
+    if {$attempt > 3 || ![regexp {No access point for (\S+)/(\S+) } $message -> inst_name pin_name]} {
+        error $message
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error $message
+    }
+    puts "ECO: no access point for $inst_name/$pin_name, its cell's nets routed again"
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
 
 filler_placement $fill_cells
 global_connect
