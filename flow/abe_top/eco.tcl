@@ -104,7 +104,61 @@ foreach inst $changed {
         }
     }
 }
-puts "ECO: [dict size $dirty] nets routed again"
+# A cell beside a new, resized or moved one gets a new pin-access context, and its kept
+# wires can leave it without an access point: in top-route-13 the router stopped on
+# DRT-1231 at the scan-enable pin of a ring register beside an ECO buffer, a net the ECO
+# had not touched (the error carries no pin to the script). So the nets of every cell
+# within a margin of a changed cell are routed again too, and a route that still stops
+# on DRT-1231 starts again with a wider margin, three times at most.
+set dbu_um [$block getDbUnitsPerMicron]
+set row_height [expr {int(round(0.27 * $dbu_um))}]
+set bucket_size [expr {5 * $dbu_um}]
+set buckets [dict create]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] / $row_height}]
+    for {set bx [expr {[$box xMin] / $bucket_size}]} {$bx <= [$box xMax] / $bucket_size} {incr bx} {
+        dict lappend buckets "$bx,$row" $inst
+    }
+}
+proc neighbour_nets {margin} {
+    global changed buckets bucket_size block dbu_um row_height
+    set nets [dict create]
+    set dx [expr {int($margin * $dbu_um)}]
+    foreach inst $changed {
+        set box [$inst getBBox]
+        set x1 [expr {[$box xMin] - $dx}]
+        set x2 [expr {[$box xMax] + $dx}]
+        set y1 [expr {[$box yMin] - $row_height}]
+        set y2 [expr {[$box yMax] + $row_height}]
+        for {set row [expr {$y1 / $row_height}]} {$row <= $y2 / $row_height} {incr row} {
+            for {set bx [expr {$x1 / $bucket_size}]} {$bx <= $x2 / $bucket_size} {incr bx} {
+                if {![dict exists $buckets "$bx,$row"]} continue
+                foreach other [dict get $buckets "$bx,$row"] {
+                    set obox [$other getBBox]
+                    if {[$obox xMax] < $x1 || [$obox xMin] > $x2 || [$obox yMax] <= $y1 || [$obox yMin] >= $y2} continue
+                    foreach iterm [$other getITerms] {
+                        set net [$iterm getNet]
+                        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                            dict set nets [$net getName] $net
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return $nets
+}
+set margins {0.5 2.0 5.0 10.0}
+set neighbours [neighbour_nets [lindex $margins 0]]
+set added 0
+foreach {name net} $neighbours {
+    if {![dict exists $dirty $name]} {
+        dict set dirty $name $net
+        incr added
+    }
+}
+puts "ECO: [dict size $dirty] nets routed again, $added of them beside changed cells (margin [lindex $margins 0] um)"
 foreach net [dict values $dirty] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -115,27 +169,22 @@ set eco_passes 9
 if {[info exists ::env(TOP_ECO_PASSES)]} {
     set eco_passes $::env(TOP_ECO_PASSES)
 }
-# The router can stop on a pin that the kept wires leave without an access point
-# (DRT-1231), on a net that the ECO did not touch; that net's wires and those of the
-# cell's other pins are then taken off and the route starts again, three times at most.
 for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $reports/route_drc_eco.rpt -droute_end_iter $eco_passes -verbose 1} message]} {
         break
     }
-    if {$attempt > 3 || ![regexp {No access point for (\S+)/(\S+) } $message -> inst_name pin_name]} {
+    if {$attempt >= [llength $margins] || ![string match *DRT-1231* $message]} {
         error $message
     }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        error $message
-    }
-    puts "ECO: no access point for $inst_name/$pin_name, its cell's nets routed again"
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set margin [lindex $margins $attempt]
+    set added 0
+    foreach {name net} [neighbour_nets $margin] {
+        if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
+            incr added
         }
     }
+    puts "ECO: the route stopped on a pin without an access point; $added more nets beside changed cells taken off (margin $margin um), route started again"
 }
 
 filler_placement $fill_cells
