@@ -78,6 +78,13 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# New and resized cells keep one site free on each side. In top-route-13, with the nets
+# of every neighbour within 2 um taken off, the router still found no access point on
+# the scan-enable pin of a ring register beside an ECO buffer: the abutting cell, not
+# the wires, took its access.
+foreach inst $changed {
+    dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -109,7 +116,7 @@ foreach inst $changed {
 # DRT-1231 at the scan-enable pin of a ring register beside an ECO buffer, a net the ECO
 # had not touched (the error carries no pin to the script). So the nets of every cell
 # within a margin of a changed cell are routed again too, and a route that still stops
-# on DRT-1231 starts again with a wider margin, three times at most.
+# on DRT-1231 starts again once with a wider margin.
 set dbu_um [$block getDbUnitsPerMicron]
 set row_height [expr {int(round(0.27 * $dbu_um))}]
 set bucket_size [expr {5 * $dbu_um}]
@@ -149,7 +156,7 @@ proc neighbour_nets {margin} {
     }
     return $nets
 }
-set margins {0.5 2.0 5.0 10.0}
+set margins {0.5 2.0}
 set neighbours [neighbour_nets [lindex $margins 0]]
 set added 0
 foreach {name net} $neighbours {
