@@ -156,7 +156,7 @@ proc neighbour_nets {margin} {
     }
     return $nets
 }
-set margins {0.5 2.0}
+set margins {0.5}
 set neighbours [neighbour_nets [lindex $margins 0]]
 set added 0
 foreach {name net} $neighbours {
@@ -176,22 +176,50 @@ set eco_passes 9
 if {[info exists ::env(TOP_ECO_PASSES)]} {
     set eco_passes $::env(TOP_ECO_PASSES)
 }
+# The error that reaches Tcl holds only its number, so the pin is read from this
+# stage's log; the wires of every net of that cell and of the cells within 2 um of it
+# are then taken off and the route starts again, five times at most.
+proc last_blocked_pin {} {
+    set log $::env(TOP_BUILD)/logs/5_4_eco.log
+    set pin ""
+    if {[file exists $log]} {
+        set in [open $log]
+        while {[gets $in line] >= 0} {
+            regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+        }
+        close $in
+    }
+    return $pin
+}
 for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $reports/route_drc_eco.rpt -droute_end_iter $eco_passes -verbose 1} message]} {
         break
     }
-    if {$attempt >= [llength $margins] || ![string match *DRT-1231* $message]} {
+    flush stdout
+    set pin [last_blocked_pin]
+    if {$attempt > 5 || ![string match *DRT-1231* $message] || $pin eq ""} {
         error $message
     }
-    set margin [lindex $margins $attempt]
-    set added 0
-    foreach {name net} [neighbour_nets $margin] {
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        error "$message: no cell for $pin"
+    }
+    set saved $changed
+    set changed [list $inst]
+    set around [neighbour_nets 2.0]
+    set changed $saved
+    set taken 0
+    foreach {name net} $around {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
-            incr added
+            incr taken
         }
     }
-    puts "ECO: the route stopped on a pin without an access point; $added more nets beside changed cells taken off (margin $margin um), route started again"
+    puts "ECO: no access point on $pin; $taken nets of its cell and of the cells within 2 um taken off, route started again"
 }
 
 filler_placement $fill_cells
