@@ -484,3 +484,25 @@ the stage did not produce the figure.
      - 0
      - 7,669 um2 of standard cells
      - tile_signoff.rst
+   * - top-route-12
+     - abe_top
+     - ea26949
+     - the planned broadcast tree (commit 14d33f9) on top-route-11's repaired global route: 276 of 282 bits rebuilt, setup -548.1 to -8.7 ps on the scaled estimate; detailed route to 276 violations after pass 9 (43,122 after pass 0), lost with the machine in pass 10
+     - -8.7 (global route, scaled estimate)
+     - -14.2
+     - -10.3 (global route, scaled estimate, FF)
+     - 323 at global route
+     - 276 router violations after pass 9 (route not finished)
+     - ``-``
+     - top_route.rst
+   * - tile-rebuild-3
+     - abe_tile
+     - ea26949
+     - synthesis to final database, GDS and views on another new machine, beside the top's early stages (eight threads): the same router counts as tile-rebuild-2 (23,901 after the first pass, 0 after the eighth; ECO route 0), 116 minutes
+     - +13.9 (flow, extracted)
+     - 0
+     - +3.9 (flow, extracted, FF)
+     - 0
+     - 0 router violations
+     - 57,889 cells final
+     - tile_signoff.rst
