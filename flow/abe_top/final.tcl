@@ -6,6 +6,22 @@ read_db $::env(TOP_BUILD)/5_3_eco.odb
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
+# global_connect skips cells marked dont_touch (ODB-0383), so the broadcast tree's
+# buffers, created by the tree stage and kept out of repair, reached this stage with
+# their supply pins open (5,640 in top-route-13). Their mark is lifted for the
+# connection and set again.
+set kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend kept $inst
+    }
+}
+global_connect
+foreach inst $kept {
+    $inst setDoNotTouch 1
+}
+puts "final: supplies connected on [llength $kept] dont_touch cells"
 check_supplies {VDD VSS}
 
 # Every port's net carries the port's name. The scan stitch hangs a tile chain's scan_out
