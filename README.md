@@ -8,34 +8,31 @@ query row, and the `abe_top` level with the key and value buffer, eight spill
 rings, the tree adder, the dK and dV accumulators, two 256-bit streams and
 AHB-Lite registers, 12 SRAMs in all.
 
-![abe_top routed (run top-route-10): the eight tiles and twelve memories as blocks, the band and channels of standard cells around them](runs/abe_top_final_small.png)
+![abe_top routed (run top-route-13): the eight tiles and twelve memories as blocks, the band and channels of standard cells around them](runs/abe_top_final_small.png)
 
 **The design is not signed off.** `abe_tile` is: the whole of `signoff run`
 gives SIGNOFF PASS, 28 checks passed, on each of three builds (runs
 tile-signoff-6, -7 and -8), and `signoff run --release` gives SIGNOFF PASS as
-well (run tile-release-1). `abe_top` is not. Its latest build (run
-top-route-10, flow of commit 251433f: a flop beside each scan port on every
-clk chain, the rings' return registers and memories ahead of the register
-mean, placed against the routed tile's abstract) routed to 11 router
-violations (582 in top-route-9), and its sign-off (run top-signoff-3) ended
-`SIGNOFF FAIL` with 21 checks passed: macros, levels and (run again without
-its stale pending row, top-drc-1) the DRC deck's judged rules now pass and the
-scan ports meet their budgets; routing (11 items), LVS (6 shorts), setup
-(-279.8 ps, the broadcast into tile 7), hold (-54.9 ps at FF on 1,464
-endpoints), clock slew and slew stay open, and equivalence and the RTL check,
-which passed on top-route-9, failed with the flow's port flops driving the
-tiles' scan inputs (`runs/top_signoff.rst`). The next build, top-route-11
-(RTL of commit ea26949, flow to commit 91530f5), puts the scan path's
-register into the RTL, where both checks pass on its placed top; estimates
-wire resistance at global route as extraction reads it; and balances the clock
-chains with a rewritten stage (3 of 320 chains beyond 20 ps at SS, 44 before).
-It was judged at global route and not routed in detail: hold is down to -10.3
-ps on 45 endpoints, but the broadcast into tiles 6 and 7 misses setup by
--548.1 ps on that estimate (`runs/top_route.rst`). Everything open is in
-`signoff/pending`.
+well (run tile-release-1). `abe_top` is not signed off.
+
+Latest build (top-route-13, RTL of commit ea26949, flow to commit b141aed), on a
+new machine from an empty build folder: the tile was rebuilt (tile-rebuild-3)
+while the top's floorplan, placement, tree and first global route ran beside it
+on the tile's early views, and `make signoff` took the top on from its clock
+balance. With every broadcast bit on the planned broadcast tree (M6 and M7 over
+tile row 0, five buffers deep to every tile), the top **routed to 0 router
+violations** in 17 passes (the first time; 11 left in top-route-10), and the
+routed, extracted top reads setup **+1.3 ps** at SS (-279.8 ps in
+top-signoff-3) and hold -13.6 ps at FF in the flow's timing. The ECO stage,
+which should repair that hold and 85 pins over their slew limit (25 of them at
+the tree's west buffers, whose root legs run up to 235 um), stopped three times
+on scan-enable pins without an access point (DRT-1231) and was left out: the
+final top is the routed database (`runs/top_route.rst`). Its sign-off
+(top-signoff-4) was started by `make signoff`; its verdict is below where it
+was recorded.
 
 Release 1.0 (see Release below) was cut from the layouts of top-route-9 and is
-unchanged; the builds of top-route-10 and -11 came after it and are not releases.
+unchanged; the builds of top-route-10 to -13 came after it and are not releases.
 
 The figures below come from the runs named in the table. The tile's from RTL
 of commit 8f9a684 and flow of commit 1e6a3ba (tile-rebuild-2,
