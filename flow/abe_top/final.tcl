@@ -6,6 +6,33 @@ read_db $::env(TOP_BUILD)/5_3_eco.odb
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
+# The floorplan placed the tiles as the tile's early abstract, and the detailed route
+# swapped the routed tile's abstract in under every tile (a library of its own). The
+# early master, used by no cell since, still answered to the name abe_tile first, so
+# the sign-off's macros check of top-signoff-4 compared the early implant obstructions
+# with the routed LEF (11 differences). An unused master of that name is taken out.
+set tile_masters {}
+foreach lib [[ord::get_db] getLibs] {
+    set master [$lib findMaster abe_tile]
+    if {$master ne "NULL"} {
+        lappend tile_masters $master
+    }
+}
+if {[llength $tile_masters] > 1} {
+    foreach master $tile_masters {
+        set in_use 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[$inst getMaster] eq $master} {
+                set in_use 1
+                break
+            }
+        }
+        if {!$in_use} {
+            puts "final: unused tile master of library [[$master getLib] getName] taken out"
+            odb::dbMaster_destroy $master
+        }
+    }
+}
 # global_connect skips cells marked dont_touch (ODB-0383), so the broadcast tree's
 # buffers, created by the tree stage and kept out of repair, reached this stage with
 # their supply pins open (5,640 in top-route-13). Their mark is lifted for the
