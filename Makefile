@@ -107,19 +107,18 @@ views: tile-gds tile-abstract top-gds top-views
 # Every level from a clean checkout to GDS, then the sign-off of each level and the
 # project's own scripts. The views are built by three jobs, so that the top's floorplan,
 # placement, tree and first global route run beside the tile's build (on the tile's early
-# views); the two sign-offs run side by side on 4 and 10 threads. Each part runs to its
-# end, and the target fails if any failed. Every part's wall time goes to
-# build/signoff_times.txt.
+# views). The tile's sign-off runs before the top's, whose levels check reads the tile's
+# verdict when it starts (top-signoff-4, run beside it, failed levels for that reason).
+# Each part runs to its end, and the target fails if any failed. Every part's wall time
+# goes to build/signoff_times.txt.
 SIGNOFF_TIME = /usr/bin/time -a -o $(BUILD)/signoff_times.txt -f "%e s $(1)"
 signoff:
 	mkdir -p $(BUILD)
 	date -u +"start %FT%TZ" > $(BUILD)/signoff_times.txt
 	status=0; \
 	$(call SIGNOFF_TIME,views) $(MAKE) -j 3 views || status=1; \
-	$(call SIGNOFF_TIME,signoff abe_tile) signoff run signoff/abe_tile.toml --out $(BUILD)/signoff/abe_tile -j 4 --record > $(BUILD)/signoff_abe_tile.log 2>&1 & tile=$$!; \
-	$(call SIGNOFF_TIME,signoff abe_top) signoff run signoff/abe_top.toml --out $(BUILD)/signoff/abe_top -j 10 --record > $(BUILD)/signoff_abe_top.log 2>&1 & top=$$!; \
-	wait $$tile || status=1; wait $$top || status=1; \
-	tail -3 $(BUILD)/signoff_abe_tile.log $(BUILD)/signoff_abe_top.log; \
+	$(call SIGNOFF_TIME,signoff abe_tile) signoff run signoff/abe_tile.toml --out $(BUILD)/signoff/abe_tile -j 14 --record || status=1; \
+	$(call SIGNOFF_TIME,signoff abe_top) signoff run signoff/abe_top.toml --out $(BUILD)/signoff/abe_top -j 14 --record || status=1; \
 	$(call SIGNOFF_TIME,scan-shift) $(MAKE) scan-shift || status=1; \
 	$(call SIGNOFF_TIME,flat-timing) $(MAKE) flat-timing || status=1; \
 	$(call SIGNOFF_TIME,check-targets) $(MAKE) check-targets || status=1; \
