@@ -312,3 +312,52 @@ top-drc-1: ``signoff run signoff/abe_top.toml --only drc,levels --out
 build/signoff/top-drc-1 -j 8`` after the ``abe_top:drc`` row was removed.
 Result: ``PASS  drc  3 of 3 items passed, 2242 s`` and ``PASS  levels``; 242,592 markers
 lie in the 17 rules that stock blocks break too, which the check does not judge.
+
+Fourth sign-off: the routed top of top-route-13 (top-signoff-4)
+----------------------------------------------------------------
+
+``make signoff`` (its run started at 02:54 UTC, after the ECO stage had been left out and
+the final stage's supply fix) built the final database (301 s), the GDS and the views
+(379 s in all), then ran ``signoff run signoff/abe_tile.toml -j 4 --record``
+(tile-signoff-9, 1,251 s) and ``signoff run signoff/abe_top.toml -j 10 --record``
+(top-signoff-4, 3,121 s) side by side. The top is the routed database of top-route-13
+without the ECO stage's repairs. Verdicts (``runs/excerpts/tile-signoff-9.txt``,
+``runs/excerpts/top-signoff-4.txt``)::
+
+    SIGNOFF PASS abe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL abe_top (not signed off): 20 passed; failed: equiv, rtl, macros, routing, lvs, levels; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Against top-signoff-3, by check:
+
+- routing, lvs, equiv and rtl pass every item of the design; each failed only on its
+  own pending row (``nothing fails under the pending row ...: remove the row``), which
+  the rows' removal ends. The routing check finds no violation on the routed top, LVS
+  traces no short or open (6 shorts in top-signoff-3), and equivalence and the RTL
+  check pass with the scan input stages in the RTL (both failed in top-signoff-3). Run
+  again after the rows' removal, ``--only equiv,rtl`` (top-equiv-2) gave PASS equiv and
+  PASS rtl.
+- drc passes its judged rules on 348 of the die's 1,736 windows (228,091 markers in the
+  17 rules that stock blocks break too).
+- levels failed because it reads the tile's verdict when the run starts, and the
+  tile's run beside it had not ended; ``--only levels,macros`` afterwards (top-levels-2)
+  gave ``PASS levels``. ``make signoff`` now runs the tile's sign-off first.
+- macros failed on ``lef/abe_tile: 11 differences from the LEF that the layout was made
+  with`` (the implant obstructions): the top was placed with the tile's early abstract,
+  whose master stayed in the database under the name ``abe_tile`` after the detailed
+  route swapped the routed abstract in under every tile, and the check finds the master
+  by that name. The final stage now takes the unused master out (commit 8db91be).
+- slack: **setup met at every corner in both modes** (+1.3 ps at SS; -279.8 ps in
+  top-signoff-3). Hold misses at FF on 157 endpoints, worst -13.6 ps (a ring's return
+  registers into its quarter registers; 1,464 endpoints and -54.9 ps in top-signoff-3),
+  at TT on 19 (-6.1 ps) and at SS on 7 (-3.9 ps, the tree adder's sums into the
+  accumulator's operands).
+- clocks: clock slew over 60 ps at TT on 27 of 14,663 pins, worst 112.6 ps on
+  ``u_drain.blocks_left[1]`` (46 pins, 148.8 ps); the port-skew items pass.
+- electrical: slew over 0.32 ns on 81 pins at SS, worst 0.583 ns on a resizer repeater
+  and 0.506 ns at the broadcast tree's west buffer of bit 216 (127 pins, 0.707 ns).
+- figures: 56,448 cells synthesized, 12,448 um2 of cells, 1.603 m of wire, 105.85 mW,
+  70,084 timed endpoints.
+
+Hold, slew and clock slew are what the ECO stage repairs on the extracted wires (484
+hold endpoints and 365 slew violations in its stopped runs); the tree's root legs need a
+repeater in the tree stage.
