@@ -506,3 +506,47 @@ the stage did not produce the figure.
      - 0 router violations
      - 57,889 cells final
      - tile_signoff.rst
+   * - top-route-13
+     - abe_top
+     - ea26949
+     - rebuild on a new machine beside tile-rebuild-3 (early stages on the tile's early views), every broadcast bit on the planned tree (commit 1ef87f4); detailed route to 0 violations in 17 passes (5,246 s on fourteen threads); ECO stage stopped three times on DRT-1231 and left out; final database, GDS and views from the routed database
+     - +1.3 (flow, extracted)
+     - 0
+     - -13.6 (flow, extracted, FF)
+     - 216 at global route
+     - 0 router violations
+     - 56,448 cells synthesized, 12,448 um2
+     - top_route.rst
+   * - tile-signoff-9
+     - abe_tile
+     - ea26949
+     - full sign-off of tile-rebuild-3 on four threads (1,251 s), beside top-signoff-4: SIGNOFF PASS, 27 checks passed
+     - +13.9 (extracted)
+     - 0
+     - +5.0 (extracted, FF)
+     - ``-``
+     - 0
+     - 7,669 um2 of standard cells
+     - tile_signoff.rst
+   * - top-signoff-4
+     - abe_top
+     - ea26949
+     - full sign-off of top-route-13's routed top on ten threads (3,121 s): SIGNOFF FAIL, 20 passed; failed equiv, rtl, routing and lvs on their stale pending rows alone, levels on the tile's run beside it, macros on the early tile master; open slack (hold), clocks, electrical
+     - +1.3 (extracted)
+     - 0
+     - -13.6 (extracted, FF, 157 endpoints)
+     - ``-``
+     - 0 routing items; DRC judged rules pass; LVS clean
+     - 12,448 um2 of standard cells
+     - top_signoff.rst
+   * - top-equiv-2, top-levels-2
+     - abe_top
+     - ea26949
+     - ``--only equiv,rtl`` after the rows' removal: PASS equiv, PASS rtl; ``--only levels,macros`` after the tile's run: PASS levels, FAIL macros (the early tile master)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_signoff.rst

@@ -324,3 +324,11 @@ placement 89, tree 108, global route 411, early views 17 and 18, detailed route 
 extraction 19 and ECO 2,645, final 105, views 37, 37 and 29: 116 minutes, 16 more than
 alone on the machine, most of them in the detailed route and the ECO stage beside the
 top's global route.
+
+``signoff run signoff/abe_tile.toml -j 4 --record`` on it (tile-signoff-9), started by
+``make signoff`` beside the top's sign-off, took 1,251 s::
+
+    SIGNOFF PASS abe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Its figures equal tile-signoff-8's (setup +13.9 ps, hold +5.0 ps, 10.557 mW, 54,597
+synthesized cells). The tool's lines are in ``runs/excerpts/tile-signoff-9.txt``.
