@@ -27,26 +27,29 @@ top-signoff-3) and hold -13.6 ps at FF in the flow's timing. The ECO stage,
 which should repair that hold and 85 pins over their slew limit (25 of them at
 the tree's west buffers, whose root legs run up to 235 um), stopped three times
 on scan-enable pins without an access point (DRT-1231) and was left out: the
-final top is the routed database (`runs/top_route.rst`). Its sign-off
-(top-signoff-4) was started by `make signoff`; its verdict is below where it
-was recorded.
+final top is the routed database (`runs/top_route.rst`). Its sign-off (top-signoff-4) ended `SIGNOFF FAIL` with 20 checks passed:
+routing, LVS, DRC, equivalence and the RTL check now pass on the design (the
+first four failed only on their own stale pending rows, since removed), setup
+is met at every corner in both modes, and levels passes once the tile's
+verdict exists (`make signoff` now runs the tile's sign-off first); open are
+hold (-13.6 ps at FF on 157 endpoints), slew (81 pins at SS), clock slew (27
+pins at TT) and the macros check, which read the tile's early abstract left in
+the database (the final stage now takes it out, not yet run through the
+sign-off) (`runs/top_signoff.rst`).
 
 Release 1.0 (see Release below) was cut from the layouts of top-route-9 and is
 unchanged; the builds of top-route-10 to -13 came after it and are not releases.
 
 The figures below come from the runs named in the table. The tile's from RTL
-of commit 8f9a684 and flow of commit 1e6a3ba (tile-rebuild-2,
-tile-signoff-8); the top's from RTL of commit 8f9a684 and flow of commit
-251433f (top-route-10), its sign-off top-signoff-3 and flat timing
-flat-timing-4 from commit 1b9466b (flat timing's scripts unchanged since), where a row says so; rows that name
-top-signoff-2, flat-timing-3 or top-route-9 are the release's figures (flow of
-commit d2d240b, sign-off at commit d899488). The views in `build/views/` were
-assembled from top-route-10 by the commands of the `make views` recipe, run by
-hand; their note names the runs and commit. Where a row or line names
-top-route-11, its figures are global-route figures of the repaired database
-at commit 91530f5, read with the scaled resistance, and its mutant draw
-(mutants-r11) is of commit ea26949. The memories have typical-only timing
-views, so every figure on a memory path is an estimate.
+of commit ea26949 and its stage scripts of commit 1e6a3ba (tile-rebuild-3,
+tile-signoff-9); the top's from RTL of commit ea26949 and flow of commit b141aed
+(top-route-13), its sign-off top-signoff-4 and flat timing flat-timing-5 run by
+`make signoff` at commit b141aed; rows that name top-signoff-2, flat-timing-3 or
+top-route-9 are the release's figures (flow of commit d2d240b, sign-off at commit
+d899488). The views in `build/views/` were built by `make views` inside `make
+signoff` from top-route-13 and tile-rebuild-3; their note names the run and
+commit. The memories have typical-only timing views, so every figure on a memory
+path is an estimate.
 
 RTL freeze: the RTL was frozen at commit 5dabb5b. It changed twice after
 freeze: in commit 8f9a684 (a reset register beside each unit of the top, with
@@ -62,11 +65,11 @@ its commit.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | tile: WNS +13.9 ps at SS, TNS 0 (tile-signoff-8); top: WNS -279.8 ps at SS in function mode on 48 of 34,600 endpoints (22 broadcast bits into tiles 6 and 7, 23 in the tree adder's lanes, 3 in the rings; TNS -2,427 ps), scan ports met (worst +168.4 ps; -205.4 ps in top-signoff-2) (top-signoff-3); flat timing of the engine: WNS -390.9 ps (broadcast into tile 7), accumulate loops all positive, worst +134.7 ps (flat-timing-4) | top-signoff-3, flat-timing-4 |
-| hold | met at FF, 8 ps uncertainty | tile +5.0 ps at FF (sign-off, both modes); top -54.9 ps at FF on 1,464 endpoints along the rings' pipeline and the streams (top-signoff-3; -57.5 ps on 1,261 in top-signoff-2); flat timing -54.9 ps at FF (flat-timing-4) | tile-signoff-8, top-signoff-3, flat-timing-4 |
+| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | tile: WNS +13.9 ps at SS, TNS 0 (tile-signoff-9); top: **setup met at every corner in both modes, WNS +1.3 ps at SS**, TNS 0 (top-signoff-4; -279.8 ps in top-signoff-3); flat timing of the engine: WNS +1.3 ps at SS in function mode, accumulate loops all positive, worst +134.7 ps (flat-timing-5) | tile-signoff-9, top-signoff-4, flat-timing-5 |
+| hold | met at FF, 8 ps uncertainty | tile +5.0 ps at FF (sign-off, both modes); top **-13.6 ps at FF on 157 endpoints** (a ring's return registers into its quarter registers), -6.1 ps at TT on 19 and -3.9 ps at SS on 7, on the routed top without the ECO stage's repairs (top-signoff-4; -54.9 ps on 1,464 in top-signoff-3) | tile-signoff-9, top-signoff-4 |
 | fabric clock | 400 MHz, 75 ps setup uncertainty, asynchronous to clk | crossings bounded by set_max_delay in both modes; the crossings check passes at both levels | tile-signoff-8, top-signoff-2 |
-| modes | function and scan shift at 100 MHz | both SDCs per level; every timing check of the tile passes in both modes; the top's shift mode misses only hold (the same return-data class, -57.5 ps at FF), shift setup +972.9 ps at SS in flat timing | tile-signoff-8, top-signoff-2, flat-timing-3 |
-| scan | full scan, clock gating throughout | tile 6 chains of 1,160 or 1,161 flops; top 60 chains (48 through the tiles, each between two top flops beside its ports, 1,162 or 1,163 flops; 11 of up to 1,307 clk flops; one of 151 hclk flops); the shift simulation passes through all 6 chains of the final tile netlist and all 60 chains of the final top with its tiles (top-route-10) | `make scan-shift` on tile-rebuild-2 and top-route-10 |
+| modes | function and scan shift at 100 MHz | both SDCs per level; every timing check of the tile passes in both modes; the top's shift mode has the same figures as function mode (setup met, the same hold misses) | tile-signoff-9, top-signoff-4 |
+| scan | full scan, clock gating throughout | tile 6 chains of 1,160 or 1,161 flops; top 60 chains (48 through the tiles, each between two top flops beside its ports; the scan input stage registers are in the RTL), longest 1,311 flops; the shift simulation passes through all 6 chains of the final tile netlist and all 60 chains of the final top with its tiles (top-route-13) | `make scan-shift` in `make signoff` on tile-rebuild-3 and top-route-13 |
 | stream budgets | 470 ps in, 530 ps out, AHB 1.1 ns | in the SDC against the mean clock arrival, read again after each tree | constraints/ |
 | tile outline | square, 60% starting utilization | 107.73 um square, 59.8% at the floorplan, 68.8% final | runs/outlines.rst, tile-signoff-6 |
 | top outline | 1.8:1, streams on the south edge, AHB and clocks west | 555.07 x 308.34 um (1.80:1); 516 pins on the south edge and 239 on the west, in the pin plan's order; the pin table written from the final top's LEF equals `doc/pin_table.txt`; the floorplan check passes on the final top | runs/outlines.rst, `scripts/check_floorplan.py` on top-route-9 |
@@ -74,9 +77,9 @@ its commit.
 | routing layers | tiles M1-M5, top M1-M7, M8-M9 power | tile routes on M2-M5 with its straps on M5; top signals on M2-M7 over 80,321 routed nets, its mesh on M8 and M9 (both checked on the final layouts) | floorplan check on tile-rebuild-2 and top-route-9 |
 | SLVT | 32% of cells at most, per level | tile 0.61% (final); top 7.79% (6,037 of 77,465 cells, final of top-route-9); 7.63% (6,084 of 79,705) in top-route-10, counted from its final database | floorplan check; top-route-10 by a count of cell names |
 | static IR drop | 2% per rail (0.5% tile, 1.5% top) | tile 0.47% (3.29 mV), fed at the top's M8 landings (tile-signoff-6); top: the IR check passes with ideal supplies over its 51 VDD and 52 VSS pin shapes on M9, 1.40% on VDD (9.77 mV) and 1.45% on VSS (10.1 mV) on the grid with eight-cut landings (top-signoff-2); both levels together 1.866% on VDD and 1.897% on VSS (`make check-targets`) | tile-signoff-6, top-signoff-2 |
-| power | none given | tile 10.56 mW on the sustained workload; top 192 mW with its tiles (the total of the IR analysis), an estimate since the memories' power is the configuration's figure | tile-signoff-8, top-signoff-2 |
+| power | none given | tile 10.56 mW on the sustained workload (tile-signoff-9); top 105.85 mW in the sign-off's power figure (top-signoff-4), an estimate since the memories' and tiles' power is the configured figure | tile-signoff-9, top-signoff-4 |
 | throughput | mean block interval 2,150 cycles at most | 2,138 cycles, mean and longest | bench `+test=workload` |
-| size | 28,000-cell tiles, 18,000-cell top (estimates) | tile 54,597 cells synthesized, 57,889 final; top 56,324 cells at synthesis, 77,465 standard cells in the final layout (top-route-9) | runs/tile_size.rst, runs/top_size.rst |
+| size | 28,000-cell tiles, 18,000-cell top (estimates) | tile 54,597 cells synthesized, 57,889 final; top 56,448 cells at synthesis (top-signoff-4), 12,448 um2 of standard cells in the final layout | runs/tile_size.rst, runs/top_size.rst |
 | function | bench, coverage, mutants | 12 of 12 runs pass at both levels; coverage 100% of lines and branches at both levels, with three written exclusions at the top; mutants: tile 29 of 30 and 17 of 20 in control, top 27 of 30 (one proved equivalent) and 20 of 20 in control (mutants-r11, RTL of commit ea26949); every survivor traced to no output change | runs/mutants.rst, `signoff run --only bench,coverage,mutants` in CI |
 
 ## What is closed and what is open
@@ -107,6 +110,10 @@ Closed:
   power, IR drop (1.45% at worst against the top's 1.5%), macros, levels and,
   in top-drc-1, the DRC deck's judged rules; the scan ports within their
   budgets
+- the top's detailed route: 0 router violations after 17 passes
+  (top-route-13), and on it the sign-off's routing, DRC (judged rules) and LVS
+  checks, equivalence and the RTL check, and setup at every corner in both
+  modes (top-signoff-4, top-equiv-2)
 - the top's port registers within 5% of the period of the clock's mean (the
   port-skew items of the clocks check pass; 269.5 ps in top-signoff-1)
 - the core reset's fan-out: a reset register beside each unit (commit
@@ -126,42 +133,33 @@ Closed:
   top-route-9), release 1.0 (below)
 
 Open (each is listed in `signoff/pending`, with its best figure and cause):
-- **the top's sign-off**: top-signoff-3 (top-route-10) ended `SIGNOFF FAIL`
-  with 21 checks passed; failed: equiv and rtl; open: routing, LVS, slack,
+- **the top's sign-off**: top-signoff-4 (top-route-13) ended `SIGNOFF FAIL`
+  with 20 checks passed; of its failed checks, equiv, rtl, routing and lvs
+  failed only on their own stale pending rows (removed; `--only equiv,rtl`
+  then passes), levels on the order of the runs (passes alone), and macros on
+  the tile's early abstract left in the database (fixed in the final stage,
+  commit 8db91be, not yet run through the sign-off); open: slack (hold),
   clocks and electrical (`runs/top_signoff.rst`,
-  `runs/excerpts/top-signoff-3.txt`). Its DRC check failed only on its stale
-  pending row and passes without it (top-drc-1)
-- the top's detailed route: 11 router violations left after 16 passes (9
-  shorts, 2 spacing), ten of them in the band over ring memory 4, where hold
-  buffers guard ring 4's quarter registers; LVS traces 6 shorts from them. Six
-  attempts at the routing have not closed it (top-route-2, top-route-4 with
-  top-detail-1, top-route-6, top-route-7, top-route-9, top-route-10)
-- hold: -54.9 ps at FF on 1,464 endpoints (top-signoff-3). The global route
-  underestimated clock wire delay by 30.5 ps on average, spread 10.5 ps, against
-  extraction; with its resistance scaled and the chains balanced again,
-  top-route-11 reads -10.3 ps on 45 endpoints at global route, which no
-  routed and extracted run has confirmed yet
-- equivalence and the RTL check failed on top-route-10's final top, where the
-  flow's port flops drove the tiles' `scan_in` pins. The register now stands in
-  the RTL (`scan_in_stage`, commit ea26949), and both checks pass on
-  top-route-11's stitched and placed top in a scratch configuration; they stay
-  open until a sign-off of a routed top with it. How the port flops led the RTL
-  check to 775 differing registers was not found
-- setup: -279.8 ps at SS on 48 endpoints in top-signoff-3, the broadcast into
-  tiles 6 and 7 and the tree adder's lanes; at top-route-11's global route only
-  the broadcast into tiles 6 and 7 fails (-548.1 ps on 41 endpoints on the
-  scaled estimate), where each bit's single net reaches the far tiles through
-  long unbuffered branches. The planned broadcast tree on M6 and M7 and the
-  tile's input flops off their hold buffers (a tile rebuild) have not been
-  built. The scan ports now pass
-- slew on 127 pins at SS (worst 0.707 ns) and clock slew over 60 ps on 46 pins
-  at TT (worst 148.8 ps): the ECO stage, which should repair them with hold on
-  the routed wires, asked for 8,932 nets to be routed again and was stopped
-  (top-route-10)
-- `make signoff` has not been run as one command from a fresh clone; the top
-  alone took 3 h 19 min to the end of its detailed route and 56 minutes of
-  sign-off in top-route-10, so with the tile's build it does not fit one
-  six-hour session on this machine (finding 7 of the closure work)
+  `runs/excerpts/top-signoff-4.txt`)
+- hold: -13.6 ps at FF on 157 endpoints, the rings' return registers into
+  their quarter registers the worst (1,464 endpoints, -54.9 ps in
+  top-signoff-3), with -6.1 ps at TT and -3.9 ps at SS on a few tree-adder
+  sums; the final top is the routed database without the ECO stage's repairs
+- the top's ECO stage: its repair (484 hold endpoints, 365 slew violations)
+  ran, but its incremental route stopped three times on DRT-1231 at
+  scan-enable pins of registers that it had not changed, also with every net
+  within 2 um taken off and one free site beside each changed cell; the cause
+  is not proven
+- slew on 81 pins at SS (worst 0.583 ns on a resizer repeater, 0.506 ns at the
+  broadcast tree's west buffers, whose root legs of up to 235 um need a
+  repeater) and clock slew over 60 ps on 27 pins at TT (worst 112.6 ps)
+- `make signoff` has not yet run as one command from a fresh clone: in
+  top-route-13 the tile and the top's early stages were started by hand, and
+  `make signoff` was started four times (after the broadcast tree's fix, the
+  ECO stage's stops and the final stage's supply fix). Its parts took about
+  6 hours of wall time with the stops (tile 116 minutes beside the top's early
+  stages, the top's detailed route 87 minutes, the two sign-offs side by side
+  52 minutes), so one uninterrupted run is at the edge of a six-hour session
 - the tile is about twice the planned cell count (`runs/tile_size.rst`) and
   the top three times (`runs/top_size.rst`)
 
