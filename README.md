@@ -95,21 +95,21 @@ Closed:
   stronger case or traced to no change at any output (`runs/mutants.rst`);
   coverage runs in CI (`runs/ci.rst`)
 - RTL freeze (at commit ea26949, after two changes with reports as their
-  reasons); equivalence and gate-level simulation of the final top passed in
-  top-signoff-2, and equiv and rtl pass on top-route-11's placed top
+  reasons); equivalence, the RTL check and gate-level simulation of the final
+  top pass on top-route-13 (top-signoff-4, top-equiv-2)
 - constraints of both levels in both modes; the flow-only multicycle on
   `scan_en` and `test_mode` in the tile's SDC is held by a bench assertion
   (`runs/bench_assertions.rst`); the top's clock-domain crossings are listed
   and pass
 - the tile: SIGNOFF PASS from the whole of `signoff run` (tile-signoff-6, -7,
-  -8) and from `signoff run --release` (tile-release-1), rebuilt from an empty
-  build folder in 100 minutes (tile-rebuild-2)
-- the top's function and most layout checks in top-signoff-3: lock, size,
+  -8, -9) and from `signoff run --release` (tile-release-1), rebuilt from an
+  empty build folder in 100 minutes (tile-rebuild-2) and in 116 beside the
+  top's early stages (tile-rebuild-3)
+- the top's function and most layout checks in top-signoff-4: lock, size,
   design, structure, bench, coverage, crossings, gate-level simulation,
   placement, grid, mutants, parasitics, corners, exceptions, constraints, SDC,
-  power, IR drop (1.45% at worst against the top's 1.5%), macros, levels and,
-  in top-drc-1, the DRC deck's judged rules; the scan ports within their
-  budgets
+  power, IR drop, DRC (judged rules) and goals; levels alone afterwards
+  (top-levels-2); the scan ports within their budgets
 - the top's detailed route: 0 router violations after 17 passes
   (top-route-13), and on it the sign-off's routing, DRC (judged rules) and LVS
   checks, equivalence and the RTL check, and setup at every corner in both
@@ -126,11 +126,12 @@ Closed:
   through all 6 chains of the tile and all 60 of the top (`make scan-shift`),
   the four-state run (`make four-state`), flat timing with the accumulate-loop
   report, all 16 loops positive at SS, worst +134.7 ps (`make flat-timing`,
-  flat-timing-3), and the floorplan check with the pin table on the final top;
+  flat-timing-5 in `make signoff` on top-route-13), and the floorplan check with
+  the pin table on the final top;
   the scan shift, flat timing, target checks and router map were each seen to
   fail on a bad input
-- hand-off views of both levels from the final databases (`make views`, run
-  top-route-9), release 1.0 (below)
+- hand-off views of both levels from the final databases (`make views` in
+  `make signoff`, top-route-13; release 1.0's from top-route-9, below)
 
 Open (each is listed in `signoff/pending`, with its best figure and cause):
 - **the top's sign-off**: top-signoff-4 (top-route-13) ended `SIGNOFF FAIL`
