@@ -223,6 +223,7 @@ abe_top
      - top-signoff-2
      - top-signoff-3 (top-route-10)
      - top-route-11 (global route, repaired, scaled estimate)
+     - top-signoff-4 (top-route-13, routed database without ECO)
    * - routing (router violations left)
      - 0
      - ``-``
@@ -237,6 +238,7 @@ abe_top
      - 582 left by the router in top-route-9 (583 items in sign-off, 575 in one window and the one above it)
      - 11 left by the router in top-route-10 (11 items in sign-off, 10 in the band over ring memory 4)
      - ``-`` (not routed in detail; global route overflow 323 before repair)
+     - 0 left by the router after 17 passes (routing check passes every item)
    * - DRC markers (largest rules)
      - 0
      - ``-``
@@ -251,6 +253,7 @@ abe_top
      - 54 in 5 rules (M4.S.2 26, M5.S.2 10, V4 9, V6 5, V5 4), all in that window
      - 0 in the judged rules (deck on its windows)
      - ``-``
+     - 0 in the judged rules (deck on 348 of 1,736 windows)
    * - LVS shorts
      - 0
      - ``-``
@@ -265,6 +268,7 @@ abe_top
      - 48
      - 6
      - ``-``
+     - 0 (LVS passes every item)
    * - setup at SS (failing endpoints, WNS)
      - 0 ps
      - -330.4 ps
@@ -279,6 +283,7 @@ abe_top
      - 48 of 34,600, -161.5 ps (scan inputs of tile 7); scan outputs -205.4 ps
      - 48 of 34,600, -279.8 ps (broadcast into tile 7); scan ports pass
      - 44 endpoints, -548.1 ps (broadcast into tiles 6 and 7)
+     - 0, +1.3 ps (met at every corner in both modes)
    * - hold at FF (failing endpoints, WNS)
      - 0 ps
      - -120.1 ps
@@ -293,6 +298,7 @@ abe_top
      - 1,261 of 34,595, -57.5 ps
      - 1,464 of 34,595, -54.9 ps
      - 45 endpoints, -10.3 ps
+     - 157, -13.6 ps
    * - port skew of clk at SS (port registers over, worst against the mean)
      - 58.8 ps
      - ``-``
@@ -307,6 +313,7 @@ abe_top
      - passes
      - passes
      - ``-``
+     - 0 (the port-skew items pass)
    * - clock slew at TT (pins over, worst)
      - 60 ps
      - ``-``
@@ -321,6 +328,7 @@ abe_top
      - 33 of 14,615, 174.9 ps
      - 46 of 14,615, 148.8 ps
      - ``-``
+     - 27, 112.6 ps
    * - slew and capacitance at SS (pins over, worst)
      - 0.32 ns, 23.04 fF
      - ``-``
@@ -335,6 +343,7 @@ abe_top
      - slew 405, 0.626 ns
      - slew 127, 0.707 ns
      - ``-``
+     - 81, 0.583 ns
    * - static IR drop (worst)
      - 1.5%
      - ``-``
@@ -349,6 +358,7 @@ abe_top
      - 1.45% (VSS)
      - 1.45% (VSS, 10.1 mV)
      - ``-``
+     - within the top's share (the IR check passes)
 
 The route and balance columns come from the flow's own reports. Top-route-2
 gives the router's count after its one pass and the flow's timing on the final
