@@ -134,3 +134,17 @@ accumulate loops are positive at SS, worst +134.7 ps (dP of every tile; S +168.0
 as in flat-timing-3, since the tiles are the same. Function mode: setup -390.9 ps at SS
 on 91 endpoints (into the tiles -390.9 ps, the broadcast), hold -54.9 ps at FF on 1,607
 endpoints (the worst on a memory path, an estimate); shift mode setup +942.9 ps.
+
+flat-timing-5 (top-route-13)
+----------------------------
+
+``make flat-timing``, run by ``make signoff`` on the sign-off netlists and SPEFs of
+top-signoff-4 (the routed top of top-route-13, without the ECO stage) and tile-signoff-9
+(excerpt ``runs/excerpts/flat-timing-5.txt``). All 16 accumulate loops are positive at
+SS, worst +134.7 ps (dP of every tile; S +168.0 ps), as before, since the tiles are the
+same. Function mode at SS: **setup +1.3 ps, no endpoint failing** (-390.9 ps on 91 in
+flat-timing-4), into the tiles +75.2 ps, out of the tiles +178.9 ps, memories +141.0 ps;
+hold -3.9 ps on 9 endpoints. At FF: setup +293.0 ps; hold -13.6 ps on 158 endpoints
+(1,607 and -54.9 ps in flat-timing-4), into the tiles +20.5 ps, **out of the tiles
+-4.5 ps**, memories -1.6 ps (an estimate). Sessions: 469 s at SS and 510 s at FF in
+function mode on four threads.
