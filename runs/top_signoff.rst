@@ -361,3 +361,13 @@ Against top-signoff-3, by check:
 Hold, slew and clock slew are what the ECO stage repairs on the extracted wires (484
 hold endpoints and 365 slew violations in its stopped runs); the tree's root legs need a
 repeater in the tree stage.
+
+The ``make signoff`` run of top-route-13 (started at 02:54 UTC, the fourth start of the
+command in this build) ended at 04:30 UTC with exit status 2. Wall times from
+``build/signoff_times.txt``: views 379 s (final, GDS and views of the top; everything else
+was up to date), tile sign-off 1,251 s and top sign-off 3,121 s side by side, scan shift
+334 s (pass: 6 of 6 tile chains, 60 of 60 top chains), flat timing 1,888 s
+(flat-timing-5), check-targets 31 s (fail: the top's floorplan check on its scan chains
+alone, 49 misses; the tile's check passes), four-state 6 s (pass). Before it, the tile's
+build took 116 minutes and the top's, from floorplan to the routed database, about 4 h
+50 min of wall time with the stops and restarts described in ``runs/top_route.rst``.

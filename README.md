@@ -161,6 +161,12 @@ Open (each is listed in `signoff/pending`, with its best figure and cause):
   6 hours of wall time with the stops (tile 116 minutes beside the top's early
   stages, the top's detailed route 87 minutes, the two sign-offs side by side
   52 minutes), so one uninterrupted run is at the edge of a six-hour session
+- `make check-targets` fails the top's floorplan check on its scan chains
+  alone (49 misses): the check still expects 12 chains from the scan ports and
+  breaks each tile chain after its scan input stage register, a structure it
+  was not brought up to since top-route-10; the scan shift simulation passes
+  all 60 chains. Its other items pass (pin order and pin table, SLVT 9.06%,
+  layers, channels 8.1 um, drop split 1.233% and 1.032%)
 - the tile is about twice the planned cell count (`runs/tile_size.rst`) and
   the top three times (`runs/top_size.rst`)
 
