@@ -146,5 +146,6 @@ same. Function mode at SS: **setup +1.3 ps, no endpoint failing** (-390.9 ps on 
 flat-timing-4), into the tiles +75.2 ps, out of the tiles +178.9 ps, memories +141.0 ps;
 hold -3.9 ps on 9 endpoints. At FF: setup +293.0 ps; hold -13.6 ps on 158 endpoints
 (1,607 and -54.9 ps in flat-timing-4), into the tiles +20.5 ps, **out of the tiles
--4.5 ps**, memories -1.6 ps (an estimate). Sessions: 469 s at SS and 510 s at FF in
-function mode on four threads.
+-4.5 ps**, memories -1.6 ps (an estimate). Shift mode: setup +951.3 ps at SS, hold
+-3.9 ps at SS and -13.6 ps at FF on the same endpoints as function mode. Sessions: 469 s
+at SS and 510 s at FF in function mode on four threads, 1,888 s for the four.

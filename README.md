@@ -65,7 +65,7 @@ its commit.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | tile: WNS +13.9 ps at SS, TNS 0 (tile-signoff-9); top: **setup met at every corner in both modes, WNS +1.3 ps at SS**, TNS 0 (top-signoff-4; -279.8 ps in top-signoff-3); flat timing of the engine: WNS +1.3 ps at SS in function mode, accumulate loops all positive, worst +134.7 ps (flat-timing-5) | tile-signoff-9, top-signoff-4, flat-timing-5 |
+| core clock | 850 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | tile: WNS +13.9 ps at SS, TNS 0 (tile-signoff-9); top: **setup met at every corner in both modes, WNS +1.3 ps at SS**, TNS 0 (top-signoff-4; -279.8 ps in top-signoff-3); flat timing of the engine: WNS +1.3 ps at SS in function mode, hold -13.6 ps at FF on 158 endpoints (tile outputs -4.5 ps), accumulate loops all positive, worst +134.7 ps (flat-timing-5) | tile-signoff-9, top-signoff-4, flat-timing-5 |
 | hold | met at FF, 8 ps uncertainty | tile +5.0 ps at FF (sign-off, both modes); top **-13.6 ps at FF on 157 endpoints** (a ring's return registers into its quarter registers), -6.1 ps at TT on 19 and -3.9 ps at SS on 7, on the routed top without the ECO stage's repairs (top-signoff-4; -54.9 ps on 1,464 in top-signoff-3) | tile-signoff-9, top-signoff-4 |
 | fabric clock | 400 MHz, 75 ps setup uncertainty, asynchronous to clk | crossings bounded by set_max_delay in both modes; the crossings check passes at both levels | tile-signoff-8, top-signoff-2 |
 | modes | function and scan shift at 100 MHz | both SDCs per level; every timing check of the tile passes in both modes; the top's shift mode has the same figures as function mode (setup met, the same hold misses) | tile-signoff-9, top-signoff-4 |
