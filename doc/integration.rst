@@ -11,9 +11,19 @@ output stream of 256 bits on ``clk``, an AHB-Lite slave on ``hclk``, two resets
 and 60 scan chains. The protocol of every port is given in the Paros-ABE
 interface specification.
 
-The tile is signed off (runs tile-signoff-6 to -8 and tile-release-1). The top
+The tile is signed off (runs tile-signoff-6 to -9 and tile-release-1). The top
 is not (run top-signoff-2), and every figure below names the run that made
-it.
+it. The figures below describe the views of release 1.0 (run top-route-9)
+unless a line says otherwise.
+
+The latest build, run top-route-13, is not a release. Its views (``make views``
+inside ``make signoff``) keep the outline, pins, clocks, supplies and scan ports
+described here; they differ in timing: the broadcast to the tiles runs as a tree
+on M6 and M7, setup is met at every corner in both modes (+1.3 ps at SS, run
+top-signoff-4), and hold misses by 13.6 ps at FF on 157 endpoints inside the
+top, since that build's ECO stage did not finish. Integration trials that need
+the engine's current timing should take those views; they are estimates on
+memory paths, as every view here.
 
 Placement
 ---------
