@@ -550,3 +550,14 @@ the stage did not produce the figure.
      - ``-``
      - ``-``
      - top_signoff.rst
+   * - top-macros-1
+     - abe_top
+     - ea26949
+     - final stage of commit 8db91be on top-route-13 (the early tile master taken out), then ``--only macros,levels``: macros passes every item of the design (fails only on its own pending row, removed), PASS levels
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - top_signoff.rst

@@ -371,3 +371,11 @@ was up to date), tile sign-off 1,251 s and top sign-off 3,121 s side by side, sc
 alone, 49 misses; the tile's check passes), four-state 6 s (pass). Before it, the tile's
 build took 116 minutes and the top's, from floorplan to the routed database, about 4 h
 50 min of wall time with the stops and restarts described in ``runs/top_route.rst``.
+
+top-macros-1: the final stage of commit 8db91be built again (``make views``, 6_final,
+GDS and views; the only change is the unused early tile master taken out, ``final:
+unused tile master of library abe_tile taken out``), then ``signoff run
+signoff/abe_top.toml --only macros,levels --out build/signoff/top-macros-1 -j 4``:
+macros passes every item of the design (19 of 20; the 20th is its own pending row,
+since removed) and ``PASS levels``. The views in ``build/views`` come from this final
+database.

@@ -33,9 +33,9 @@ first four failed only on their own stale pending rows, since removed), setup
 is met at every corner in both modes, and levels passes once the tile's
 verdict exists (`make signoff` now runs the tile's sign-off first); open are
 hold (-13.6 ps at FF on 157 endpoints), slew (81 pins at SS), clock slew (27
-pins at TT) and the macros check, which read the tile's early abstract left in
-the database (the final stage now takes it out, not yet run through the
-sign-off) (`runs/top_signoff.rst`).
+pins at TT); the macros check, which read the tile's early abstract left in
+the database, passes on the final database built again with that master taken
+out (top-macros-1) (`runs/top_signoff.rst`).
 
 Release 1.0 (see Release below) was cut from the layouts of top-route-9 and is
 unchanged; the builds of top-route-10 to -13 came after it and are not releases.
@@ -138,8 +138,8 @@ Open (each is listed in `signoff/pending`, with its best figure and cause):
   with 20 checks passed; of its failed checks, equiv, rtl, routing and lvs
   failed only on their own stale pending rows (removed; `--only equiv,rtl`
   then passes), levels on the order of the runs (passes alone), and macros on
-  the tile's early abstract left in the database (fixed in the final stage,
-  commit 8db91be, not yet run through the sign-off); open: slack (hold),
+  the tile's early abstract left in the database (the final stage takes it out
+  since commit 8db91be; macros then passes, top-macros-1); open: slack (hold),
   clocks and electrical (`runs/top_signoff.rst`,
   `runs/excerpts/top-signoff-4.txt`)
 - hold: -13.6 ps at FF on 157 endpoints, the rings' return registers into
