@@ -43,7 +43,7 @@ unchanged; the builds of top-route-10 to -13 came after it and are not releases.
 The figures below come from the runs named in the table. The tile's from RTL
 of commit ea26949 and its stage scripts of commit 1e6a3ba (tile-rebuild-3,
 tile-signoff-9); the top's from RTL of commit ea26949 and flow of commit b141aed
-(top-route-13), its sign-off top-signoff-4 and flat timing flat-timing-5 run by
+(top-route-13; its final stage built again at commit 8db91be for top-macros-1), its sign-off top-signoff-4 and flat timing flat-timing-5 run by
 `make signoff` at commit b141aed; rows that name top-signoff-2, flat-timing-3 or
 top-route-9 are the release's figures (flow of commit d2d240b, sign-off at commit
 d899488). The views in `build/views/` were built by `make views` inside `make
