@@ -60,10 +60,10 @@ clock      frequency  period (ps)  drives
                                    of the crossings
 =========  =========  ===========  ============================================
 
-Both clocks enter on the west edge. They are asynchronous, and the macro needs
-no phase or frequency relation between them, because every signal that crosses
-is synchronized or qualified inside it (Paros-ABE specification, Clock-domain
-crossings).
+Both clocks enter on the west edge. They are asynchronous. With the minimum
+``rst_n`` pulse of Resets below, the macro needs no phase or frequency relation
+between them, because every signal that crosses is synchronized or qualified
+inside it (Paros-ABE specification, Clock-domain crossings).
 
 The clock trees are inside the macro, and their insertion delay is part of its
 timing. The SDCs count every port budget from the mean arrival of the port's
@@ -85,10 +85,11 @@ The macro is timed with a setup uncertainty of 35 ps on ``clk`` and 75 ps on
 ``hclk``, and a hold uncertainty of 8 ps on both.
 
 ``hclk`` must run whenever the registers are accessed. ``clk`` may be stopped
-once the core is held in reset, because STATUS.CORE_IN_RESET is kept in the
-``hclk`` domain. While ``rst_n`` is high, ``clk`` must run whenever a START can
-be written, because the START data phase holds HREADYOUT low until the core
-answers, and a stopped core never answers.
+once the core is held in reset, from the fourth rising edge of ``clk`` after
+``rst_n`` falls, because STATUS.CORE_IN_RESET is kept in the ``hclk`` domain.
+While ``rst_n`` is high, ``clk`` must run whenever a START can be written,
+because the START data phase holds HREADYOUT low until the core answers, and a
+stopped core never answers.
 
 Resets
 ------
@@ -104,12 +105,22 @@ reset        clock  path inside the macro
 ===========  =====  ==========================================================
 
 ``rst_n`` is active low and asynchronous to both clocks. Through the
-synchronizer and the unit registers, the core enters reset at the third rising
-edge of ``clk`` after ``rst_n`` falls and leaves it at the third rising edge
-after it rises. No flop of the macro has an asynchronous reset, and ``rst_n``
-acts only while ``clk`` runs. It must stay low for at least three periods of
-each clock with ``clk`` running. STATUS.CORE_IN_RESET reads 1 from the second
-``hclk`` edge after ``rst_n`` falls until the second after it rises.
+synchronizer and the unit registers, which each unit uses as a synchronous
+reset, the core's flops are reset at the fourth rising edge of ``clk`` after
+``rst_n`` falls and run again from the fourth rising edge after it rises; a
+tile's flops follow one edge later, behind the tile's input register. A stream
+beat can still be transferred at that fourth edge after the fall; it belongs
+to the job that the reset ends. No flop of the macro has an asynchronous
+reset, and ``rst_n`` acts only while ``clk`` runs. STATUS.CORE_IN_RESET reads 1
+from the second ``hclk`` edge after ``rst_n`` falls until the second after it
+rises.
+
+``rst_n`` must stay low for at least three periods of ``hclk``, and for at
+least two periods of ``hclk`` after the fourth rising edge of ``clk`` that
+follows its fall, with ``clk`` running until that edge. The ``hclk`` copy of
+the core's status leaves reset through its own synchronizer, and must not
+leave it before the core's cleared status word has reached it, or it takes the
+core's status from before the reset as new.
 
 ``hresetn`` is active low and is timed like the other AHB-Lite inputs. The
 chip must assert and release it synchronously to ``hclk``. The first transfer
@@ -128,7 +139,8 @@ reset applied alone    core and streams               AHB-Lite registers
                        and ``out_valid`` drop
 ``hresetn``            a running job goes on with     return to their reset
                        its copied configuration       values, and STATUS keeps
-                                                      showing the running job
+                                                      showing the running job,
+                                                      or DONE of the last one
 =====================  =============================  =========================
 
 After a core reset the upstream partner must drop the rest of the job that it

@@ -17,9 +17,12 @@ signal       description
 ``hclk``     fabric clock for AHB-Lite, 400 MHz, asynchronous to ``clk``
 ``rst_n``    core reset, active low and asynchronous. It is synchronized
              to ``clk`` by two flops, and each unit of the core takes it
-             from a register of its own after them, so it takes effect at
-             the third rising edge of ``clk`` after it falls and is
-             released likewise.
+             from a register of its own after them as a synchronous reset,
+             so the core's flops are reset at the fourth rising edge of
+             ``clk`` after it falls and run again from the fourth after it
+             rises (a tile's flops, behind the tile's input register, one
+             edge later). A stream beat can still be transferred at that
+             fourth edge after the fall.
 ``hresetn``  fabric reset, active low, synchronous to ``hclk`` as AHB-Lite
              defines it, and used directly as a synchronous reset
 ===========  ============================================================
@@ -33,9 +36,9 @@ and is right while ``clk`` is stopped.
 
 A fabric reset alone returns the AHB registers to their reset values and
 leaves a running job and its copied configuration alone. STATUS keeps showing
-the running job, because the copy of the core's status in the ``hclk`` domain
-is cleared only by the core reset. The first transfer after ``hresetn`` rises
-is accepted.
+the running job, or DONE of the last one, because the copy of the core's
+status in the ``hclk`` domain is cleared only by the core reset. The first
+transfer after ``hresetn`` rises is accepted.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``in_ready`` and ``out_valid`` are low while the core is in reset, and a START
@@ -45,9 +48,11 @@ a read data phase.
 
 A fabric reset during a START data phase abandons the bus transfer but keeps
 the request to the core, so the job runs with the values copied at the START,
-and STATUS reads BUSY = 1 until it ends. Both resets together act as each
-alone. A core reset must last at least three periods of each clock, with
-``clk`` running, so that both domains see it.
+and STATUS reads BUSY = 1 until it ends. A fabric reset at the edge that ends
+the START's wait state drops the START, and no job runs. Both resets together
+act as each alone. ``rst_n`` must stay low for at least three periods of
+``hclk``, and for at least two periods of ``hclk`` after the fourth rising
+edge of ``clk`` that follows its fall, with ``clk`` running until that edge.
 
 Top ports
 ---------
@@ -135,17 +140,19 @@ chunk's last block: for each key ``j`` from 0 to 31, eight beats of dK
 exactly ``CHUNKS * (64 * QBLOCKS + 512)`` beats for a job.
 
 The job is done (BUSY falls, DONE rises) when its last output beat has been
-taken.
+taken. With both clocks running, STATUS shows it to a read whose address
+phase comes two ``clk`` periods and four ``hclk`` periods after that beat, or
+later.
 
 Throughput
 ~~~~~~~~~~
 
 With the input always valid and the output always ready, consecutive blocks'
 row loads start at most 2,150 cycles apart on average over a job of two or more
-chunks. The input buffer takes the first beats of a row load early, so the
-interval is measured at the ports between the transfers of consecutive blocks'
-last row-load beats. A row load then lasts exactly 66 cycles, so this equals
-the interval between starts.
+chunks, at ``LANES`` 2 and 4. The input buffer takes the first beats of a
+row load early, so the interval is measured at the ports between the transfers
+of consecutive blocks' last row-load beats. A row load then lasts exactly 66
+cycles, so this equals the interval between starts.
 
 Registers
 ---------
@@ -154,17 +161,19 @@ Registers
 the engine's base. ``haddr[31:5]`` is not decoded, and ``haddr[1:0]`` is
 ignored on a word access.
 
-======  ===========  ======  ============  =====================================
-offset  name         access  reset         fields
-======  ===========  ======  ============  =====================================
-0x00    ID           RO      0x41424501    engine identifier
-0x04    CTRL         WO      0             bit 0 START, reads return 0
-0x08    STATUS       RO      0             bit 0 BUSY, bit 1 DONE,
-                                           bit 2 CORE_IN_RESET
-0x0c    SCALE        RW      0x3f800000    FP32 softmax scale
-0x10    QBLOCKS      RW      1             bits 15:0, query blocks per chunk
-0x14    CHUNKS       RW      1             bits 15:0, chunks per job
-======  ===========  ======  ============  =====================================
+======  ===========  ======  =====================  ============================
+offset  name         access  reset                  fields
+======  ===========  ======  =====================  ============================
+0x00    ID           RO      0x41424501             engine identifier
+0x04    CTRL         WO      0                      bit 0 START, reads return 0
+0x08    STATUS       RO      0 after a core reset;  bit 0 BUSY, bit 1 DONE,
+                             a fabric reset         bit 2 CORE_IN_RESET
+                             leaves it
+0x0c    SCALE        RW      0x3f800000             FP32 softmax scale
+0x10    QBLOCKS      RW      1                      bits 15:0, query blocks per
+                                                    chunk
+0x14    CHUNKS       RW      1                      bits 15:0, chunks per job
+======  ===========  ======  =====================  ============================
 
 Unused bits read 0. Offsets 0x18 to 0x1c are unmapped.
 
@@ -182,10 +191,10 @@ STATUS.BUSY is the flag. STATUS.DONE is 1 once a job has finished, until the
 next START, and reads 0 while the flag is set. STATUS crosses from the core as
 one word, so BUSY and DONE are never read torn.
 
-A CTRL write with bit 0 clear does nothing and ends with OKAY. Every CTRL
-write takes one wait state, in which bit 0 of ``hwdata`` is examined, before
-its response (OKAY, the START wait, or ERROR). Reads and other writes have no
-wait states.
+A CTRL write with bit 0 clear does nothing and ends with OKAY. Every word
+write of CTRL takes one wait state, in which bit 0 of ``hwdata`` is examined,
+before its response (OKAY, the START wait, or ERROR). A CTRL write of another
+size gets ERROR at once. Reads and other writes have no wait states.
 
 ERROR responses
 ~~~~~~~~~~~~~~~

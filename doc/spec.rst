@@ -262,8 +262,7 @@ A block's broadcast holds 66 row-load beats, then 32 keys at the cadence,
 then the tail gap and the last update phase:
 ``66 + 31 * 64 + 32 + 24 + 32 = 2,138`` cycles between the starts of
 consecutive row loads when the input is always valid and the output always
-ready. At a chunk boundary the eight K/V beats of the last key follow the last
-update phase, which adds about 8 cycles.
+ready. The interval is 2,138 cycles across a chunk boundary too.
 
 The next block's row load follows the last update phase directly. The tile
 reads its row store for dot and update beats in the same pipeline stage in
@@ -610,7 +609,10 @@ Clock-domain crossings
 * the START request, from ``hclk`` to ``clk``
 * SCALE, QBLOCKS and CHUNKS, qualified by the START synchronizer
 * the core's status word, which carries BUSY, DONE and the acknowledgement of
-  START, qualified by a change toggle
+  START, qualified by a change toggle. The word is held still for the whole
+  handshake, and across a core reset too, because the ``hclk`` copy of it stays
+  in reset until the core has cleared it, which the minimum ``rst_n`` pulse
+  ensures (Paros-ABE interface specification, Clocks and resets)
 
 The SDC bounds each direction to one core period (1176.4 ps, without clock
 latency) by a ``set_max_delay`` and drops its hold check by a

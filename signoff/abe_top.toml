@@ -55,7 +55,7 @@ reason = "rst_n is asynchronous to both clocks and is synchronized separately in
 scheme = "qualified"
 from = ["u_job.status_word"]
 to = ["u_regs.u_status_mirror.core_ack", "u_regs.u_status_mirror.core_busy", "u_regs.u_status_mirror.core_done"]
-reason = "The status word changes only while its toggle equals the acknowledgement from hclk, and the mirror loads it only when the synchronized toggle differs from status_seen, so it is held for the whole handshake."
+reason = "The status word changes only while its toggle equals the acknowledgement from hclk, and the mirror loads it only when the synchronized toggle differs from status_seen, so it is held for the whole handshake. It is held still across a core reset too, because the mirror stays in reset until the core has cleared the word and its toggle, which the minimum rst_n pulse of the Paros-ABE interface specification (Clocks and resets) ensures."
 
 [[crossing]]
 scheme = "qualified"
